@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again for four further cases. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With 2.5 ns of insertion inside the partition, partition sinks reach 4.1 ns while top sinks stay under 3.0 ns, so every register pair between the top and a partition carries about 1.4 ns of skew against 0.6 ns.
+     - high
+     - At most 1.8 ns inside the partition on a wide Metal5 trunk (sinks 3.0 to 3.4 ns), top sinks 2.4 to 3.0 ns with the partition-facing registers late, and every top-to-partition signal in clk_core.
+     - The project's skew and insertion script on the flat design at both corners, and the crossing report.
+   * - 2
+     - Divided clocks made by counter flip-flops rise a delta after clk_core in zero-delay simulation, so a one-cycle clk_core pulse launched on a clk_ring edge is captured in simulation and never on the chip.
+     - high
+     - clk_half and clk_ring are clock-gated pulses of the root clock from three gates of one cell type.
+     - Run ``clocks`` (a one-cycle pulse on a ring input launched on a clk_ring edge must not be seen), in RTL and gate-level simulation.
+   * - 3
+     - A divider ahead of the scan bypass mux is unclocked in shift mode and outside every clock tree.
+     - high
+     - One bypass mux at the root, with the enable counter and the gates after it.
+     - Sign-off's constrained check in mode ``shift`` at ``vbc_hub``, and the scan shift simulation through every chain.
+   * - 4
+     - With only clk_core at the boundary, a PHY or valve controller that picks the wrong clk_core edge of four loses the capture window (16.7 + 2 x 8.333 = 33.4 ns against 32.3 ns).
+     - high
+     - Phase outputs ``ring_phase``, ``vc_phase`` and ``axi_phase``, each a register of its divided clock toggling from 0 after reset.
+     - Run ``clocks`` (phase outputs from the first cycle after reset) and the gate-level clock-alignment simulation.
+   * - 5
+     - A latency figure that subtracts the lane's read time lets a history writer six times too slow still read 5 or less.
+     - high
+     - A strobe uses exactly the samples written before it (sample counts snapshotted at the strobe). The bench sweeps the strobe one ring cycle at a time against every slot in both directions with a break, and an assertion in ``hist_writer`` bounds the same latency.
+     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``) and a fault that delays the history write by one ring cycle, which must fail it.
+   * - 6
+     - In an up-counter divider clk_ring rises 8.333 ns after clk_half, while the timing analysis assumes both on edge 1.
+     - medium
+     - Both gate enables decode count zero of one counter, so both divided clocks rise on the same root edges.
+     - The gate-level clock-alignment simulation.
+   * - 7
+     - With slot writes given priority, one lane loses about 37 cycles to bank conflicts and the record takes 308 cycles.
+     - medium
+     - Lane reads go first and a write waits at most two cycles.
+     - Run ``workload`` (``FIGURE interp_cycles``) at the chosen ``LANES``, and the trial-synthesis record.
+   * - 8
+     - One set of statistics is overwritten by the next record before the trailer goes out, and the sum and extremes need 75 bits.
+     - medium
+     - Statistics kept with each buffer and swapped with it, sent in three trailer beats.
+     - Run ``back_to_back`` with every trailer checked against the reference model.
+   * - 9
+     - One partition in reset holds the shared command path, so the other rings get no commands and records never complete.
+     - medium
+     - One command queue per partition, commands for a partition in reset dropped and counted, records closed 300 cycles after the strobe with missing submodules marked.
+     - Run ``commands`` (soft reset of one ring in mid-traffic, commands for all four).
+   * - 10
+     - A reader that stalls across a swap either tears the record being read or delays the next record past its window.
+     - medium
+     - A record is written only into a released buffer, otherwise dropped and counted.
+     - Run ``backpressure`` (``vc_rec_ready`` low across two swaps).
+   * - 11
+     - Choosing a submodule's direction only after both directions' slots have arrived holds a slot for most of a frame.
+     - medium
+     - Selection from the previous clockwise frame's break location, so every slot is written as it arrives.
+     - Runs ``latency`` (with a break) and ``break`` (a break that moves between frames).
+   * - 12
+     - With two lanes and rings 1 to 3 in reset, ring 0's lanes read both history banks for 128 cycles, so a slot completing just after the strobe waits 32 ring cycles for a write.
+     - high
+     - A write that has waited two cycles takes its bank, and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time, and the record window still holds because the top's two writes a cycle bind.
+     - Run ``latency`` with rings 1 to 3 in soft reset, and the assertion in ``hist_writer``.
+   * - 13
+     - A phase output timed only to its divided clock arrives before the next clk_core edge at the fast corner and after it at the slow corner, so outside logic reads opposite phases at the two corners.
+     - medium
+     - Each phase output also carries an output delay of 3.5 ns against clk_core, and the outside logic registers it at the clk_core edge after the divided clock's edge.
+     - Sign-off's slack check at both corners on the phase outputs, and the crossing report.
+   * - 14
+     - A submodule that stops reporting keeps a valid sample count, so it is extrapolated without bound, counted as present, and its short time field wraps into a plausible value.
+     - medium
+     - A submodule with no history write for three frame starts has its count cleared, reads as missing and leaves the statistics until two new samples arrive. Three frames (at most 840 ring cycles) lie well inside the 4,096-cycle range of the sample time.
+     - Run ``stale``.
+   * - 15
+     - One full command queue holds the single ``vc_cmd_ready`` low, so commands for the other rings wait.
+     - medium
+     - ``vc_cmd_ready`` stays high out of reset. A registered ``vc_cmd_space`` flag per ring tells the valve controller where there is room, and a command for a full queue is dropped and counted.
+     - Run ``commands`` (one queue filled while the other rings' commands go out).
