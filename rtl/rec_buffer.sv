@@ -15,8 +15,8 @@ module rec_buffer (
   input  logic              release_buffer,
   output logic [1:0][31:0]  read_even,
   output logic [1:0][31:0]  read_odd,
-  output logic [1:0][255:0] map_even,
-  output logic [1:0][255:0] map_odd,
+  output logic [1:0]        read_present_even,
+  output logic [1:0]        read_present_odd,
   output logic [1:0]        buffer_closed,
   output logic              last_closed,
   output logic [1:0]        buffer_full,
@@ -345,15 +345,31 @@ module rec_buffer (
   end
 
   // written maps, set from the registered write
+  // Readout runs from index 0 upwards, so each read takes bit 0 of its buffer's map and
+  // shifts the map down by one. Two register stages then align that bit with the data.
+  logic [1:0][255:0] map_even;
+  logic [1:0][255:0] map_odd;
+  logic [1:0]        taken_even;
+  logic [1:0]        taken_odd;
+  logic [1:0]        aligned_even;
+  logic [1:0]        aligned_odd;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       map_even <= '0;
       map_odd <= '0;
+      taken_even <= '0;
+      taken_odd <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (stat_clear[b]) begin
           map_even[b] <= '0;
           map_odd[b] <= '0;
+        end else if (read_go && (read_buffer == 1'(b))) begin
+          taken_even[b] <= map_even[b][0];
+          taken_odd[b] <= map_odd[b][0];
+          map_even[b] <= {1'b0, map_even[b][255:1]};
+          map_odd[b] <= {1'b0, map_odd[b][255:1]};
         end else begin
           if (sram_write[b][0]) begin
             map_even[b][sram_address[b][0]] <= 1'b1;
@@ -363,6 +379,20 @@ module rec_buffer (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_even <= '0;
+      aligned_odd <= '0;
+      read_present_even <= '0;
+      read_present_odd <= '0;
+    end else begin
+      aligned_even <= taken_even;
+      aligned_odd <= taken_odd;
+      read_present_even <= aligned_even;
+      read_present_odd <= aligned_odd;
     end
   end
 

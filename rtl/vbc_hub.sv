@@ -268,8 +268,8 @@ module vbc_hub (
   logic              release_buffer;
   logic [1:0][31:0]  read_even;
   logic [1:0][31:0]  read_odd;
-  logic [1:0][255:0] map_even;
-  logic [1:0][255:0] map_odd;
+  logic [1:0]        read_present_even;
+  logic [1:0]        read_present_odd;
   logic [1:0]        buffer_closed;
   logic              last_closed;
   logic [1:0][15:0]  drops_at_close;
@@ -303,8 +303,8 @@ module vbc_hub (
     .release_buffer  (release_buffer),
     .read_even       (read_even),
     .read_odd        (read_odd),
-    .map_even        (map_even),
-    .map_odd         (map_odd),
+    .read_present_even (read_present_even),
+    .read_present_odd (read_present_odd),
     .buffer_closed   (buffer_closed),
     .last_closed     (last_closed),
     .buffer_full     (buffer_full),
@@ -349,8 +349,8 @@ module vbc_hub (
     .release_buffer    (release_buffer),
     .read_even         (read_even),
     .read_odd          (read_odd),
-    .map_even          (map_even),
-    .map_odd           (map_odd),
+    .read_present_even (read_present_even),
+    .read_present_odd  (read_present_odd),
     .drops_at_close    (drops_at_close),
     .sequence_number   (sequence_number),
     .fill_cycles       (fill_cycles),

@@ -11,8 +11,8 @@ module vc_port (
   output logic              release_buffer,
   input  logic [1:0][31:0]  read_even,
   input  logic [1:0][31:0]  read_odd,
-  input  logic [1:0][255:0] map_even,
-  input  logic [1:0][255:0] map_odd,
+  input  logic [1:0]        read_present_even,
+  input  logic [1:0]        read_present_odd,
 
   input  logic [1:0][15:0]  drops_at_close,
   input  logic [1:0][15:0]  sequence_number,
@@ -52,12 +52,8 @@ module vc_port (
   // clk_half edges after the request, so two stages follow the request register.
   logic       stage1_valid;
   logic [8:0] stage1_index;
-  logic       stage1_map_even;
-  logic       stage1_map_odd;
   logic       stage2_valid;
   logic [8:0] stage2_index;
-  logic       stage2_map_even;
-  logic       stage2_map_odd;
 
   // output queue, entry 0 drives the port
   logic [64:0] entry [DEPTH];
@@ -120,12 +116,8 @@ module vc_port (
       read_index <= 9'd0;
       stage1_valid <= 1'b0;
       stage1_index <= 9'd0;
-      stage1_map_even <= 1'b0;
-      stage1_map_odd <= 1'b0;
       stage2_valid <= 1'b0;
       stage2_index <= 9'd0;
-      stage2_map_even <= 1'b0;
-      stage2_map_odd <= 1'b0;
     end else begin
       read_request <= issue;
       if (issue) begin
@@ -133,12 +125,8 @@ module vc_port (
       end
       stage1_valid <= read_request;
       stage1_index <= read_index;
-      stage1_map_even <= map_even[read_buffer][read_index[7:0]];
-      stage1_map_odd <= map_odd[read_buffer][read_index[7:0]];
       stage2_valid <= stage1_valid;
       stage2_index <= stage1_index;
-      stage2_map_even <= stage1_map_even;
-      stage2_map_odd <= stage1_map_odd;
     end
   end
 
@@ -151,8 +139,8 @@ module vc_port (
       BEAT_LAST: beat = {1'b1, 32'd0, sequence_number[read_buffer], fill_cycles[read_buffer]};
       default: begin
         beat[64] = 1'b0;
-        beat[63:32] = stage2_map_odd ? read_odd[read_buffer] : {stage2_index[7:0], 1'b1, 23'd0};
-        beat[31:0] = stage2_map_even ? read_even[read_buffer] : {stage2_index[7:0], 1'b0, 23'd0};
+        beat[63:32] = read_present_odd[read_buffer] ? read_odd[read_buffer] : {stage2_index[7:0], 1'b1, 23'd0};
+        beat[31:0] = read_present_even[read_buffer] ? read_even[read_buffer] : {stage2_index[7:0], 1'b0, 23'd0};
       end
     endcase
   end
