@@ -1,0 +1,27 @@
+set stage abstract
+set view $::env(VIEW)
+
+# The views are written from constraints without set_driving_cell, whose input
+# slews would otherwise be counted into every arc of the model.
+set source_sdc $::env(SDC)
+set handle [open $source_sdc]
+set lines [split [read $handle] \n]
+close $handle
+set model_sdc $::env(BUILD_DIR)/abstract.sdc
+set handle [open $model_sdc w]
+puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $handle
+set ::env(SDC) $model_sdc
+
+set stage_input place
+if {$view ne "lef"} {
+  set corner_override $view
+}
+source [file join [file dirname [info script]] open.tcl]
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
+} else {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${top}_$view $build_dir/${top}_$view.lib
+}
