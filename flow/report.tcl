@@ -6,13 +6,17 @@ proc clock_summary {} {
   array set total {}
   array set count {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-    set name [get_name [get_property $path endpoint_clock]]
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} continue
+    set name [get_name $clock]
     set worst($name) [get_property $path slack]
     set total($name) 0.0
     set count($name) 0
   }
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    set name [get_name [get_property $path endpoint_clock]]
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} continue
+    set name [get_name $clock]
     set total($name) [expr {$total($name) + [get_property $path slack]}]
     incr count($name)
   }
