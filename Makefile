@@ -61,3 +61,29 @@ $(BUILD)/ring_conc/ring_conc_%.lib: $(BUILD)/ring_conc/abstract.md5
 
 clean:
 	rm -rf $(BUILD)/ring_conc $(BUILD)/vbc_hub
+
+# equivalence of the last netlist with the RTL
+include tools/equivalence.mk
+
+NETLIST_STAGES := place
+NETLIST_ring_conc ?= $(BUILD)/ring_conc/place.v
+NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/place.v
+.PHONY: equivalence-ring_conc equivalence-vbc_hub equivalence-ring_conc-broken
+
+# $(1) level, $(2) stage
+define netlist_rules
+$(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb flow/netlist.tcl
+	$$(call run_layout,$(1),netlist,netlist_$(2),STAGE_INPUT=$(2))
+endef
+$(foreach level,ring_conc vbc_hub,$(foreach stage,$(NETLIST_STAGES),$(eval $(call netlist_rules,$(level),$(stage)))))
+
+equivalence-ring_conc: $(NETLIST_ring_conc)
+	$(call run_equivalence,ring_conc,$<,equiv_$(basename $(notdir $<)),equal)
+equivalence-vbc_hub: $(NETLIST_vbc_hub)
+	$(call run_equivalence,vbc_hub,$<,equiv_$(basename $(notdir $<)),equal)
+
+# a netlist with the data inputs of one multiplexer swapped must fail the check
+$(BUILD)/ring_conc/place_swapped.v: $(BUILD)/ring_conc/place.v scripts/swap_pins.py
+	python3 scripts/swap_pins.py $< $@
+equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
+	$(call run_equivalence,ring_conc,$<,equiv_$(basename $(notdir $<)),different)
