@@ -1,0 +1,287 @@
+=============================
+Othrys-VBC timing constraints
+=============================
+
+The hub is timed at two levels, the top ``vbc_hub`` and the hardened partition ``ring_conc``, and in two modes at each level. The constraints of a level and mode stand in one SDC file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Shift mode
+   * - ``vbc_hub``
+     - ``constraints/vbc_hub.func.sdc``
+     - ``constraints/vbc_hub.shift.sdc``
+   * - ``ring_conc``
+     - ``constraints/ring_conc.func.sdc``
+     - ``constraints/ring_conc.shift.sdc``
+
+Each file names only ports and leaf pins of the synthesized netlist, because sign-off reads the layout flat. The same file serves synthesis, the layout flow and sign-off (see `Use in the flow`_).
+
+Clocks
+======
+
+``clock_gen`` holds one bypass mux at the root (``u_root_mux``), which selects ``clk_core`` or, with ``scan_mode`` high, ``clk_scan``. Three clock gates of one cell type (``sg13g2_slgcp_1``) follow it. The clk_core gate is always enabled. The clk_half gate is enabled at every second root edge and the clk_ring gate at every fourth, both from count zero of a two-bit counter on the root. The divided clocks are therefore single pulses of the root clock: each rises on a clk_core rising edge and is high for half a clk_core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Period (ns)
+     - Waveform (ns)
+     - Setup / hold uncertainty (ns)
+     - Mode
+   * - clk_core
+     - port ``clk_core``
+     - 8.333
+     - 0, 4.1665
+     - 0.25 / 0.05
+     - func
+   * - clk_half
+     - ``u_clock_gen.u_gate_half.u_cell/GCLK``, generated from clk_core, edges 1, 2, 5
+     - 16.666
+     - 0, 4.1665
+     - 0.5 / 0.05
+     - func
+   * - clk_ring
+     - ``u_clock_gen.u_gate_ring.u_cell/GCLK``, generated from clk_core, edges 1, 2, 9
+     - 33.332
+     - 0, 4.1665
+     - 1.0 / 0.05
+     - func
+   * - clk_scan
+     - port ``clk_scan``
+     - 40
+     - 0, 20
+     - 1.0 / 0.05
+     - shift
+
+The generated clocks take port ``clk_core`` as their source, so their latency runs from the pin through the root mux and their gate. Every path between clk_core, clk_half and clk_ring is timed as a synchronous path at the nearest pair of edges. No false path, clock group or multicycle path is set between them.
+
+In the partition the clocks enter on ports ``clk_core`` and ``clk_ring``. Both are defined there as clocks of their own, with clk_ring's period set to exactly four clk_core periods (33.332 ns) and its high phase to half a clk_core period, as the top delivers it. A period of 33.333 ns would let the timer find a 1 ps setup relationship between the two clocks. The sign-off configuration of the partition lists the two clocks as related.
+
+All clocks are ideal until the clock tree is built. Cell and net delays are derated by 5% early and late in every mode.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_mode`` (top)
+     - ``scan_en``
+     - Purpose
+   * - func
+     - clk_core, clk_half, clk_ring (top); clk_core, clk_ring (partition)
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - clk_scan on port ``clk_scan`` (top), on both clock ports (partition)
+     - 1
+     - 1
+     - scan shift
+
+In shift mode ``scan_mode`` selects clk_scan at the root mux and holds all three clock gates of ``clock_gen`` open through their test enables, so clk_scan reaches every register, the enable counter included. ``scan_en`` selects the scan input of every scan flip-flop and is the test enable of the partition's own clock gate. The partition does not read ``scan_mode``, so its files leave that port free with an input delay.
+
+Top interfaces
+==============
+
+Every top-level budget is taken against an ideal division of clk_core at the ``clk_core`` pin. A port delay is set against the clock of its interface with no reference pin, so the divider and the clock tree count against the design. One figure serves as both minimum and maximum input delay. Every input, clock ports included, is driven by ``sg13g2_buf_4``, and every output carries 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay min / max (ns)
+   * - Ring, west
+     - ``ring<n>_<d>_rx_*`` in, ``ring<n>_<d>_tx_*`` and ``ring_phase`` out
+     - clk_ring
+     - 16.7
+     - 0 / 15.0
+   * - Valve controller, east
+     - ``vc_rec_ready``, ``vc_cmd_data``, ``vc_cmd_valid`` in, other ``vc_*`` and ``vc_phase`` out
+     - clk_half
+     - 7.5
+     - 0 / 6.7
+   * - AXI4-Lite, north
+     - ``axi_*`` and ``axi_phase``
+     - clk_half
+     - 8.3
+     - 0 / 8.3
+   * - Test, func
+     - ``scan_in``, ``scan_mode``, ``scan_en``, ``clk_scan`` in, ``scan_out`` out
+     - clk_core
+     - 4.1665
+     - 0 / 4.1665
+   * - All ports, shift
+     - every port but ``clk_scan`` and ``rst_n``
+     - clk_scan
+     - 20
+     - 0 / 20
+
+In functional mode ``clk_scan`` reaches only the unselected input of the root mux, and in shift mode ``clk_core`` does. Each is given the input delay of its mode so that no input is left without one.
+
+Phase outputs
+-------------
+
+``ring_phase``, ``vc_phase`` and ``axi_phase`` each come from a register of their own divided clock and toggle at its every rising edge. The outside registers a phase output at the clk_core edge that follows the divided clock's edge. The interface budget alone allows the toggle to reach the pin anywhere within most of the divided clock's period, so the capture edge could move by one clk_core cycle between the slow and the fast corner. Each phase output therefore also has an output delay against clk_core, added to its interface budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Output delay min / max (ns)
+   * - ``ring_phase``, ``vc_phase``, ``axi_phase``
+     - clk_core
+     - 0 / 3.5
+
+The toggle then reaches the pin after the clk_core edge at which its divided clock rises and at least 3.5 ns before the next one, at every corner. With top sinks at up to 3.0 ns, the phase registers must be placed at their pins.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the two-stage synchronizer in ``reset_ctrl``, which is its only load in functional mode. In scan mode ``reset_ctrl`` passes ``rst_n`` straight to the reset of every register, the partitions' included, so that no shifting register can reset another. The port carries the input delay of its mode (4.1665 ns on clk_core, 20 ns on clk_scan), and its path is bounded by a maximum delay of one period of the mode's clock, without clock latency. It has no hold check in either mode. Sign-off lists it as a reset crossing in functional mode, and as a crossing taken on its reason in shift mode.
+
+Partition interfaces
+====================
+
+The partition's budgets are derived from the top's floorplan and clock plan at the slow corner. The clock plan gives these arrivals after the top's ``clk_core`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival (ns)
+   * - partition clock pins (``clk_core``, ``clk_ring``)
+     - 1.6
+   * - top sinks
+     - 2.4 to 3.0
+   * - top registers facing a partition
+     - 2.8 to 3.0
+   * - partition sinks
+     - 3.0 to 3.4, mean 3.2
+
+The top's registers that face a partition are clocked at the late end of the top's range, because every register pair between the levels must stay within the 0.6 ns skew limit and the partition's sinks reach 3.4 ns. The derivations also take a clock-to-output delay of 0.4 ns, a setup time of 0.15 ns, up to 1.2 ns of buffered route between a partition's east edge and the top's register (750 um from the farthest partition), 0.5 ns between a partition port and its boundary register, and 0.3 ns through the top's ring port buffers.
+
+clk_core ports
+--------------
+
+Every signal between the top and a partition is launched and captured in clk_core, and registered at both ends. Its budget is set against the mean clk_core arrival at the partition's registers (M), which scales with the corner like the rest of the clock plan. After the clock tree is built the delay is given a reference pin at the register nearest that mean. The slack left by both sides' needs is shared equally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Top side (ns)
+     - Partition side (ns)
+     - Derivation
+     - Value (ns)
+   * - input max
+     - 1.4
+     - 0.85
+     - top launch at M - 0.2, plus 0.4 + 1.2. The partition needs 0.5 + 0.15, and its capture may be 0.2 before M. Spare: 8.333 - 0.25 - 1.4 - 0.85 = 5.83, half to each side.
+     - 4.3
+   * - input min
+     -
+     -
+     - earliest top launch at M - 0.4, plus at least 0.2 of clock-to-output and route
+     - -0.2
+   * - output max
+     - 1.75
+     - 1.1
+     - partition launch up to M + 0.2, plus 0.4 + 0.5. The top needs 1.2 + 0.15, and its capture may be 0.4 before M. Spare: 8.333 - 0.25 - 1.1 - 1.75 = 5.23, half to each side.
+     - 4.4
+   * - output min
+     -
+     -
+     - the top captures no later than M - 0.2, so a change at the pin before M is already safe
+     - 0.0
+
+These budgets apply to ``rst_n``, ``tb_*``, ``cmd_*``, ``res_*`` and ``stat_*``. The partition's ``rst_n`` comes from a register of ``reset_ctrl`` and is timed as a clk_core input, with recovery and removal checks at every register that it clears, in both clock domains.
+
+Ring ports
+----------
+
+The ring ports pass the top in buffers alone, so the partition carries the top's ring budgets, moved from the top's pin to its own. They are set against clk_ring at the partition's pin, with no reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derivation
+     - Value (ns)
+   * - input max
+     - 16.7 at the top pin plus the port buffers, less the 1.6 ns by which the partition pin lags. The lag exceeds the buffers' delay at every corner, so the top's figure is kept.
+     - 16.7
+   * - input min
+     - 16.7 less the 1.6 ns lag, with no credit for the buffers
+     - 15.1
+   * - output max
+     - 15.0 at the top pin, plus the 1.6 ns lag and the 0.3 ns of port buffers
+     - 17.0
+   * - output min
+     - the partition launches at least its pin's lag after the top pin
+     - 0.0
+
+Other ports
+-----------
+
+The scan ports take half the period of the mode's clock (4.1665 ns on clk_core in func, 20 ns on clk_scan in shift). In shift mode every port is on clk_scan with 20 ns in and 0 / 20 ns out, ``rst_n`` included. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, as at the top.
+
+Exceptions
+==========
+
+Every exception carries its reason in a comment beside it in the SDC. No path is declared false in full, and no multicycle path or clock group is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Exception
+     - Reason
+   * - top, func
+     - ``create_generated_clock clk_half`` on ``u_clock_gen.u_gate_half.u_cell/GCLK``
+     - the divided clock is made by a clock gate inside the design
+   * - top, func
+     - ``create_generated_clock clk_ring`` on ``u_clock_gen.u_gate_ring.u_cell/GCLK``
+     - the divided clock is made by a clock gate inside the design
+   * - top, func
+     - ``set_case_analysis 0`` on ``scan_mode``
+     - the root mux selects clk_core and the gates follow their enables
+   * - top and partition, func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - every scan flip-flop takes its functional input (in the partition, the history writer's clock gate also follows its enable)
+   * - top, shift
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - the root mux selects clk_scan and every clock gate is held open
+   * - top and partition, shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - every scan flip-flop takes its scan input (in the partition, the history writer's clock gate is also held open)
+   * - top, func
+     - ``set_max_delay 8.333 -ignore_clock_latency -from rst_n``
+     - asynchronous reset, released through the synchronizer; the bound keeps assertion within one clk_core period
+   * - top, shift
+     - ``set_max_delay 40 -ignore_clock_latency -from rst_n``
+     - asynchronous reset, passed straight to every register in scan mode; the bound keeps it within one clk_scan period
+   * - top, func
+     - ``set_false_path -hold -from rst_n``
+     - the release is resynchronized, so the asynchronous input has no hold check
+   * - top, shift
+     - ``set_false_path -hold -from rst_n``
+     - rst_n is held steady while the chains shift
+
+Use in the flow
+===============
+
+The layout flow reads the functional SDC before the clock tree, with ideal clocks, and again after it with the Tcl variable ``::clock_tree_built`` set to 1. Each file then propagates every clock. The partition's clk_core budgets call ``at_mean_arrival`` from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which gives ``-clock clk_core`` before the tree and adds the reference pin after it, so synthesis reads the file with that folder allowed. The partition's timing views are written one corner at a time from the functional SDC without its ``set_driving_cell`` line, because the top times its own drivers into the partition.
+
+In functional mode at the top, ``scan_out`` must reach its pin within 4.1665 ns of a clk_core edge, insertion included. A chain that ends on a partition register cannot meet this: a partition's sinks are clocked 3.2 ns after the pin, and ``u_ring0`` lies about 1.5 mm from the south edge. Each partition chain must therefore end on a top register placed beside its ``scan_out`` pin.

@@ -1,0 +1,57 @@
+include = "signoff/ring_conc.limits.toml"
+design = "designs/ring_conc.json"
+related_clocks = [["clk_core", "clk_ring"]]
+
+[files]
+synth = "build/ring_conc/synth.v"
+def = "build/ring_conc/final.def"
+gds = "build/ring_conc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_conc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_conc.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the record buffers of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# port budgets from the top's floorplan and clock plan (doc/constraints.rst)
+[[timing.port]]
+name = ["cw_rx_*", "ccw_rx_*", "cw_tx_*", "ccw_tx_*"]
+modes = ["func"]
+input_ns = [15.1, 16.7]
+output_ns = [0.0, 17.0]
+against = "pin"
+
+[[timing.port]]
+name = ["rst_n", "tb_*", "cmd_*", "res_*", "stat_*"]
+modes = ["func"]
+input_ns = [-0.2, 4.3]
+output_ns = [0.0, 4.4]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[22]", "res_data[30]", "res_data[31]"]
+reason = "bit 22 and bits 31:30 of the result word are zero; the top fills in the ring number"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,64 @@
+include = "signoff/vbc_hub.limits.toml"
+design = "designs/vbc_hub.json"
+
+[vars]
+# an early run before the partition is placed points this at views of its netlist
+ring_views = "build/ring_conc"
+
+[files]
+synth = "build/vbc_hub/synth.v"
+def = "build/vbc_hub/final.def"
+gds = "build/vbc_hub/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vbc_hub.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vbc_hub.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "ring_conc"
+lef = "build/ring_conc/ring_conc.lef"
+gds = "build/ring_conc/final.gds"
+lib = { slow = "$ring_views/ring_conc_slow.lib", typical = "$ring_views/ring_conc_typ.lib", fast = "$ring_views/ring_conc_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through the two-stage synchronizer in reset_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode reset_ctrl passes rst_n straight to every register so that no shifting register resets another, and rst_n is held high while the chains shift"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY or SLVERR, so bit 0 of each response is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register file decodes address bits 11:2"
+
+[[allow]]
+what = "unread_input"
+names = ["vc_cmd_data[32]", "vc_cmd_data[33]", "vc_cmd_data[34]", "vc_cmd_data[35]", "vc_cmd_data[36]", "vc_cmd_data[37]", "vc_cmd_data[38]", "vc_cmd_data[39]", "vc_cmd_data[40]", "vc_cmd_data[41]", "vc_cmd_data[42]", "vc_cmd_data[43]", "vc_cmd_data[44]", "vc_cmd_data[45]", "vc_cmd_data[46]", "vc_cmd_data[47]", "vc_cmd_data[48]", "vc_cmd_data[49]", "vc_cmd_data[50]", "vc_cmd_data[51]", "vc_cmd_data[52]", "vc_cmd_data[53]", "vc_cmd_data[54]"]
+reason = "bits 54:32 of a valve-controller command are ignored"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
