@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with the specification's uncertainties and 5% derates. Placed figures use ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+   * - R01
+     - ``f80f8ce``
+     - ring_conc
+     - synthesis, LANES 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 548,464 at LANES 1
+   * - R02
+     - ``f2cb3cd``
+     - ring_conc
+     - placement
+     - +0.612
+     - 0
+     - not run
+     - none (84% worst cell)
+     - not run
+     - 548,464 (synthesis)
+   * - R02
+     - ``f2cb3cd``
+     - vbc_hub
+     - placement
+     - -2.496
+     - -22.5
+     - not run
+     - 6.4% of die over 100%
+     - not run
+     - 538,213 (synthesis)
+   * - R02
+     - ``43acf2e``
+     - vbc_hub
+     - placement
+     - -2.559
+     - -22.08
+     - not run
+     - 2.8% of die over 100%
+     - not run
+     - 538,213 (synthesis)
