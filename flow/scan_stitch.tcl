@@ -1,0 +1,331 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set chain_count 4
+set chain_base [expr {$::level eq "vbc_hub" ? 16 : 0}]
+set lockup_master sg13g2_dllrq_1
+set port_buffer_master sg13g2_buf_2
+set enable_leaf_master sg13g2_buf_2
+set enable_trunk_master sg13g2_buf_4
+set enable_fanout 8
+
+# Domains are named by the port or the divider gate that their clock comes from.
+# Clock gates elsewhere belong to their master's domain.
+set ::scan_clock_sources {
+  *u_clock_gen.u_gate_core.* clk_core
+  *u_clock_gen.u_gate_half.* clk_half
+  *u_clock_gen.u_gate_ring.* clk_ring
+}
+
+proc scan_clock_domain {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven:[$net getName]"
+    }
+    set inst [$driver getInst]
+    foreach {pattern domain} $::scan_clock_sources {
+      if {[string match $pattern [$inst getName]]} {
+        return $domain
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return "unresolved:[[$iterm getInst] getName]"
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_place {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc scan_hilbert {x y} {
+  set distance 0
+  for {set step 32768} {$step > 0} {set step [expr {$step >> 1}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    set distance [expr {$distance + $step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {65535 - $x}]
+        set y [expr {65535 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $distance
+}
+
+# Groups of at most fanout points, split at the median of the longer side.
+proc scan_split {points fanout} {
+  if {[llength $points] <= $fanout} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [scan_split [lrange $sorted $half end] $fanout]]
+}
+
+# flops, their domains and synchronizer pairs
+set flops {}
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    dict set domain_of [$inst getName] [scan_clock_domain [$inst findITerm CLK]]
+  }
+}
+if {[llength $flops] < $chain_count} {
+  fail "scan stitch: only [llength $flops] scan flops"
+}
+foreach domain [lsort -unique [dict values $domain_of]] {
+  if {[lsearch -exact {clk_core clk_half clk_ring} $domain] < 0} {
+    fail "scan stitch: a clock of no known domain reaches the flops ($domain)"
+  }
+}
+
+# A synchronizer's first stage is kept in front of its second stage, so a cut between
+# chains never falls after it.
+set second_of [dict create]
+foreach inst $flops {
+  if {[regexp {^(.*)\.stage\$} [$inst getName] -> prefix]} {
+    set q_net [[$inst findITerm Q] getNet]
+    foreach load [$q_net getITerms] {
+      set next [$load getInst]
+      if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D" && [string first "$prefix.q\$" [$next getName]] == 0} {
+        dict set second_of [$inst getName] $next
+      }
+    }
+    if {![dict exists $second_of [$inst getName]]} {
+      fail "scan stitch: synchronizer stage [$inst getName] has no second stage"
+    }
+  }
+}
+set seconds [lmap inst [dict values $second_of] {$inst getName}]
+
+# order by location
+# Each domain follows a Hilbert curve over its own bounding square, which keeps
+# neighbours in the chain near each other in clusters and open space alike.
+set order {}
+foreach domain {clk_ring clk_half clk_core} {
+  set points {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[dict get $domain_of $name] eq $domain && [lsearch -exact $seconds $name] < 0} {
+      lappend points [concat [scan_center $inst] [list $inst]]
+    }
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set side [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0, [tcl::mathfunc::max {*}$ys] - $y0)}]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y inst
+    set grid_x [expr {int(($x - $x0) * 65535.0 / $side)}]
+    set grid_y [expr {int(($y - $y0) * 65535.0 / $side)}]
+    lappend keyed [list [scan_hilbert $grid_x $grid_y] $inst]
+  }
+  foreach item [lsort -integer -index 0 $keyed] {
+    set inst [lindex $item 1]
+    lappend order $inst
+    if {[dict exists $second_of [$inst getName]]} {
+      lappend order [dict get $second_of [$inst getName]]
+    }
+  }
+}
+
+# cut into chains of equal length
+set total [llength $order]
+set chains {}
+set start 0
+set cut 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set cut [expr {$cut + $total / $chain_count + ($k < $total % $chain_count ? 1 : 0)}]
+  set end [expr {$cut - 1}]
+  if {$k < $chain_count - 1 && [dict exists $second_of [[lindex $order $end] getName]]} {
+    incr end
+  }
+  lappend chains [lrange $order $start $end]
+  set start [expr {$end + 1}]
+}
+
+# stitch
+set report [open $::build_dir/scan_chains.txt w]
+puts $report "chain order instance clock cell"
+set lockups 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [expr {$chain_base + $k}]
+  set flops_in_chain [lindex $chains $k]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "scan stitch: ports of chain $chain are missing"
+  }
+  set previous NULL
+  set net [$scan_in getNet]
+  set position 0
+  foreach inst $flops_in_chain {
+    set domain [dict get $domain_of [$inst getName]]
+
+    # A lockup latch, open while the launching clock is low, gives the next
+    # domain half a shift cycle of hold.
+    if {$previous ne "NULL" && [dict get $domain_of [$previous getName]] ne $domain} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_${chain}_$lockups"]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_${chain}_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$lockups"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+      [$latch findITerm Q] connect $net
+      lassign [scan_center $previous] x y
+      scan_place $latch $x $y
+      scan_place $tie $x $y
+      puts $report "$chain $position [$latch getName] [dict get $domain_of [$previous getName]] $lockup_master"
+      incr position
+      incr lockups
+    }
+
+    [$inst findITerm SCD] connect $net
+    puts $report "$chain $position [$inst getName] $domain [[$inst getMaster] getName]"
+    incr position
+    set net [scan_output_net $inst Q]
+    set previous $inst
+  }
+
+  # The RTL ties scan_out low, and that driver gives way to the chain's end.
+  set port_net [$scan_out getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set in_use 0
+      set inputs {}
+      foreach other [$driver getITerms] {
+        if {[$other getNet] eq "NULL"} {
+          continue
+        }
+        if {[$other isOutputSignal]} {
+          set in_use 1
+        } elseif {[$other isInputSignal]} {
+          lappend inputs [$other getNet]
+        }
+      }
+      if {$in_use} {
+        continue
+      }
+      odb::dbInst_destroy $driver
+
+      # a tie cell left without loads goes too
+      foreach input $inputs {
+        set loads 0
+        set tie NULL
+        foreach other [$input getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tie [$other getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$tie ne "NULL" && $loads == 0 && [llength [$input getBTerms]] == 0} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $input
+        }
+      }
+    } elseif {[$iterm getNet] ne "NULL"} {
+      fail "scan stitch: scan_out\[$chain\] also feeds [[$iterm getInst] getName]"
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  lassign [scan_center $previous] x y
+  scan_place $buffer $x $y
+  puts "scan stitch: chain $chain, [llength $flops_in_chain] flops"
+}
+close $report
+
+# shift enable tree
+# Shift enable is held constant in the functional constraints, so repair leaves it
+# alone and the tree is built here by location.
+set points {}
+foreach inst $flops {
+  lappend points [concat [scan_center $inst] [list [$inst findITerm SCE]]]
+}
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set level_index 0
+while {1} {
+  set groups [scan_split $points $enable_fanout]
+  set master [expr {$level_index == 0 ? $enable_leaf_master : $enable_trunk_master}]
+  set next_points {}
+  set index 0
+  foreach group $groups {
+    set name "scan_enable_${level_index}_$index"
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point x y iterm
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    scan_place $buffer $x $y
+    lappend next_points [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  incr level_index
+  if {[llength $next_points] == 1} {
+    [lindex $next_points 0 2] connect $scan_en_net
+    break
+  }
+  set points $next_points
+}
+puts "scan stitch: $lockups lockup latches, shift enable tree of $level_index levels"
