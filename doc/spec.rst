@@ -215,3 +215,45 @@ Record buffers
 --------------
 
 Buffer 0 is ``u_rec0_even`` and ``u_rec0_odd``, buffer 1 ``u_rec1_even`` and ``u_rec1_odd``. Submodule m is at address m / 2 of the even or odd SRAM by bit 0 of m. A buffer keeps a 512-bit map of the submodules written since its strobe and its own statistics, and both swap with it. ``vc_port`` reads both SRAMs of a buffer at one address per beat and substitutes the missing word for each submodule whose map bit is clear.
+
+Pipelines
+=========
+
+Slot to history
+---------------
+
+A slot's last ring word is sampled by the input register of ``ring_rx`` at clk_ring edge E. The slot's fields, CRC verdict and sample time are registered at E+1, and ``break_locator`` flips the take toggle of the selected direction at E+2, eight clk_core cycles after E. ``hist_writer`` sees the flip at the next clk_core edge and writes the bank at most three edges later: a write waits for at most two lane reads, and two writes for one bank in one ring cycle are taken one after the other. The longest path from E to the bank write is therefore 12 clk_core cycles, three ring cycles, against the limit of five. An assertion in ``hist_writer`` holds every write to three clk_core edges after its flip is seen.
+
+The strobe reaches ``hist_writer`` one clk_core cycle after the partition's port register, and the snapshot of every submodule's write position and count is taken at that edge. The sample count of a write is updated two cycles after the write, so a write in the strobe's own clk_core cycle is never counted.
+
+Interpolation lane
+------------------
+
+Each lane issues one submodule every two clk_core cycles. Its pipeline has a fixed latency of 11 cycles from the first read grant to its result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1, 2
+     - reads of the newest and the previous sample (one bank, two cycles)
+   * - 3
+     - read data registered at the SRAM's output
+   * - 4
+     - voltage difference, sample spacing and distance to the instant
+   * - 5 to 8
+     - restoring division, four quotient bits a stage
+   * - 9
+     - partial products of the signed correction
+   * - 10
+     - rounded correction
+   * - 11
+     - sum, clamp and result word
+
+The result then passes the partition's output queue and port register, two more cycles. With one lane a partition delivers its 128 results between 15 and 271 clk_core cycles after the strobe at its port.
+
+Record window
+-------------
+
+The strobe's clk_core cycle is cycle 0 of a record. ``rec_buffer`` takes results in cycles 1 to 299 and writes each to its SRAM two cycles after it is taken, one even and one odd write a cycle. A record is closed by its 512th write, or at the end of cycle 299, when its fill cycles read 300. Four partitions at one lane each offer two results a cycle together, which matches the two writes a cycle, so the window is set by the lane: the testbench's workload measures 275 cycles.
