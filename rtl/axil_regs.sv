@@ -174,32 +174,40 @@ module axil_regs (
   end
 
   // read of the values held in clk_core
-  // The address is stable from the AR handshake, so this word is ready for the next clk_half edge.
-  logic [3:0] ring_offset;
-  logic [1:0] ring;
+  // Each ring's word is selected and registered at the clk_core edge inside the clk_half read
+  // cycle, close to its partition, and the ring is chosen on the way to axi_rdata. That splits
+  // the path across the partitions' status pins into two clk_core periods.
+  logic [3:0]       ring_offset;
+  logic [1:0]       ring;
+  logic [3:0][31:0] ring_word;
+  logic [31:0]      core_word;
 
   assign ring_offset = read_index[3:0] - ADDR_RING_FIRST[3:0];
   assign ring = ring_offset[3:2];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      core_read <= 32'd0;
-    end else if (read_index >= ADDR_RING_FIRST) begin
-      case (ring_offset[1:0])
-        2'd0: core_read <= {stat_crc_ccw[ring], stat_crc_cw[ring]};
-        2'd1: core_read <= {stat_hop_ccw[ring], stat_hop_cw[ring]};
-        2'd2: core_read <= {stat_lost_ccw[ring], stat_lost_cw[ring], 8'd0, stat_break[ring]};
-        default: core_read <= {stat_cmd_sent[ring], cmd_dropped[ring]};
-      endcase
+      ring_word <= '0;
+      core_word <= 32'd0;
     end else begin
+      for (int n = 0; n < 4; n++) begin
+        case (ring_offset[1:0])
+          2'd0: ring_word[n] <= {stat_crc_ccw[n], stat_crc_cw[n]};
+          2'd1: ring_word[n] <= {stat_hop_ccw[n], stat_hop_cw[n]};
+          2'd2: ring_word[n] <= {stat_lost_ccw[n], stat_lost_cw[n], 8'd0, stat_break[n]};
+          default: ring_word[n] <= {stat_cmd_sent[n], cmd_dropped[n]};
+        endcase
+      end
       case (read_index)
-        ADDR_TIME: core_read <= ring_time;
-        ADDR_STATUS: core_read <= {29'd0, buffer_full, oneshot_armed};
-        ADDR_DROPS: core_read <= {strobes_suppressed, record_drops};
-        default: core_read <= 32'd0;
+        ADDR_TIME: core_word <= ring_time;
+        ADDR_STATUS: core_word <= {29'd0, buffer_full, oneshot_armed};
+        ADDR_DROPS: core_word <= {strobes_suppressed, record_drops};
+        default: core_word <= 32'd0;
       endcase
     end
   end
+
+  assign core_read = (read_index >= ADDR_RING_FIRST) ? ring_word[ring] : core_word;
 
   // local read
   always_comb begin
