@@ -54,5 +54,8 @@ set_output_delay {*}$outside -max 4.4 $core_outputs
 # scan ports
 set scan_inputs [get_ports {scan_in scan_mode scan_en}]
 set_input_delay -clock clk_core [expr {$core_period / 2}] $scan_inputs
-set_output_delay -clock clk_core -min 0.0 [get_ports scan_out]
-set_output_delay -clock clk_core -max [expr {$core_period / 2}] [get_ports scan_out]
+# Every chain ends on its clk_ring segment, so scan_out is launched by clk_ring and timed
+# against it.
+set_output_delay -clock clk_ring -min 0.0 [get_ports scan_out]
+# Against clk_ring the budget is half its period, the rule for ports without one of their own.
+set_output_delay -clock clk_ring -max [expr {$ring_period / 2}] [get_ports scan_out]

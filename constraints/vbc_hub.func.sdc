@@ -80,5 +80,26 @@ set_output_delay -clock clk_core -add_delay -max 3.5 $phase_outputs
 # clk_scan reaches only the unselected input of the root mux here, and takes the scan budget.
 set scan_inputs [get_ports {clk_scan scan_in scan_mode scan_en}]
 set_input_delay -clock clk_core [expr {$core_period / 2}] $scan_inputs
-set_output_delay -clock clk_core -min 0.0 [get_ports scan_out]
-set_output_delay -clock clk_core -max [expr {$core_period / 2}] [get_ports scan_out]
+set partition_scan_outputs {}
+set top_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain < 16} {
+    lappend partition_scan_outputs "scan_out\[$chain\]"
+  } else {
+    lappend top_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set half_period [expr {2 * $core_period}]
+set ring_period [expr {4 * $core_period}]
+# Chains 0 to 15 end on the partitions' clk_ring segments, so their scan_out bits are
+# timed against clk_ring.
+set_output_delay -clock clk_ring -min 0.0 [get_ports $partition_scan_outputs]
+# Half the clk_ring period, the rule for ports without one of their own, lets these bits
+# cross the top from a partition sink at 3.2 ns.
+set_output_delay -clock clk_ring -max [expr {$ring_period / 2}] [get_ports $partition_scan_outputs]
+# The top's own chains end on clk_half flops, so their scan_out bits are timed against
+# clk_half.
+set_output_delay -clock clk_half -min 0.0 [get_ports $top_scan_outputs]
+# Chain 19 ends on the ring_phase register behind its clk_half segment. Its bit is held to
+# half the clk_half period all the same, which is tighter than half the clk_ring period.
+set_output_delay -clock clk_half -max [expr {$half_period / 2}] [get_ports $top_scan_outputs]

@@ -117,10 +117,20 @@ Every top-level budget is taken against an ideal division of clk_core at the ``c
      - 8.3
      - 0 / 8.3
    * - Test, func
-     - ``scan_in``, ``scan_mode``, ``scan_en``, ``clk_scan`` in, ``scan_out`` out
+     - ``scan_in``, ``scan_mode``, ``scan_en``, ``clk_scan`` in
      - clk_core
      - 4.1665
-     - 0 / 4.1665
+     -
+   * - Partition chains, func
+     - ``scan_out[15:0]`` out
+     - clk_ring
+     -
+     - 0 / 16.666
+   * - Top chains, func
+     - ``scan_out[19:16]`` out
+     - clk_half
+     -
+     - 0 / 8.333
    * - All ports, shift
      - every port but ``clk_scan`` and ``rst_n``
      - clk_scan
@@ -235,7 +245,7 @@ The ring ports pass the top in buffers alone, so the partition carries the top's
 Other ports
 -----------
 
-The scan ports take half the period of the mode's clock (4.1665 ns on clk_core in func, 20 ns on clk_scan in shift). In shift mode every port is on clk_scan with 20 ns in and 0 / 20 ns out, ``rst_n`` included. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, as at the top.
+The scan inputs take half the period of the mode's clock (4.1665 ns on clk_core in func, 20 ns on clk_scan in shift). In func, ``scan_out`` is timed against clk_ring with 0 / 16.666 ns, because every chain ends on clk_ring registers. In shift mode every port is on clk_scan with 20 ns in and 0 / 20 ns out, ``rst_n`` included. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, as at the top.
 
 Exceptions
 ==========
@@ -284,4 +294,7 @@ Use in the flow
 
 The layout flow reads the functional SDC before the clock tree, with ideal clocks, and again after it with the Tcl variable ``::clock_tree_built`` set to 1. Each file then propagates every clock. The partition's clk_core budgets call ``at_mean_arrival`` from the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which gives ``-clock clk_core`` before the tree and adds the reference pin after it, so synthesis reads the file with that folder allowed. The partition's timing views are written one corner at a time from the functional SDC without its ``set_driving_cell`` line, because the top times its own drivers into the partition.
 
-In functional mode at the top, ``scan_out`` must reach its pin within 4.1665 ns of a clk_core edge, insertion included. A chain that ends on a partition register cannot meet this: a partition's sinks are clocked 3.2 ns after the pin, and ``u_ring0`` lies about 1.5 mm from the south edge. Each partition chain must therefore end on a top register placed beside its ``scan_out`` pin.
+Scan chains
+-----------
+
+In functional mode each ``scan_out`` is timed against the clock of the register that launches it, with half that clock's period. The chains are therefore stitched from the fastest clock to the slowest. In the partition each of the four chains holds a clk_core segment, a lockup latch and a clk_ring segment. At the top each chain holds a clk_core segment, a lockup latch and a clk_half segment, and chain 19 ends on the one clk_ring register (``ring_phase``) behind a second lockup latch. ``scan_out[19]`` is timed against clk_half with the other top chains, which is the tighter check. The partition chains cannot reach their pins within half a clk_core period, because a partition's sinks are clocked 3.2 ns after the ``clk_core`` pin and ``u_ring0`` lies about 1.5 mm from the south edge. ``scan_in`` stays on clk_core, since the first register of every chain is a clk_core register.

@@ -65,6 +65,19 @@ proc scan_output_net {inst pin} {
   return $net
 }
 
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc scan_pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc scan_place {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -143,8 +156,10 @@ set seconds [lmap inst [dict values $second_of] {$inst getName}]
 # order by location
 # Each domain follows a Hilbert curve over its own bounding square, which keeps
 # neighbours in the chain near each other in clusters and open space alike.
-set order {}
-foreach domain {clk_ring clk_half clk_core} {
+# A synchronizer pair is one unit, so no cut falls between its stages.
+set domain_order {clk_core clk_half clk_ring}
+set units_of [dict create]
+foreach domain $domain_order {
   set points {}
   foreach inst $flops {
     set name [$inst getName]
@@ -152,6 +167,7 @@ foreach domain {clk_ring clk_half clk_core} {
       lappend points [concat [scan_center $inst] [list $inst]]
     }
   }
+  dict set units_of $domain {}
   if {[llength $points] == 0} {
     continue
   }
@@ -167,28 +183,97 @@ foreach domain {clk_ring clk_half clk_core} {
     set grid_y [expr {int(($y - $y0) * 65535.0 / $side)}]
     lappend keyed [list [scan_hilbert $grid_x $grid_y] $inst]
   }
+  set units {}
   foreach item [lsort -integer -index 0 $keyed] {
     set inst [lindex $item 1]
-    lappend order $inst
     if {[dict exists $second_of [$inst getName]]} {
-      lappend order [dict get $second_of [$inst getName]]
+      lappend units [list $inst [dict get $second_of [$inst getName]]]
+    } else {
+      lappend units [list $inst]
     }
+  }
+  dict set units_of $domain $units
+}
+
+# share each domain out over the chains
+# Chains run from the fastest clock to the slowest, so scan_out is launched by a
+# slow clock whose period leaves it time to reach the pin in functional mode. Each
+# flop of a domain goes to the chain that is shortest so far, which splits a domain
+# evenly and puts a domain of fewer flops than chains (the top's ring_phase
+# register) at the end of the shortest chain.
+set lengths [lrepeat $chain_count 0]
+set segments [lrepeat $chain_count {}]
+foreach domain $domain_order {
+  set units [dict get $units_of $domain]
+  set count 0
+  foreach unit $units {
+    incr count [llength $unit]
+  }
+  set shares [lrepeat $chain_count 0]
+  for {set n 0} {$n < $count} {incr n} {
+    set shortest 0
+    for {set k 1} {$k < $chain_count} {incr k} {
+      if {[lindex $lengths $k] + [lindex $shares $k] < [lindex $lengths $shortest] + [lindex $shares $shortest]} {
+        set shortest $k
+      }
+    }
+    lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+  }
+
+  # contiguous pieces of the curve, a pair that straddles a cut going to the earlier piece
+  set pieces [dict create]
+  set k 0
+  set cut [lindex $shares 0]
+  set taken 0
+  foreach unit $units {
+    while {$k < $chain_count - 1 && $taken >= $cut} {
+      incr k
+      set cut [expr {$cut + [lindex $shares $k]}]
+    }
+    dict lappend pieces $k $unit
+    incr taken [llength $unit]
+  }
+  for {set k 0} {$k < $chain_count} {incr k} {
+    if {![dict exists $pieces $k]} {
+      continue
+    }
+    set piece [dict get $pieces $k]
+    set flop_count [llength [concat {*}$piece]]
+    lset lengths $k [expr {[lindex $lengths $k] + $flop_count}]
+    lset segments $k [concat [lindex $segments $k] [list $piece]]
   }
 }
 
-# cut into chains of equal length
-set total [llength $order]
+# A segment may run either way along its piece of the curve. The first starts at
+# the end nearer scan_in and each later one at the end nearer the previous flop,
+# but the last ends nearer scan_out, which it drives.
 set chains {}
-set start 0
-set cut 0
 for {set k 0} {$k < $chain_count} {incr k} {
-  set cut [expr {$cut + $total / $chain_count + ($k < $total % $chain_count ? 1 : 0)}]
-  set end [expr {$cut - 1}]
-  if {$k < $chain_count - 1 && [dict exists $second_of [[lindex $order $end] getName]]} {
-    incr end
+  set chain [expr {$chain_base + $k}]
+  set chain_segments [lindex $segments $k]
+  set last_segment [expr {[llength $chain_segments] - 1}]
+  set reach [scan_pin_center "scan_in\[$chain\]"]
+  set order {}
+  for {set index 0} {$index <= $last_segment} {incr index} {
+    set piece [lindex $chain_segments $index]
+    set head [scan_center [lindex $piece 0 0]]
+    set tail [scan_center [lindex $piece end end]]
+    if {$index == $last_segment && $index > 0} {
+      set out [scan_pin_center "scan_out\[$chain\]"]
+      set flip [expr {[llength $out] == 2 && [scan_distance $head $out] < [scan_distance $tail $out]}]
+    } else {
+      set flip [expr {[llength $reach] == 2 && [scan_distance $tail $reach] < [scan_distance $head $reach]}]
+    }
+    if {$flip} {
+      set piece [lreverse $piece]
+    }
+    set order [concat $order {*}$piece]
+    set reach [scan_center [lindex $order end]]
   }
-  lappend chains [lrange $order $start $end]
-  set start [expr {$end + 1}]
+  if {[dict exists $second_of [[lindex $order end] getName]]} {
+    fail "scan stitch: chain $chain ends on synchronizer stage [[lindex $order end] getName]"
+  }
+  lappend chains $order
 }
 
 # stitch
@@ -213,13 +298,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
     # domain half a shift cycle of hold.
     if {$previous ne "NULL" && [dict get $domain_of [$previous getName]] ne $domain} {
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_${chain}_$lockups"]
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_${chain}_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${chain}_$lockups"]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_tie_${chain}_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_tie_high_${chain}_$lockups"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_$lockups"]
+      set net [odb::dbNet_create $block "scan_lockup_q_${chain}_$lockups"]
       [$latch findITerm Q] connect $net
       lassign [scan_center $previous] x y
       scan_place $latch $x $y
@@ -304,7 +389,7 @@ while {1} {
   set index 0
   foreach group $groups {
     set name "scan_enable_${level_index}_$index"
-    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm X] connect $net
     set sum_x 0

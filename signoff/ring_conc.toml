@@ -50,6 +50,11 @@ what = "constant_output"
 names = ["res_data[22]", "res_data[30]", "res_data[31]"]
 reason = "bit 22 and bits 31:30 of the result word are zero; the top fills in the ring number"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, open while the launching clock is low, to give the next domain half a shift cycle of hold"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]

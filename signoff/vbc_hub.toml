@@ -57,6 +57,11 @@ what = "unread_input"
 names = ["vc_cmd_data[32]", "vc_cmd_data[33]", "vc_cmd_data[34]", "vc_cmd_data[35]", "vc_cmd_data[36]", "vc_cmd_data[37]", "vc_cmd_data[38]", "vc_cmd_data[39]", "vc_cmd_data[40]", "vc_cmd_data[41]", "vc_cmd_data[42]", "vc_cmd_data[43]", "vc_cmd_data[44]", "vc_cmd_data[45]", "vc_cmd_data[46]", "vc_cmd_data[47]", "vc_cmd_data[48]", "vc_cmd_data[49]", "vc_cmd_data[50]", "vc_cmd_data[51]", "vc_cmd_data[52]", "vc_cmd_data[53]", "vc_cmd_data[54]"]
 reason = "bits 54:32 of a valve-controller command are ignored"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, open while the launching clock is low, to give the next domain half a shift cycle of hold"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
