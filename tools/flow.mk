@@ -27,3 +27,86 @@ endef
 define run_picture
 	$(VIEWER) flow/picture.py $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).lefs $(BUILD)/$(1)/$(2).png
 endef
+
+# scan, reset and floorplan checks
+# They read the placed layouts in $(BUILD) and never start the flow themselves.
+# The -broken targets must see their check fail on a deliberately damaged input.
+saved_default_goal := $(.DEFAULT_GOAL)
+SIMULATOR ?= poppy
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 3
+
+.PHONY: scan-checks scan-shift-ring_conc scan-shift-vbc_hub reset-known floorplan-check-ring_conc floorplan-check-vbc_hub
+.PHONY: scan-checks-broken scan-shift-broken reset-known-broken floorplan-check-broken
+
+scan-checks: floorplan-check-ring_conc floorplan-check-vbc_hub scan-shift-ring_conc scan-shift-vbc_hub reset-known
+
+scan-shift-ring_conc:
+	python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/place.def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	  --work $(CHECK_DIR)/scan_shift_ring_conc --jobs $(CHECK_THREADS)
+
+scan-shift-vbc_hub:
+	python3 scripts/scan_shift.py --def $(BUILD)/vbc_hub/place.def --chains $(BUILD)/vbc_hub/scan_chains.txt \
+	  --block ring_conc=$(BUILD)/ring_conc/place.def:$(BUILD)/ring_conc/scan_chains.txt \
+	  --work $(CHECK_DIR)/scan_shift_vbc_hub --jobs $(CHECK_THREADS)
+
+reset-known:
+	python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/synth.v --netlist $(BUILD)/ring_conc/synth.v \
+	  --work $(CHECK_DIR)/reset_known --simulator "$(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)"
+
+floorplan-check-ring_conc:
+	python3 scripts/check_floorplan.py ring_conc $(BUILD)/ring_conc/place.def
+
+floorplan-check-vbc_hub:
+	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub/place.def
+
+scan-checks-broken: scan-shift-broken reset-known-broken floorplan-check-broken
+
+scan-shift-broken:
+	! python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/place.def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	  --work $(CHECK_DIR)/scan_shift_broken --jobs $(CHECK_THREADS) --break 2:100
+
+reset-known-broken:
+	! python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/synth.v --netlist $(BUILD)/ring_conc/synth.v \
+	  --work $(CHECK_DIR)/reset_known_broken --break-reset vc_phase \
+	  --simulator "$(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)"
+
+floorplan-check-broken:
+	@mkdir -p $(CHECK_DIR)/floorplan_broken
+	for level in ring_conc vbc_hub; do \
+	  python3 tests/cases/floorplan_bad/edit_def.py $(BUILD)/$$level/place.def $(CHECK_DIR)/floorplan_broken/$$level.def || exit 1; \
+	  ! python3 scripts/check_floorplan.py $$level $(CHECK_DIR)/floorplan_broken/$$level.def \
+	    --floorplan $(BUILD)/$$level/floorplan.def --chains $(BUILD)/$$level/scan_chains.txt || exit 1; \
+	done
+
+.DEFAULT_GOAL := $(saved_default_goal)
+
+# $(1) level
+define run_gds
+	@echo "gds $(1)"
+	@$(VIEWER) flow/gds.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.lefs $(BUILD)/$(1)/final.layouts \
+	  $(LAYER_MAP) $(1) $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+
+# clock and layout measurements
+# Each session reads one level's netlist and parasitics at one corner and mode.
+MEASURE_THREADS ?= 3
+
+# $(1) layout, $(2) SPEF
+define run_extraction
+	@mkdir -p $(dir $(2))
+	LAYOUT=$(1) OUTPUT=$(2) $(PNR) -threads $(MEASURE_THREADS) -exit scripts/extract_parasitics.tcl \
+	  > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
+endef
+
+# $(1) level, $(2) mode, $(3) corner, $(4) script, $(5) output, $(6) more environment
+measure_command = mkdir -p $(dir $(5)) && LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$(5) \
+	  PARTITION_NETLIST=$(NETLIST_ring_conc) PARTITION_SPEF=$(SPEF_ring_conc_$(3)) \
+	  TOP_NETLIST=$(NETLIST_vbc_hub) TOP_SPEF=$(SPEF_vbc_hub_$(3)) $(6) \
+	  $(PNR) -threads $(MEASURE_THREADS) -exit scripts/$(4).tcl > $(5:.tsv=.log) 2>&1
+
+define run_measure
+	@$(call measure_command,$(1),$(2),$(3),$(4),$(5),$(6)) \
+	  || { grep -E "FAIL|ERROR|over the limit" $(5:.tsv=.log) | head -20; exit 1; }
+	@grep -E "^$(4): " $(5:.tsv=.log)
+endef
