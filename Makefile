@@ -11,15 +11,15 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl
 HOOKS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 PARTITION_VIEWS := $(BUILD)/ring_conc/ring_conc.lef \
   $(BUILD)/ring_conc/ring_conc_slow.lib $(BUILD)/ring_conc/ring_conc_typ.lib $(BUILD)/ring_conc/ring_conc_fast.lib
+LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: all synth-ring_conc place-ring_conc abstract-ring_conc synth-vbc_hub place-vbc_hub clean FORCE
+LEVELS := ring_conc vbc_hub
+STAGES := synth place cts route gds
+.PHONY: all $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-ring_conc abstract-ring_conc clean FORCE
 all: place-vbc_hub
 
-synth-ring_conc: $(BUILD)/ring_conc/synth.v
-place-ring_conc: $(BUILD)/ring_conc/place.odb $(BUILD)/ring_conc/place.png
-abstract-ring_conc: $(PARTITION_VIEWS)
-synth-vbc_hub: $(BUILD)/vbc_hub/synth.v
-place-vbc_hub: $(BUILD)/vbc_hub/place.odb $(BUILD)/vbc_hub/place.png
+views-ring_conc: $(PARTITION_VIEWS)
+abstract-ring_conc: views-ring_conc
 
 # A stage runs again only when the md5 of its inputs changes. Each stamp is
 # rewritten only then, so a file that is touched but not changed starts nothing.
@@ -32,10 +32,19 @@ endef
 
 # $(1) level
 define level_rules
+synth-$(1): $(BUILD)/$(1)/synth.v
+place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/place.png
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+
 $(eval $(call content_stamp,$(1),synth,$(RTL) $(SDC_$(1)) tools/synth.tcl flow/settings.tcl flow/$(1).tcl))
 $(eval $(call content_stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(1).tcl $(HOOKS) $(EXTRA_$(1))))
 $(eval $(call content_stamp,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/pdn.tcl $(EXTRA_$(1))))
 $(eval $(call content_stamp,$(1),place,$(BUILD)/$(1)/pdn.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/place.tcl flow/report.tcl $(HOOKS) $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/cts.tcl flow/summary.tcl $(wildcard flow/cts_$(1).tcl) $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),route,$(BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/route.tcl flow/summary.tcl $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),finish,$(BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(1).tcl flow/finish.tcl $(EXTRA_$(1))))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	$$(call run_synthesis,$(1))
@@ -47,13 +56,24 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.md5
 	$$(call run_layout,$(1),place,place)
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/picture.py
 	$$(call run_picture,$(1),place)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
+	$$(call run_layout,$(1),cts,cts)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5
+	$$(call run_layout,$(1),route,route)
+$(BUILD)/$(1)/finish.odb: $(BUILD)/$(1)/finish.md5
+	$$(call run_layout,$(1),finish,finish)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/finish.odb flow/gds.py $(LAYOUTS_$(1))
+	$$(call run_gds,$(1))
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/finish.odb flow/picture.py
+	$$(call run_picture,$(1),final)
 endef
 
 EXTRA_vbc_hub := $(PARTITION_VIEWS)
-$(foreach level,ring_conc vbc_hub,$(eval $(call level_rules,$(level))))
+LAYOUTS_vbc_hub := $(BUILD)/ring_conc/final.gds
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one session a corner
-$(eval $(call content_stamp,ring_conc,abstract,$(BUILD)/ring_conc/place.odb $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/abstract.tcl))
+# partition views for the top from the routed partition, one session a corner
+$(eval $(call content_stamp,ring_conc,abstract,$(BUILD)/ring_conc/finish.odb $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/abstract.tcl))
 $(BUILD)/ring_conc/ring_conc.lef: $(BUILD)/ring_conc/abstract.md5
 	$(call run_layout,ring_conc,abstract,abstract_lef,VIEW=lef)
 $(BUILD)/ring_conc/ring_conc_%.lib: $(BUILD)/ring_conc/abstract.md5
@@ -87,3 +107,81 @@ $(BUILD)/ring_conc/place_swapped.v: $(BUILD)/ring_conc/place.v scripts/swap_pins
 	python3 scripts/swap_pins.py $< $@
 equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
 	$(call run_equivalence,ring_conc,$<,equiv_$(basename $(notdir $<)),different)
+
+# clock tree, clock slew and TopMetal2 measurements
+# These cover targets that the sign-off command leaves to the project. The flat targets
+# read both levels' final netlists with parasitics extracted here from each final layout.
+# SPEF_<level>_<corner> can name other parasitics. Further measurements go in this block.
+MEASURE ?= $(BUILD)/measure
+REPORTS ?= $(BUILD)/reports
+NETLIST_ring_conc ?= $(BUILD)/ring_conc/final.v
+NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/final.v
+LAYOUT_ring_conc ?= $(BUILD)/ring_conc/final.def
+LAYOUT_vbc_hub ?= $(BUILD)/vbc_hub/final.def
+GDS_vbc_hub ?= $(BUILD)/vbc_hub/final.gds
+MEASURE_MODES := func shift
+MEASURE_CORNERS := slow fast
+
+$(foreach level,ring_conc vbc_hub,$(foreach corner,$(MEASURE_CORNERS),\
+  $(eval SPEF_$(level)_$(corner) ?= $(MEASURE)/$(level)/parasitics.spef)))
+
+$(foreach level,ring_conc vbc_hub,$(eval $(MEASURE)/$(level)/parasitics.spef: $(LAYOUT_$(level)) \
+  scripts/extract_parasitics.tcl ; $$(call run_extraction,$(LAYOUT_$(level)),$$@)))
+
+# $(1) level, $(2) script
+define measure_sessions
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(eval $(call measure_session,$(1),$(2),$(mode),$(corner)))))
+endef
+
+# $(1) level, $(2) script, $(3) mode, $(4) corner
+define measure_session
+$(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl constraints/$(1).$(3).sdc \
+    $(NETLIST_ring_conc) $(SPEF_ring_conc_$(4)) $(if $(filter vbc_hub,$(1)),$(NETLIST_vbc_hub) $(SPEF_vbc_hub_$(4)))
+	$$(call run_measure,$(1),$(3),$(4),$(2),$$@)
+$(1)_$(2)_sessions += $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv
+endef
+
+$(foreach level,ring_conc vbc_hub,$(foreach script,clock_report clock_slew,$(eval $(call measure_sessions,$(level),$(script)))))
+
+.PHONY: check-clocks check-clocks-ring_conc report-crossings check-slew check-slew-ring_conc check-tm2
+.PHONY: measure-checks measure-checks-broken check-clocks-broken check-slew-broken check-tm2-broken
+
+measure-checks: check-clocks check-slew check-tm2
+
+check-clocks: $(vbc_hub_clock_report_sessions)
+	python3 scripts/clock_report.py vbc_hub $(MEASURE)/clock_report $(REPORTS)
+
+check-clocks-ring_conc: $(ring_conc_clock_report_sessions)
+	python3 scripts/clock_report.py ring_conc $(MEASURE)/clock_report $(REPORTS)
+
+report-crossings: $(vbc_hub_clock_report_sessions)
+	python3 scripts/clock_report.py vbc_hub $(MEASURE)/clock_report $(REPORTS) --report-only
+
+check-slew: $(vbc_hub_clock_slew_sessions)
+check-slew-ring_conc: $(ring_conc_clock_slew_sessions)
+
+check-tm2:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_vbc_hub) --report $(REPORTS)/tm2_spacing.txt
+
+# each check must fail on its damaged input
+measure-checks-broken: check-clocks-broken check-slew-broken check-tm2-broken
+
+check-clocks-broken: $(ring_conc_clock_report_sessions)
+	@mkdir -p $(MEASURE)/broken/clock_report
+	python3 tests/cases/clock_skew_bad/edit_spef.py $(SPEF_ring_conc_slow) $(MEASURE)/broken/slow.spef
+	$(call run_measure,ring_conc,func,slow,clock_report,$(MEASURE)/broken/clock_report/ring_conc_func_slow.tsv,\
+	  PARTITION_SPEF=$(MEASURE)/broken/slow.spef)
+	cp $(filter-out %_func_slow.tsv,$^) $(MEASURE)/broken/clock_report/
+	! python3 scripts/clock_report.py ring_conc $(MEASURE)/broken/clock_report $(MEASURE)/broken/reports
+	head -n -1 $(MEASURE)/clock_report/ring_conc_shift_fast.tsv > $(MEASURE)/broken/clock_report/ring_conc_shift_fast.tsv
+	! python3 scripts/clock_report.py ring_conc $(MEASURE)/broken/clock_report $(MEASURE)/broken/reports
+
+check-slew-broken: $(NETLIST_ring_conc) $(SPEF_ring_conc_slow)
+	! { $(call measure_command,ring_conc,func,slow,clock_slew,$(MEASURE)/broken/clock_slew/ring_conc_func_slow.tsv,\
+	  MEASURE_SDC=tests/cases/clock_slew_bad/tight_clock_slew.sdc); }
+	grep -E "^clock_slew: " $(MEASURE)/broken/clock_slew/ring_conc_func_slow.log | tail -4
+
+check-tm2-broken:
+	@mkdir -p $(MEASURE)/broken
+	$(PYTHON_EXE) tests/cases/tm2_spacing_bad/make_gds.py $(MEASURE)/broken/tm2_pair.gds
+	! $(PYTHON_EXE) scripts/tm2_spacing.py $(MEASURE)/broken/tm2_pair.gds

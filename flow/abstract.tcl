@@ -13,7 +13,10 @@ puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $handle
 set ::env(SDC) $model_sdc
 
-set stage_input place
+# Each timing view is written in a session with its own corner alone, since with several
+# loaded every view would take the slow corner's clock-to-output.
+set stage_input finish
+set ::clock_tree_built 1
 if {$view ne "lef"} {
   set corner_override $view
 }
@@ -22,6 +25,6 @@ source [file join [file dirname [info script]] open.tcl]
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 } else {
-  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
   write_timing_model -library_name ${top}_$view $build_dir/${top}_$view.lib
 }

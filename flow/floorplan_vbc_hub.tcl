@@ -1,4 +1,4 @@
-set column_x0 [snap [expr {$core_x1 - $column_width}] $core_x0 $site_width]
+set column_x0 [expr {$core_x0 + $west_strip + $partition_width}]
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 
 # partitions, ring 0 at the north
@@ -42,38 +42,50 @@ foreach row [$block getRows] {
   }
 }
 
-# Record buffers stand against the east edge above the keep-out. Each buffer's even
-# and odd SRAM face each other across a pin channel, MX below and R0 above.
+# Record buffers stand in one stack against the east edge above the keep-out, each
+# turned so that its pin edge faces west into the column. Facing pairs across a narrow
+# channel had left every pin of two SRAMs to one channel's tracks. The even SRAMs sit
+# below the odd ones, so each write-data bus serves two neighbours.
 set records {}
 foreach inst [macro_instances] {
+  set name [$inst getName]
   if {[string match $record_master [[$inst getMaster] getName]]} {
-    lappend records [$inst getName]
+    lappend records [list [string match *odd* $name] $name]
   }
 }
-set y [snap [expr {$keepout_y1 + $macro_halo + $row_height / 2}] $core_y0 $row_height]
-set index 0
-foreach name [lsort -dictionary $records] {
+set y [snap [expr {$keepout_y1 + $macro_halo}] $core_y0 $row_height]
+foreach record [lsort -integer -index 0 [lsort -index 1 $records]] {
+  set name [lindex $record 1]
   set master [[$block findInst $name] getMaster]
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
-  set x [snap [expr {$core_x1 - $width - $site_width / 2}] $core_x0 $site_width]
-  if {$index % 2 == 0} {
-    place_macro -macro_name $name -location [list $x $y] -orientation MX -exact
-    set y [expr {$y + $height + $record_pin_channel}]
-  } else {
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-    set y [expr {$y + $height + $record_gap}]
-  }
-  incr index
+  set width [expr {[$master getHeight] / double($dbu)}]
+  set height [expr {[$master getWidth] / double($dbu)}]
+  set x [expr {$core_x0 + floor(($core_x1 - $width - $core_x0) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $record_orientation -exact
+  set y [snap [expr {$y + $height + $record_gap}] $core_y0 $row_height]
+}
+set record_top [expr {$y - $record_gap}]
+if {$record_top > $core_y1} {
+  fail [format "record SRAM stack reaches %.2f um, above the core at %.2f um" $record_top $core_y1]
+}
+
+# The placer would fill the plain channels between partitions, whose cells then reach
+# the column only through the channel mouths, so the channels get soft blockages.
+set partition_x0 [expr {$core_x0 + $west_strip}]
+set partition_x1 [expr {$partition_x0 + $partition_width}]
+set y $core_y1
+for {set k 1} {$k < [llength $stack]} {incr k} {
+  set y [expr {$y - $partition_height}]
+  create_blockage -region [list $partition_x0 [expr {$y - $partition_channel}] $partition_x1 $y] -soft
+  set y [expr {$y - $partition_channel}]
 }
 
 # units held to their places
-proc fence {name pattern box} {
+proc fence {name pattern box {free {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [$inst getName]] && ![string match $free [$inst getName]]} {
       lappend members $inst
     }
   }
@@ -93,8 +105,9 @@ proc fence {name pattern box} {
 }
 
 lassign $clock_gen_size clock_gen_width clock_gen_height
-fence clock_gen $clock_gen_cells [list $column_x0 [expr {$middle - $clock_gen_height / 2}] \
-  [expr {$column_x0 + $clock_gen_width}] [expr {$middle + $clock_gen_height / 2}]]
+set clock_gen_x0 [expr {$column_x0 + $macro_halo}]
+fence clock_gen $clock_gen_cells [list $clock_gen_x0 [expr {$middle - $clock_gen_height / 2}] \
+  [expr {$clock_gen_x0 + $clock_gen_width}] [expr {$middle + $clock_gen_height / 2}]]
 
 set register_area 0.0
 foreach inst [$block getInsts] {
@@ -104,7 +117,11 @@ foreach inst [$block getInsts] {
   }
 }
 set register_height [expr {max(40.0, 2.0 * $register_area / ($core_x1 - $column_x0))}]
-fence register_file $register_file_cells [list $column_x0 [expr {$core_y1 - $register_height}] $core_x1 $core_y1]
+
+# The register that gathers the partitions' status for a read is left free to settle
+# between the partitions, away from the AXI pins.
+fence register_file $register_file_cells [list $column_x0 [expr {$core_y1 - $register_height}] $core_x1 $core_y1] \
+  $register_file_free
 
 # pins
 set west [ports_matching $pins_west]
@@ -117,9 +134,69 @@ foreach bterm [$block getBTerms] {
     fail "port [$bterm getName] has no edge"
   }
 }
-set_io_pin_constraint -pin_names $west -region left:*
+
+# Each ring port faces the partition pin that it feeds, so its wire crosses the west
+# strip straight. The other west ports take what is left of the edge.
+set west_free {}
+foreach name $west {
+  set net [[$block findBTerm $name] getNet]
+  set facing NULL
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $partitions [[[$iterm getInst] getMaster] getName]] >= 0} {
+        set facing $iterm
+      }
+    }
+  }
+  if {$facing eq "NULL"} {
+    lappend west_free $name
+    continue
+  }
+  set box [$facing getBBox]
+  set width [expr {[$box dx] / double($dbu)}]
+  set height [expr {[$box dy] / double($dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $name -layer Metal3 -location [list [expr {$width / 2}] $y] -pin_size [list $width $height]
+}
+set_io_pin_constraint -pin_names $west_free -region left:*
 set_io_pin_constraint -pin_names $east -region right:[expr {$keepout_y1 + 20}]-[expr {$core_y1}]
 set_io_pin_constraint -pin_names $north -region top:$column_x0-$core_x1
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$core_x0 + 20}]-[expr {$keepout_x0 - 20}]
+
+# Scan ports of the partitions above the southmost one reach their pins up the west
+# strip, so they sit in the corner below it. The southmost partition's own ports sit
+# below its scan pins, and the top's own chains beside the keep-out, nearest the column.
+set scan_pin_east 0.0
+foreach mterm [$partition_master getMTerms] {
+  if {[string match scan_* [$mterm getName]]} {
+    set scan_pin_east [expr {max($scan_pin_east, [[$mterm getBBox] xMax] / double($dbu))}]
+  }
+}
+set southmost [lindex [lsort -dictionary $stack] end]
+set south_corner {}
+set south_partition {}
+set south_column {}
+foreach name $south {
+  set reached {}
+  set net [[$block findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $partitions [[$inst getMaster] getName]] >= 0} {
+        lappend reached [$inst getName]
+      }
+    }
+  }
+  if {[llength $reached] == 0} {
+    lappend south_column $name
+  } elseif {$reached eq $southmost} {
+    lappend south_partition $name
+  } else {
+    lappend south_corner $name
+  }
+}
+set corner_x1 [expr {$partition_x0 + $west_strip}]
+set_io_pin_constraint -pin_names $south_corner -region bottom:$core_x0-$corner_x1
+set_io_pin_constraint -pin_names $south_partition -region bottom:$corner_x1-[expr {$partition_x0 + $scan_pin_east}]
+set_io_pin_constraint -pin_names $south_column -region bottom:$column_x0-[expr {$keepout_x0 - 20}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 \
   -exclude bottom:$keepout_x0-$die_x1 -exclude right:0-$keepout_y1

@@ -5,13 +5,25 @@ source $flow_dir/settings.tcl
 source $flow_dir/$level.tcl
 source $flow_dir/checks.tcl
 
-proc read_views {corner} {
-  read_liberty $::cell_lib($corner)
+proc read_views {corner args} {
+  read_liberty {*}$args $::cell_lib($corner)
   foreach master $::sram_masters {
-    read_liberty [sram_lib $master $corner]
+    read_liberty {*}$args [sram_lib $master $corner]
   }
   foreach partition $::partitions {
-    read_liberty $::partition_dir($partition)/${partition}_$corner.lib
+    read_liberty {*}$args $::partition_dir($partition)/${partition}_$corner.lib
+  }
+}
+
+# Stages that repair timing load every corner named in stage_corners, the slow one first.
+proc load_views {} {
+  if {![info exists ::stage_corners] || [llength $::stage_corners] < 2} {
+    read_views $::corner
+    return
+  }
+  define_corners {*}$::stage_corners
+  foreach corner $::stage_corners {
+    read_views $corner -corner $corner
   }
 }
 
@@ -31,11 +43,11 @@ if {$stage_input eq "synth"} {
   foreach file [lef_files] {
     read_lef $file
   }
-  read_views $corner
+  load_views
   read_verilog $build_dir/synth.v
   link_design $top
 } else {
-  read_views $corner
+  load_views
   read_db $build_dir/$stage_input.odb
 }
 

@@ -3,14 +3,70 @@ set stage_input pdn
 source [file join [file dirname [info script]] open.tcl]
 set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
 
+# Timing-driven placement would buffer the wire between a synchronizer's two stages,
+# which costs settling time and splits the pair that scan stitching keeps together.
+# The wires are held only while the placer runs, as the stitch joins them.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {\.stage\$} [$inst getName]]} {
+    lappend synchronizer_nets [[[$inst findITerm Q] getNet] getName]
+  }
+}
+if {[llength $synchronizer_nets] > 0} {
+  set_dont_touch [get_nets $synchronizer_nets]
+}
+
 # global placement
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density $place_density
 puts "global placement: [expr {[clock seconds] - $start}] s"
+if {[llength $synchronizer_nets] > 0} {
+  unset_dont_touch [get_nets $synchronizer_nets]
+}
 
 # chains are stitched by location once the flops have places
 if {[file exists $flow_dir/scan_stitch.tcl]} {
   source $flow_dir/scan_stitch.tcl
+}
+
+# port buffers
+buffer_ports -inputs -buffer_cell $input_port_buffer
+buffer_ports -outputs -buffer_cell $output_port_buffer
+
+# The output buffers are held at their size, since the repairs would shrink them to the
+# constraints' small load and the level above hangs long wires on them.
+set output_buffer_master [[ord::get_db] findMaster $output_port_buffer]
+foreach port [all_outputs] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq $output_buffer_master} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# Inputs that buffer_ports leaves out, those under case analysis among them, get a
+# buffer one by one.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer_master [[ord::get_db] findMaster $input_port_buffer]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL" || [lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $port_buffer_master)} {
+    continue
+  }
+  # Brackets in an instance name keep its parasitics from being read back.
+  set label [regsub -all {\W} $name _]
+  insert_buffer -net [$net getName] -buffer_cell $input_port_buffer -buffer_name ${label}_port_buffer -net_name ${label}_port
 }
 
 # electrical repair and legal places

@@ -6,10 +6,16 @@ set sdc_file $::env(SDC)
 set corner [expr {[info exists corner_override] ? $corner_override : "slow"}]
 
 # floorplan
-set core_rows 136
-set core_sites 4878
+set core_utilization 0.53
 set core_space {7.56 7.56 7.68 7.68}
 set signal_top TopMetal1
+
+# the top that stacks the copies along its west edge
+set top_copies 4
+set top_aspect 1.3
+set top_west_strip 20.16
+set top_channel 37.8
+set top_column 510.0
 
 # history banks against the north and south edges of the east half
 set hist_master RM_IHPSG13_1P_512x32*
@@ -31,3 +37,11 @@ set strap_pitch 60.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set pin_layer TopMetal1
+
+# clock tree
+set balanced_clocks {clk_core clk_ring}
+
+# routing
+# The top sees only the abstract of the partition, which has no antenna values, so
+# every input gets a diode here for the top's wires that end on it.
+set input_port_diodes 1

@@ -7,22 +7,23 @@ set sdc_file $::env(SDC)
 set corner [expr {[info exists corner_override] ? $corner_override : "slow"}]
 
 # floorplan
-set core_space {7.56 7.56 7.68 7.68}
+set core_space {15.12 7.56 7.68 7.68}
 set signal_top TopMetal2
-set west_strip 20.16
+set west_strip 30.24
 set partition_channel 37.8
-set column_width 510.0
+set column_utilization 0.45
 set keepout_size 300.0
 
-# record buffers above the keep-out, pin edges of each buffer's pair facing
+# record buffers above the keep-out, pin edges west
 set record_master RM_IHPSG13_1P_256x32*
-set record_pin_channel 30.24
+set record_orientation R270
 set record_gap 11.34
 
 # units held to their places
 set clock_gen_cells u_clock_gen.*
 set clock_gen_size {60.0 75.6}
 set register_file_cells u_axil_regs.*
+set register_file_free u_axil_regs.core_read*
 
 # pins
 set pins_west {ring*}
@@ -36,7 +37,32 @@ set strap_width 4.0
 set strap_pitch 60.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
+set record_strap_width 2.0
+set record_strap_pitch 20.0
 set pin_layer TopMetal2
+
+# TopMetal2 straps stay under 5 um wide, so the kit's wider spacing for wide lines
+# (TM2.bR, 5 um beside a run over 50 um) never applies, and a pair's gap meets it anyway.
 set top_strap_width 4.8
 set top_strap_spacing 5.2
 set top_strap_pitch 60.0
+
+# clock tree
+set clock_root_mux u_clock_gen.u_root_mux.u_cell
+set clock_gate_core u_clock_gen.u_gate_core.u_cell
+set clock_gate_half u_clock_gen.u_gate_half.u_cell
+set clock_gate_ring u_clock_gen.u_gate_ring.u_cell
+set clock_port_buffer sg13g2_buf_8
+set clock_port_stage_length 300.0
+set clock_partition_buffer sg13g2_buf_16
+set clock_delay_buffer sg13g2_buf_4
+set clock_chain_stages 2
+
+# Targets are mean insertion at the slow corner, and a step is about one added buffer.
+set clock_target_core 2.55
+set clock_target_core_late 2.85
+set clock_target_half 2.55
+set clock_target_ring 2.55
+set clock_target_step 0.14
+set clock_sample_size 40
+set clock_max_added 16
