@@ -185,3 +185,30 @@ check-tm2-broken:
 	@mkdir -p $(MEASURE)/broken
 	$(PYTHON_EXE) tests/cases/tm2_spacing_bad/make_gds.py $(MEASURE)/broken/tm2_pair.gds
 	! $(PYTHON_EXE) scripts/tm2_spacing.py $(MEASURE)/broken/tm2_pair.gds
+
+# test cases from the reference model, and the landing checks
+.PHONY: cases check-cases ci signoff signoff-ring_conc signoff-vbc_hub project-checks
+
+cases:
+	python3 -m model.cases tests/cases
+
+check-cases:
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	python3 -m model.cases $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases --exclude='*_bad'
+
+ci:
+	bash scripts/ci.sh
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks
+signoff-ring_conc: gds-ring_conc views-ring_conc
+	signoff run signoff/ring_conc.toml -j $(THREADS)
+
+signoff-vbc_hub: gds-vbc_hub signoff-ring_conc
+	signoff run signoff/vbc_hub.toml -j $(THREADS)
+
+project-checks: gds-ring_conc gds-vbc_hub
+	$(MAKE) --no-print-directory scan-checks measure-checks equivalence-ring_conc equivalence-vbc_hub
+
+signoff: signoff-vbc_hub project-checks

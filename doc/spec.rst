@@ -257,3 +257,88 @@ Record window
 -------------
 
 The strobe's clk_core cycle is cycle 0 of a record. ``rec_buffer`` takes results in cycles 1 to 299 and writes each to its SRAM two cycles after it is taken, one even and one odd write a cycle. A record is closed by its 512th write, or at the end of cycle 299, when its fill cycles read 300. Four partitions at one lane each offer two results a cycle together, which matches the two writes a cycle, so the window is set by the lane: the testbench's workload measures 275 cycles.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition's core is sized from its synthesized netlist, with every flip-flop counted at the size of its scan twin, at a starting utilization of 53%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, scan flip-flops included
+     - 456,282 um2 (389,024 synthesized, 67,258 for 4,624 scan flip-flops)
+   * - history SRAMs
+     - 2 x 79,720 um2
+   * - core at 53%
+     - 615,722 / 0.53 = 1,161,739 um2
+   * - core
+     - 134 rows x 4,778 sites, 2,293.44 x 506.52 um
+   * - die
+     - 2,308.80 x 521.64 um
+
+The core's height is chosen so that four partitions stacked with their channels, the west strip and the top's column give the top an aspect of 1.3. With A the core area, the core height h solves 1.3 (4h + 3c + m_y) = A / h + s + c + w + m_x, where c is the channel, s the west strip, w the column and m_x, m_y the margins, and it is rounded to whole rows.
+
+The ring ports are on the west edge, the timebase, command, result and status ports on the east edge with ``clk_core`` and ``clk_ring`` at its mid-height, and the scan ports on the south edge near the west end. The even history bank stands against the north edge in R0 with its pins facing down, and the odd bank against the south edge in MX with its pins facing up, moved west by its width and a channel, so each bank faces a logic band of its own. The partition routes Metal1 to TopMetal1 and brings its supplies out on TopMetal1 straps, with Metal5 straps across the banks' Metal4 supply pins.
+
+Top
+---
+
+The four partitions are stacked along the west edge in ring order, ``u_ring0`` at the north, with 37.8 um channels (ten rows) between them and a 30.24 um strip along the west edge for the ring port buffers. Soft placement blockages keep the top's cells out of the channels. The top's logic fills a column along the east edge, sized from the top's own cell area at 45% utilization, its SRAMs with their halos, and the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - top cells, scan flip-flops included
+     - 416,628 um2
+   * - record SRAMs with halos
+     - 242,388 um2
+   * - keep-out
+     - 300 x 300 um
+   * - stack height
+     - 2,199.96 um
+   * - column width
+     - (416,628 / 0.45 + 242,388 + 90,000) / 2,199.96 = 571.9 um
+   * - die
+     - 2,926.56 x 2,222.64 um (1.32:1)
+
+The four record SRAMs stand in one stack against the east edge above the keep-out, each turned so that its pin edge faces west into the column, with the even SRAMs below the odd ones because the two even SRAMs share one write-data bus and the two odd ones another. In R0 each pair faced its pins into one 30 um channel, and the 372 pins of a pair overflowed it. ``clock_gen`` sits on the column's west side at the die's mid-height and ``axil_regs`` near the north edge. The 300 x 300 um keep-out at the southeast corner carries a placement blockage and routing blockages on every layer, and the power grid stops outside it. The top routes up to TopMetal2 and joins each partition's TopMetal1 straps from TopMetal2 straps 4.8 um wide, which stay below the 5 um width at which the kit's wide-line spacing applies.
+
+Clock distribution
+==================
+
+All insertion figures are from the ``clk_core`` pin at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Plan (ns)
+     - Built (ns)
+   * - ``clock_gen`` root mux input
+     - 0.6
+     - 0.60
+   * - clock-gate outputs
+     - 1.1
+     - 1.11
+   * - partition clock pins, all eight
+     - 1.6
+     - 1.51 to 1.57
+   * - partition sinks
+     - 3.0 to 3.4
+     - pin plus 1.21 to 1.35
+   * - top sinks
+     - 2.4 to 3.0
+     - 2.51 to 2.59
+   * - top sinks facing the partitions
+     - late in the top's range
+     - 2.84 to 2.89
+
+The top's trees are built per group: a trunk of four buffers from the pin to the root mux, then one driver per clock gate feeding a tap between each pair of neighbouring partitions, so that the four partitions' clk_core and clk_ring pins see identical wires, and separate tap nets for the top's clk_core registers, its partition-facing registers, its clk_half registers and the clk_ring phase register. Each top tap is delayed at its root until a sample of its registers reaches its target. Inside the partition the clk_ring tree is delayed at its root until its mean arrival matches clk_core's, so every register of both clocks lies within 0.15 ns.

@@ -46,9 +46,9 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[allow]]
-what = "constant_output"
-names = ["res_data[22]", "res_data[30]", "res_data[31]"]
-reason = "bit 22 and bits 31:30 of the result word are zero; the top fills in the ring number"
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's resets and clocks are switched for test in the top, so the partition reads only scan_en; the port keeps the partition's test interface the same as the top's"
 
 [[allow]]
 what = "latch"
