@@ -239,7 +239,7 @@ A returned slot k is good when its CRC matches and its submodule field equals k.
 Word alignment
 --------------
 
-The receive port of each direction takes only words with ``rx_valid`` high. A word with ``rx_frame`` high is word w0 of a frame. With w1 the next valid word, the sync word lies at bit offset o of the 64-bit window {w0, w1}, so that {w0, w1}[63 - o -: 32] equals ``0x1ACFFC1D``. The lowest matching offset from 0 to 31 is taken. Every later aligned word j of the frame is {wj, wj+1}[63 - o -: 32], so each aligned word is complete only when the raw word after it has arrived. The raw word that holds a slot's last bit is called the slot's last ring word, and its arrival time is the ring time of the cycle in which it is sampled.
+The receive port of each direction takes only words with ``rx_valid`` high. A word with ``rx_frame`` high is word w0 of a frame. With w1 the next valid word, the sync word lies at bit offset o of the 64-bit window {w0, w1}, so that {w0, w1}[63 - o -: 32] equals ``0x1ACFFC1D``. The lowest matching offset from 0 to 31 is taken. Every later aligned word j of the frame is {wj, wj+1}[63 - o -: 32], so each aligned word is complete only when the raw word after it has arrived. The raw word that holds a slot's last bit is called the slot's last ring word. Its arrival time is the ring time of the cycle in which the PHY presents it on ``rx_data``, so the clk_ring edge that samples it ends that cycle.
 
 A frame marker whose window holds no sync word is a lost frame: it is counted, and words are ignored until the next frame marker. A frame marker that arrives while a frame is being received ends that frame, and the new frame is aligned afresh. Words after the 273rd aligned word of a frame are ignored. A frame whose marker is lost is not received.
 
@@ -267,7 +267,7 @@ Each taken good slot becomes one history sample, written within five ring cycles
    * - 15:0
      - voltage from the slot
 
-Each submodule keeps its last eight samples. Its sample count (0 to 8) is cleared by reset and by staleness. A submodule is stale when three frame starts of the transmit ports pass with no history write for it. Its count is then cleared, so that it reads as missing until two new samples have arrived.
+Each submodule keeps its last eight samples. Its sample count (0 to 8) is cleared by reset and by staleness. A history write and a frame start in the same clk_core cycle count as a write after the frame start, so the write clears the submodule's staleness. A submodule is stale when three frame starts of the transmit ports pass with no history write for it. Its count is then cleared, so that it reads as missing until two new samples have arrived.
 
 Interpolation
 -------------
@@ -443,7 +443,7 @@ The AXI4-Lite register file decodes bits 11:2 of the address. Writes take effect
 Strobes
 -------
 
-The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles counted from the ring cycle after the bit is set. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles.
+The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles.
 
 Access order
 ============

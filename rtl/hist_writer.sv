@@ -192,10 +192,11 @@ module hist_writer (
   // take to history write
   // A flip is sampled at the first clk_core edge after its clk_ring edge, and its
   // write reaches the bank at most three edges later, four clk_core cycles in all.
-  // Reset clears the take toggles together with this unit, so no flip is seen in reset.
+  // Neither holds while the partition is in reset, when the registers may still hold their
+  // power-up state.
   for (genvar channel = 0; channel < 2; channel++) begin : g_latency
-    assert property (@(posedge clk_core) $past(flip[channel], 3) |-> written[channel] || $past(written[channel], 1) || $past(written[channel], 2));
-    assert property (@(posedge clk_core) flip[channel] |-> !pending_valid[channel] || written[channel]);
+    assert property (@(posedge clk_core) disable iff (!rst_n) $past(flip[channel], 3) |-> written[channel] || $past(written[channel], 1) || $past(written[channel], 2));
+    assert property (@(posedge clk_core) disable iff (!rst_n) flip[channel] |-> !pending_valid[channel] || written[channel]);
   end
 
 endmodule
