@@ -110,12 +110,13 @@ equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
 
 # clock tree, clock slew and TopMetal2 measurements
 # These cover targets that the sign-off command leaves to the project. The flat targets
-# read both levels' final netlists with parasitics extracted here from each final layout.
-# SPEF_<level>_<corner> can name other parasitics. Further measurements go in this block.
+# read both levels' final netlists and parasitics. Setting SPEF_<level>_<corner> to
+# $(MEASURE)/<level>/parasitics.spef extracts them here from the final layout instead.
+# Further measurements go in this block.
 MEASURE ?= $(BUILD)/measure
 REPORTS ?= $(BUILD)/reports
-NETLIST_ring_conc ?= $(BUILD)/ring_conc/final.v
-NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/final.v
+FINAL_NETLIST_ring_conc ?= $(BUILD)/ring_conc/final.v
+FINAL_NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/final.v
 LAYOUT_ring_conc ?= $(BUILD)/ring_conc/final.def
 LAYOUT_vbc_hub ?= $(BUILD)/vbc_hub/final.def
 GDS_vbc_hub ?= $(BUILD)/vbc_hub/final.gds
@@ -123,7 +124,7 @@ MEASURE_MODES := func shift
 MEASURE_CORNERS := slow fast
 
 $(foreach level,ring_conc vbc_hub,$(foreach corner,$(MEASURE_CORNERS),\
-  $(eval SPEF_$(level)_$(corner) ?= $(MEASURE)/$(level)/parasitics.spef)))
+  $(eval SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
 
 $(foreach level,ring_conc vbc_hub,$(eval $(MEASURE)/$(level)/parasitics.spef: $(LAYOUT_$(level)) \
   scripts/extract_parasitics.tcl ; $$(call run_extraction,$(LAYOUT_$(level)),$$@)))
@@ -136,7 +137,7 @@ endef
 # $(1) level, $(2) script, $(3) mode, $(4) corner
 define measure_session
 $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl constraints/$(1).$(3).sdc \
-    $(NETLIST_ring_conc) $(SPEF_ring_conc_$(4)) $(if $(filter vbc_hub,$(1)),$(NETLIST_vbc_hub) $(SPEF_vbc_hub_$(4)))
+    $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_$(4)) $(if $(filter vbc_hub,$(1)),$(FINAL_NETLIST_vbc_hub) $(SPEF_vbc_hub_$(4)))
 	$$(call run_measure,$(1),$(3),$(4),$(2),$$@)
 $(1)_$(2)_sessions += $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv
 endef
@@ -176,7 +177,7 @@ check-clocks-broken: $(ring_conc_clock_report_sessions)
 	head -n -1 $(MEASURE)/clock_report/ring_conc_shift_fast.tsv > $(MEASURE)/broken/clock_report/ring_conc_shift_fast.tsv
 	! python3 scripts/clock_report.py ring_conc $(MEASURE)/broken/clock_report $(MEASURE)/broken/reports
 
-check-slew-broken: $(NETLIST_ring_conc) $(SPEF_ring_conc_slow)
+check-slew-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow)
 	! { $(call measure_command,ring_conc,func,slow,clock_slew,$(MEASURE)/broken/clock_slew/ring_conc_func_slow.tsv,\
 	  MEASURE_SDC=tests/cases/clock_slew_bad/tight_clock_slew.sdc); }
 	grep -E "^clock_slew: " $(MEASURE)/broken/clock_slew/ring_conc_func_slow.log | tail -4
