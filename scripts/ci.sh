@@ -32,7 +32,7 @@ step cases make --no-print-directory check-cases
 # lock, design, bench and mutants
 step lock signoff lock
 step function-ring_conc signoff run signoff/ring_conc.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-ring_conc
-step function-vbc_hub signoff run signoff/vbc_hub.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-vbc_hub
+step function-vbc_hub signoff run signoff/vbc_hub.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-vbc_hub
 
 # partition flow through placement, and its netlist against the RTL
 step place-ring_conc make --no-print-directory place-ring_conc THREADS="$threads"
