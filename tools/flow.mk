@@ -79,6 +79,23 @@ floorplan-check-broken:
 	    --floorplan $(BUILD)/$$level/floorplan.def --chains $(BUILD)/$$level/scan_chains.txt || exit 1; \
 	done
 
+# clock alignment at the gate level, on the final netlists once they exist
+CLOCK_NETLIST_vbc_hub ?= $(firstword $(wildcard $(BUILD)/vbc_hub/final.v) $(BUILD)/vbc_hub/synth.v)
+CLOCK_NETLIST_ring_conc ?= $(firstword $(wildcard $(BUILD)/ring_conc/final.v) $(BUILD)/ring_conc/synth.v)
+CLOCK_SIMULATOR = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)
+
+.PHONY: clock-alignment clock-alignment-broken
+
+clock-alignment:
+	python3 scripts/clock_alignment.py --netlist $(CLOCK_NETLIST_vbc_hub) --partition $(CLOCK_NETLIST_ring_conc) \
+	  --work $(CHECK_DIR)/clock_alignment --simulator "$(CLOCK_SIMULATOR)"
+
+# passes only when the damaged copy is reported as misaligned (exit 3)
+clock-alignment-broken:
+	python3 scripts/clock_alignment.py --netlist $(CLOCK_NETLIST_vbc_hub) --partition $(CLOCK_NETLIST_ring_conc) \
+	  --work $(CHECK_DIR)/clock_alignment_broken --corrupt ring-enable --simulator "$(CLOCK_SIMULATOR)"; \
+	  test $$? -eq 3
+
 .DEFAULT_GOAL := $(saved_default_goal)
 
 # $(1) level
