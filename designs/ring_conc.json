@@ -63,7 +63,8 @@
       "+test=commands",
       "+test=axi",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,7 +33,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -62,7 +62,8 @@
       "+test=commands",
       "+test=axi",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

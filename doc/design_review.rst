@@ -27,7 +27,7 @@ The plan was reviewed against the requirements before design work, and again for
      - A divider ahead of the scan bypass mux is unclocked in shift mode and outside every clock tree.
      - high
      - One bypass mux at the root, with the enable counter and the gates after it.
-     - Sign-off's constrained check in mode ``shift`` at ``vbc_hub``, and the scan shift simulation through every chain.
+     - Sign-off's constrained check in mode ``shift`` at ``vbc_hub``, the scan shift simulation through every chain, and run ``scan`` (every register on clk_scan, with all three gates held open).
    * - 4
      - With only clk_core at the boundary, a PHY or valve controller that picks the wrong clk_core edge of four loses the capture window (16.7 + 2 x 8.333 = 33.4 ns against 32.3 ns).
      - high

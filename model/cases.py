@@ -369,6 +369,9 @@ def ring_break():
     run.plans[1].set_break([2, 3], 41, 40)
     run.plans[1].set_break([4, 5], 91, 90)
     run.plans[2].set_break([3, 4], 81, 70)
+    # no clockwise slot is good, so the last counterclockwise slot is below the break location
+    run.plans[1].set_break([7, 8], SLOTS, SLOTS - 1)
+    run.plans[2].set_break([6, 7], SLOTS, SLOTS - 1)
     run.plans[3].set_break(run.frames, SLOTS, SLOTS - 1)
     for m in range(3, 10):
         run.strobe(gap_strobe(m))

@@ -67,3 +67,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[fault]]
+patch = "tests/faults/slow_history_write.patch"
+fails = "bench"

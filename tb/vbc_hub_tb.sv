@@ -125,10 +125,14 @@ module vbc_hub_tb;
     end
   endtask
 
+  // clk_core stays low in the scan run, whose clock is clk_scan alone
+  localparam real SCAN_PERIOD = 40.0;
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    if (test == "scan") forever #(SCAN_PERIOD / 2.0) clk_scan = ~clk_scan;
+    else forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
   // watchdog, the longest run ends near 0.6 ms
@@ -825,12 +829,163 @@ module vbc_hub_tb;
     last_seq = -1;
   endtask
 
+  // test-mode clocking
+  // With scan_mode high and scan_en low every register runs on clk_scan, so each phase
+  // output toggles and each transmit port steps one word at every clk_scan edge. The ring
+  // time still advances at every fourth root edge, which sets the frame starts.
+  localparam int SCAN_EDGES = 2560;
+  localparam int SCAN_FRAME_EDGES = 4 * 280;
+
+  int scan_edge = 0;
+
+  task automatic scan_axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int wait_count = 0;
+    @(negedge clk_scan);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    do begin
+      @(negedge clk_scan);
+      if (++wait_count > 20) begin fail($sformatf("scan mode: read of %03x not taken", address)); return; end
+    end while (axi_arready !== 1'b1);
+    @(negedge clk_scan);
+    axi_arvalid = 1'b0;
+    while (axi_rvalid !== 1'b1) begin
+      @(negedge clk_scan);
+      if (++wait_count > 40) begin fail($sformatf("scan mode: no read data for %03x", address)); return; end
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+  endtask
+
+  task automatic scan_axi_write(input logic [11:0] address, input logic [31:0] data);
+    int wait_count = 0;
+    bit address_done = 1'b0, data_done = 1'b0;
+    @(negedge clk_scan);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    while (!(address_done && data_done)) begin
+      bit address_now = axi_awvalid && axi_awready === 1'b1;
+      bit data_now = axi_wvalid && axi_wready === 1'b1;
+      @(negedge clk_scan);
+      if (address_now) begin axi_awvalid = 1'b0; address_done = 1'b1; end
+      if (data_now) begin axi_wvalid = 1'b0; data_done = 1'b1; end
+      if (++wait_count > 20) begin fail($sformatf("scan mode: write to %03x not taken", address)); return; end
+    end
+    while (axi_bvalid !== 1'b1) begin
+      @(negedge clk_scan);
+      if (++wait_count > 40) begin fail("scan mode: no write response"); return; end
+    end
+    if (axi_bresp !== 2'b00) fail($sformatf("scan mode: write to %03x response %0d", address, axi_bresp));
+  endtask
+
+  task automatic scan_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    int earliest;
+    scan_axi_read(12'h000, data, response);
+    if (data !== 32'h56424801 || response !== 2'b00) fail($sformatf("scan mode: ID read %08x %0d", data, response));
+    scan_axi_write(12'h008, 32'h0000_1234);
+    scan_axi_read(12'h008, data, response);
+    if (data !== 32'h0000_1234) fail($sformatf("scan mode: STROBE_PERIOD read back %08x", data));
+    earliest = scan_edge / 4 - 1;
+    scan_axi_read(12'h010, data, response);
+    if (int'(data) < earliest || int'(data) > scan_edge / 4)
+      fail($sformatf("scan mode: TIME %0d outside %0d to %0d at clk_scan edge %0d", data, earliest, scan_edge / 4, scan_edge));
+  endtask
+
+  task automatic scan_ports();
+    int marker_edges = 0;
+    int words = -1;
+    int frame_start = -1;
+    int frames = 0;
+    for (scan_edge = 1; scan_edge <= SCAN_EDGES; scan_edge++) begin
+      @(negedge clk_scan);
+      if (ring_phase !== 1'(scan_edge % 2) || vc_phase !== 1'(scan_edge % 2) || axi_phase !== 1'(scan_edge % 2))
+        fail($sformatf("scan mode: phases %b%b%b after clk_scan edge %0d", ring_phase, vc_phase, axi_phase, scan_edge));
+      if (vc_cmd_ready !== 1'b1 || vc_cmd_space !== 4'hF || vc_rec_valid !== 1'b0)
+        fail($sformatf("scan mode: valve-controller port ready %b space %b valid %b", vc_cmd_ready, vc_cmd_space, vc_rec_valid));
+      for (int p = 1; p < 8; p++)
+        if (tx_data[p] !== tx_data[0] || tx_valid[p] !== tx_valid[0] || tx_frame[p] !== tx_frame[0])
+          fail($sformatf("scan mode: transmit port %0d differs from port 0 after clk_scan edge %0d", p, scan_edge));
+
+      // a frame start holds the sync word for the four root edges of one ring cycle
+      if (tx_frame[0] === 1'b1) begin
+        if (tx_valid[0] !== 1'b1 || tx_data[0] !== SYNC) fail($sformatf("scan mode: marker with word %08x", tx_data[0]));
+        if (marker_edges == 0) begin
+          if (frame_start < 0 && (scan_edge < 4 * 279 + 1 || scan_edge > 4 * 280))
+            fail($sformatf("scan mode: first frame starts after clk_scan edge %0d", scan_edge));
+          if (frame_start >= 0 && scan_edge - frame_start != SCAN_FRAME_EDGES)
+            fail($sformatf("scan mode: frame starts %0d clk_scan edges apart", scan_edge - frame_start));
+          frame_start = scan_edge;
+          frames++;
+        end
+        marker_edges++;
+        words = 0;
+      end else if (words >= 0 && words < 279) begin
+        if (marker_edges != 0 && marker_edges != 4) fail($sformatf("scan mode: frame marker held for %0d clk_scan edges", marker_edges));
+        marker_edges = 0;
+        words++;
+        if (tx_valid[0] !== 1'b1 || tx_data[0] !== 32'h0)
+          fail($sformatf("scan mode: word %0d of a frame is %08x valid %b", words, tx_data[0], tx_valid[0]));
+      end else begin
+        words = -1;
+        if (tx_valid[0] !== 1'b0 || tx_data[0] !== 32'h0)
+          fail($sformatf("scan mode: transmit port not idle %0d clk_scan edges after a frame start", scan_edge - frame_start));
+      end
+    end
+    if (frames != 2) fail($sformatf("scan mode: %0d frame starts in %0d clk_scan edges", frames, SCAN_EDGES));
+    $display("scan mode: %0d clk_scan edges checked, %0d frames", SCAN_EDGES, frames);
+  endtask
+
+  task automatic scan_test();
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      rx_data[p] = '0;
+      rx_valid[p] = 1'b0;
+      rx_frame_drive[p] = 1'b0;
+    end
+    repeat (2) @(negedge clk_scan);
+    repeat (4) begin
+      @(negedge clk_scan);
+      if (ring_phase !== 1'b0 || vc_phase !== 1'b0 || axi_phase !== 1'b0) fail("scan mode: phase output not 0 in reset");
+      if (vc_cmd_ready !== 1'b0 || vc_rec_valid !== 1'b0 || axi_awready !== 1'b0 || axi_arready !== 1'b0)
+        fail("scan mode: port not idle in reset");
+      for (int p = 0; p < 8; p++)
+        if (tx_valid[p] !== 1'b0 || tx_frame[p] !== 1'b0 || tx_data[p] !== 32'h0)
+          fail($sformatf("scan mode: transmit port %0d not idle in reset", p));
+    end
+
+    // rst_n reaches every register directly in scan mode, so the next edge runs
+    rst_n = 1'b1;
+    fork
+      scan_ports();
+      begin
+        repeat (40) @(negedge clk_scan);
+        scan_registers();
+      end
+    join
+  endtask
+
   // event script
-  initial begin
+  initial begin : event_script
     int index;
     string folder;
     void'($value$plusargs("test=%s", test));
     debug = $test$plusargs("debug");
+    if (test == "scan") begin
+      scan_test();
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+      disable event_script;
+    end
     folder = {"tests/cases/", test, "/"};
     for (int i = 0; i < 131072; i++) rx_memory[i] = {2'b11, 34'h0};
     for (int i = 0; i < 8192; i++) event_memory[i] = '0;
