@@ -37,7 +37,7 @@ The plan was reviewed against the requirements before design work, and again for
      - A latency figure that subtracts the lane's read time lets a history writer six times too slow still read 5 or less.
      - high
      - A strobe uses exactly the samples written before it (sample counts snapshotted at the strobe). The bench sweeps the strobe one ring cycle at a time against every slot in both directions with a break, and an assertion in ``hist_writer`` bounds the same latency.
-     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``) and a fault that delays the history write by one ring cycle, which must fail it.
+     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``, 4 against the limit of 5) and the planted fault ``tests/faults/slow_history_write.patch``, which takes every slot two ring cycles late and must fail the bench. A delay of one ring cycle brings the figure to 5, still within the limit, and passes.
    * - 6
      - In an up-counter divider clk_ring rises 8.333 ns after clk_half, while the timing analysis assumes both on edge 1.
      - medium
