@@ -6,7 +6,9 @@ proc clock_point {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# a buffer at x y that takes net and drives a new clock net of its own name
+# A buffer at x y that takes net and drives a new clock net. The net must not share the
+# buffer's name, since a parasitics reader then takes the net's nodes for the buffer's
+# pins and leaves the net without wires.
 proc clock_buffer {name master net x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +16,7 @@ proc clock_buffer {name master net x y} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -199,7 +201,7 @@ foreach {name gate loads target} $trees {
   foreach iterm [lrange $loads 0 [expr {$clock_sample_size - 1}]] {
     lappend sample [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   }
-  set root ${name}_$clock_chain_stages
+  set root ${name}_${clock_chain_stages}_clock
   set added 0
   set mean [mean_arrival $sample $corner_slow]
   while {$mean < $target - $clock_target_step / 2 && $added < $clock_max_added} {

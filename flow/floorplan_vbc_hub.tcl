@@ -25,7 +25,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
       [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}]
   }
 }
-set keepout_x0_dbu [expr {round($keepout_x0 * $dbu)}]
+
+# Rows beside the keep-out stop two sites short of it, because a cell's well and implant
+# layers reach up to 0.24 um past its edge.
+set keepout_x0_dbu [expr {round(($keepout_x0 - 2 * $site_width) * $dbu)}]
 set keepout_y1_dbu [expr {round($keepout_y1 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -30,6 +30,12 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
 }
 
 # port buffers
+# Timing-driven placement may already have put a buffer of its own behind an input. Later
+# repairs can remove such a buffer, so only those added here count as port buffers.
+set placed_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
 buffer_ports -inputs -buffer_cell $input_port_buffer
 buffer_ports -outputs -buffer_cell $output_port_buffer
 
@@ -61,12 +67,23 @@ foreach port [all_inputs] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 0 || ([llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $port_buffer_master)} {
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  set single_buffer [expr {[llength $loads] == 1 && [$first getMaster] eq $port_buffer_master}]
+  if {$single_buffer && ![dict exists $placed_cells [$first getName]]} {
     continue
   }
   # Brackets in an instance name keep its parasitics from being read back.
   set label [regsub -all {\W} $name _]
   insert_buffer -net [$net getName] -buffer_cell $input_port_buffer -buffer_name ${label}_port_buffer -net_name ${label}_port
+
+  # The repairs after the tree took such a port buffer out together with the placer's
+  # buffer behind it, so it is held.
+  if {$single_buffer} {
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+  }
 }
 
 # electrical repair and legal places

@@ -7,10 +7,9 @@ source $flow_dir/summary.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
 set block [ord::get_db_block]
 
-proc add_diode {net near name} {
+proc add_diode {net x y name} {
   set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::diode_cell] $name]
   [$diode findITerm A] connect $net
-  lassign [$near getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
@@ -26,32 +25,52 @@ if {[info exists input_port_diodes] && $input_port_diodes} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        add_diode $net [$iterm getInst] port_diode_[incr diodes]
+        add_diode $net {*}[[$iterm getInst] getLocation] port_diode_[incr diodes]
         break
       }
     }
   }
 }
+
+# At a level that holds partitions, every partition input gets a diode just outside
+# its pin, past the halo, and every gate that a partition drives gets one beside it.
+set partition_diodes 0
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [macro_instances] {
   if {[lsearch -exact $partitions [[$inst getMaster] getName]] < 0} {
     continue
   }
+  set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && $load ne $iterm} {
-        add_diode $net [$load getInst] port_diode_[incr diodes]
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set edges [list \
+        [expr {$pin_x - [$outline xMin]}] [list [expr {[$outline xMin] - $halo}] $pin_y] \
+        [expr {[$outline xMax] - $pin_x}] [list [expr {[$outline xMax] + $halo}] $pin_y] \
+        [expr {$pin_y - [$outline yMin]}] [list $pin_x [expr {[$outline yMin] - $halo}]] \
+        [expr {[$outline yMax] - $pin_y}] [list $pin_x [expr {[$outline yMax] + $halo}]]]
+      set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+      add_diode $net {*}$place partition_diode_[incr partition_diodes]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && $load ne $iterm} {
+          add_diode $net {*}[[$load getInst] getLocation] partition_diode_[incr partition_diodes]
+        }
       }
     }
   }
 }
+incr diodes $partition_diodes
 if {$diodes > 0} {
-  puts "port diodes: $diodes"
+  puts "diodes at ports and partitions: $diodes ($partition_diodes at partitions)"
   global_connect
   detailed_placement
+  check_placement
 }
 
 # global route

@@ -59,9 +59,13 @@ set clock_delay_buffer sg13g2_buf_4
 set clock_chain_stages 2
 
 # Targets are mean insertion at the slow corner, and a step is about one added buffer.
-set clock_target_core 2.55
-set clock_target_core_late 2.85
-set clock_target_half 2.55
+# They are read on placement parasitics, which put the trees 0.05 to 0.17 ns later than
+# the extracted layout does. The bulk and clk_half trees aim above 2.55 ns to keep every
+# top sink at 2.4 ns or more, and the partition-facing tree aims low enough that its late
+# arrival with the 5% derate stays under 3.0 ns.
+set clock_target_core 2.72
+set clock_target_core_late 2.78
+set clock_target_half 2.72
 set clock_target_ring 2.55
 set clock_target_step 0.14
 set clock_sample_size 40
