@@ -1,0 +1,15 @@
+name,figure,value
+ring_conc,bench_interp_cycles,275
+ring_conc,bench_slot_latency_ring_cycles,4
+ring_conc,cell_area_um2,500424
+ring_conc,core_area_um2,1.16167e+06
+ring_conc,die_area_um2,1.20436e+06
+ring_conc,excepted_endpoints,0
+ring_conc,exceptions,2
+ring_conc,hold_slack_ns,0.125898
+ring_conc,period_ns,8.333
+ring_conc,power_mw,21.1406
+ring_conc,setup_slack_ns,0.355458
+ring_conc,synth_cells,21612
+ring_conc,timed_endpoints,28324
+ring_conc,wire_length_um,1.39333e+06
