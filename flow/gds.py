@@ -34,4 +34,7 @@ merged.dbu = layout.dbu
 merged.create_cell(top_name).copy_tree(top)
 used = {merged.cell(index).name for index in merged.cell(top_name).each_child_cell()}
 print("cells from GDS: %d, others: %s" % (len(used & library_cells), " ".join(sorted(used - library_cells)[:20])))
-merged.write(output)
+# no time stamps, so that a rebuild gives the same file and a sign-off run on it still holds
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(output, options)
