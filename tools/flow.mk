@@ -39,26 +39,30 @@ CHECK_THREADS ?= 3
 .PHONY: scan-checks scan-shift-ring_conc scan-shift-vbc_hub reset-known floorplan-check-ring_conc floorplan-check-vbc_hub
 .PHONY: scan-checks-broken scan-shift-broken reset-known-broken floorplan-check-broken
 
+# layouts and netlists the checks read: the placed ones in CI, the final ones at sign-off
+CHECK_STAGE ?= place
+CHECK_NETLIST ?= synth
+
 scan-checks: floorplan-check-ring_conc floorplan-check-vbc_hub scan-shift-ring_conc scan-shift-vbc_hub reset-known
 
 scan-shift-ring_conc:
-	python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/place.def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/$(CHECK_STAGE).def --chains $(BUILD)/ring_conc/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift_ring_conc --jobs $(CHECK_THREADS)
 
 scan-shift-vbc_hub:
-	python3 scripts/scan_shift.py --def $(BUILD)/vbc_hub/place.def --chains $(BUILD)/vbc_hub/scan_chains.txt \
-	  --block ring_conc=$(BUILD)/ring_conc/place.def:$(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(BUILD)/vbc_hub/$(CHECK_STAGE).def --chains $(BUILD)/vbc_hub/scan_chains.txt \
+	  --block ring_conc=$(BUILD)/ring_conc/$(CHECK_STAGE).def:$(BUILD)/ring_conc/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift_vbc_hub --jobs $(CHECK_THREADS)
 
 reset-known:
-	python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/synth.v --netlist $(BUILD)/ring_conc/synth.v \
+	python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/$(CHECK_NETLIST).v --netlist $(BUILD)/ring_conc/$(CHECK_NETLIST).v \
 	  --work $(CHECK_DIR)/reset_known --simulator "$(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)"
 
 floorplan-check-ring_conc:
-	python3 scripts/check_floorplan.py ring_conc $(BUILD)/ring_conc/place.def
+	python3 scripts/check_floorplan.py ring_conc $(BUILD)/ring_conc/$(CHECK_STAGE).def
 
 floorplan-check-vbc_hub:
-	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub/place.def
+	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub/$(CHECK_STAGE).def
 
 scan-checks-broken: scan-shift-broken reset-known-broken floorplan-check-broken
 
