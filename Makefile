@@ -210,6 +210,7 @@ signoff-vbc_hub: gds-vbc_hub signoff-ring_conc
 	signoff run signoff/vbc_hub.toml -j $(THREADS)
 
 project-checks: gds-ring_conc gds-vbc_hub
-	$(MAKE) --no-print-directory scan-checks measure-checks equivalence-ring_conc equivalence-vbc_hub
+	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final
+	$(MAKE) --no-print-directory measure-checks clock-alignment equivalence-ring_conc equivalence-vbc_hub
 
 signoff: signoff-vbc_hub project-checks

@@ -271,6 +271,7 @@ def check_shift_enable(report, design, macros):
             continue
         net = nets_of.get((name, "SCE"))
         depth = 0
+        inverters = 0
         while True:
             driver = drivers.get(net)
             if driver is None:
@@ -281,10 +282,16 @@ def check_shift_enable(report, design, macros):
             if owner == "PIN":
                 if pin != "scan_en":
                     problems.append("SCE of %s comes from port %s" % (name, pin))
+                elif inverters % 2:
+                    problems.append("SCE of %s comes through an odd number of inverters" % name)
                 break
-            if not re.match(r"sg13g2_buf_", design.components[owner].master) or depth > 32:
-                problems.append("SCE of %s comes through %s (%s)" % (name, owner, design.components[owner].master))
+            # timing repair may turn a buffer into a pair of inverters
+            master = design.components[owner].master
+            if not re.match(r"sg13g2_(buf|inv)_", master) or depth > 32:
+                problems.append("SCE of %s comes through %s (%s)" % (name, owner, master))
                 break
+            if master.startswith("sg13g2_inv_"):
+                inverters += 1
             depth += 1
             net = nets_of.get((owner, "A"))
         depths.add(depth)

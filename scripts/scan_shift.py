@@ -91,11 +91,13 @@ def block_inputs(design):
         for _ in range(64):
             if net is None:
                 break
-            loads = [(owner, pin) for owner, pin in design.nets[net] if owner != "PIN" and (owner, pin) != driver]
+            # antenna diodes beside a block's pins load the net but pass nothing on
+            loads = [(owner, pin) for owner, pin in design.nets[net] if owner != "PIN" and (owner, pin) != driver
+                     and not design.components[owner].master.startswith("sg13g2_antenna")]
             if len(loads) != 1:
                 break
             owner, pin = loads[0]
-            if design.components[owner].master.startswith("sg13g2_buf_") and pin == "A":
+            if design.components[owner].master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                 driver = (owner, "X")
                 net = nets_of.get(driver)
                 continue
