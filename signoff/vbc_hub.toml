@@ -43,11 +43,6 @@ modes = ["shift"]
 reason = "in scan mode reset_ctrl passes rst_n straight to every register so that no shifting register resets another, and rst_n is held high while the chains shift"
 
 [[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the register file answers only OKAY or SLVERR, so bit 0 of each response is zero"
-
-[[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the register file decodes address bits 11:2"
