@@ -289,7 +289,7 @@ The ring ports are on the west edge, the timebase, command, result and status po
 Top
 ---
 
-The four partitions are stacked along the west edge in ring order, ``u_ring0`` at the north, with 37.8 um channels (ten rows) between them and a 30.24 um strip along the west edge for the ring port buffers. Soft placement blockages keep the top's cells out of the channels. The top's logic fills a column along the east edge, sized from the top's own cell area at 45% utilization, its SRAMs with their halos, and the keep-out:
+The figures are those of the signed-off build (``runs/`` R04). The four partitions are stacked along the west edge in ring order, ``u_ring0`` at the north, with 37.8 um channels (ten rows) between them and a 30.24 um strip along the west edge for the ring port buffers. Soft placement blockages keep the top's cells out of the channels. The top's logic fills a column along the east edge, sized from the top's own cell area at 45% utilization, its SRAMs with their halos, and the keep-out:
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ The four partitions are stacked along the west edge in ring order, ``u_ring0`` a
    * - Quantity
      - Value
    * - top cells, scan flip-flops included
-     - 416,628 um2
+     - 427,870 um2
    * - record SRAMs with halos
      - 242,388 um2
    * - keep-out
@@ -305,9 +305,11 @@ The four partitions are stacked along the west edge in ring order, ``u_ring0`` a
    * - stack height
      - 2,199.96 um
    * - column width
-     - (416,628 / 0.45 + 242,388 + 90,000) / 2,199.96 = 571.9 um
+     - (427,870 / 0.45 + 242,388 + 90,000) / 2,199.96 = 583.3 um
+   * - core
+     - 2,922.33 x 2,199.96 um
    * - die
-     - 2,926.56 x 2,222.64 um (1.32:1)
+     - 2,938.08 x 2,222.64 um (1.32:1)
 
 The four record SRAMs stand in one stack against the east edge above the keep-out, each turned so that its pin edge faces west into the column, with the even SRAMs below the odd ones because the two even SRAMs share one write-data bus and the two odd ones another. In R0 each pair faced its pins into one 30 um channel, and the 372 pins of a pair overflowed it. ``clock_gen`` sits on the column's west side at the die's mid-height and ``axil_regs`` near the north edge. The 300 x 300 um keep-out at the southeast corner carries a placement blockage and routing blockages on every layer, and the power grid stops outside it. The top routes up to TopMetal2 and joins each partition's TopMetal1 straps from TopMetal2 straps 4.8 um wide, which stay below the 5 um width at which the kit's wide-line spacing applies.
 

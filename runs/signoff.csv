@@ -13,3 +13,18 @@ ring_conc,setup_slack_ns,0.355458
 ring_conc,synth_cells,21612
 ring_conc,timed_endpoints,28324
 ring_conc,wire_length_um,1.39333e+06
+vbc_hub,bench_interp_cycles,275
+vbc_hub,bench_slot_latency_ring_cycles,4
+vbc_hub,cell_area_um2,482828
+vbc_hub,core_area_um2,6.42987e+06
+vbc_hub,die_area_um2,6.53029e+06
+vbc_hub,excepted_endpoints,8798
+vbc_hub,exceptions,8
+vbc_hub,hold_slack_ns,0.064621
+vbc_hub,max_delays_ns,48.333
+vbc_hub,period_ns,8.333
+vbc_hub,power_mw,113.939
+vbc_hub,setup_slack_ns,0.706555
+vbc_hub,synth_cells,21857
+vbc_hub,timed_endpoints,28601
+vbc_hub,wire_length_um,1.7258e+06
