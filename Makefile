@@ -204,10 +204,10 @@ ci:
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff-ring_conc: gds-ring_conc views-ring_conc
-	signoff run signoff/ring_conc.toml -j $(THREADS)
+	signoff run signoff/ring_conc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-vbc_hub: gds-vbc_hub signoff-ring_conc
-	signoff run signoff/vbc_hub.toml -j $(THREADS)
+	signoff run signoff/vbc_hub.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 project-checks: gds-ring_conc gds-vbc_hub
 	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final

@@ -335,6 +335,9 @@ def latency():
     run.plans[2].set_break(run.frames, 31, 30)
     run.plans[2].delay[1] = run.plans[2].delay[0] + 40
     run.plans[3].set_break(run.frames, SLOTS, SLOTS - 1)
+    # ring 3 returns through its counterclockwise port alone, and the frames it takes meet offsets 20 to 31
+    for m in run.frames:
+        run.plans[3].offset_by_frame[(m, 1)] = (m + 18 if m <= 10 else m + 11) % 32
     for i, m in enumerate(range(3, 11)):
         run.strobe(FRAME_WORDS * m + 84 + i)
         run.strobe(FRAME_WORDS * m + 224 + i)
@@ -373,6 +376,11 @@ def ring_break():
     run.plans[1].set_break([7, 8], SLOTS, SLOTS - 1)
     run.plans[2].set_break([6, 7], SLOTS, SLOTS - 1)
     run.plans[3].set_break(run.frames, SLOTS, SLOTS - 1)
+    # counterclockwise offsets 2 to 19 where that direction is taken
+    for m in run.frames:
+        run.plans[3].offset_by_frame[(m, 1)] = m
+        run.plans[0].offset_by_frame[(m, 1)] = m + 7
+    run.plans[1].offset_by_frame.update({(3, 1): 18, (4, 1): 19})
     for m in range(3, 10):
         run.strobe(gap_strobe(m))
         run.quiet_reads(FRAME_WORDS * m + 24, rings=(m % 2 * 2, m % 2 * 2 + 1))
@@ -406,9 +414,10 @@ def errors():
 def stale():
     run = Run("stale", range(1, 11), FRAME_WORDS * 11 + 40, seed=5)
     set_offsets(run, [(0, 0), (1, 1), (17, 2), (31, 3)])
-    run.plans[2].set_break(range(3, 7), 51, 49)
-    run.plans[0].set_break(range(2, 10), 102, 99)
-    run.plans[1].set_break(range(4, 8), 21, 19)
+    # slots 0 to 109 fall silent on rings 0 to 2 for four frames each, long enough to go stale
+    run.plans[2].set_break(range(3, 7), 110, -1)
+    run.plans[0].set_break(range(5, 9), 110, -1)
+    run.plans[1].set_break(range(4, 8), 110, -1)
     run.plans[3].set_break(range(3, 6), 111, 109)
     for m in range(3, 12):
         run.strobe(gap_strobe(m))
@@ -598,8 +607,13 @@ def clocks():
     run.read(540, ring_register("break", 2), 1 << 16)
     run.epoch.at(560, "raw", PULSE, port, 1, 0)
     run.read(600, ring_register("break", 2), 2 << 16)
+    # a marker every other word with no sync word in reach, 70 lost frames
+    run.plans[2].lone_markers += [(0, 610 + 2 * i) for i in range(70)]
+    run.read(770, ring_register("break", 2), 72 << 16)
     run.epoch.at(620, "raw", AXI_SPECIAL, 1)
     run.read_ring(700, 0, "hop")
+    # the sync sent at 840 is still out, and RING_HOP keeps the last measurement
+    run.read_ring(900, 0, "hop")
     # no sync has returned for 65535 cycles after the frame at 840
     run.read(17400, ring_register("hop", 0), 0xFFFFFFFF)
     return run

@@ -69,6 +69,7 @@ class RingPlan:
         self.corrupt = {}
         self.marker_edits = {}
         self.extra_markers = []
+        self.lone_markers = []
         self.gaps = []
         self.sample_override = {}
         self.idle_word = {0: 0, 1: 0}
@@ -144,6 +145,8 @@ def build_streams(plans, cycles):
                     streams[(r, d)].frame[index] = 1
         for m, d, index in plan.extra_markers:
             streams[(r, d)].frame[plan.start_bit(m, d) // 32 + index] = 1
+        for d, t in plan.lone_markers:
+            streams[(r, d)].frame[t] = 1
         for t, d, length in plan.gaps:
             streams[(r, d)].insert_gap(t, length)
     return streams
