@@ -23,7 +23,7 @@ Levels
      - one
      - 4 x ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind ``sram_256x32``
 
-The parameter ``LANES`` of ``ring_conc`` sets the number of interpolation lanes. It is set by its default value only.
+The parameter ``LANES`` of ``ring_conc`` sets the number of interpolation lanes. It is set by its default value only, and is 1: trial synthesis gave 22,124 cells at one lane, 27,650 at two and 32,364 at three, so one lane comes nearest the partition's estimate of 16,000 cells, and at one lane the four partitions together offer exactly the top's two record writes a cycle.
 
 Partition
 =========

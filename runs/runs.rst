@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at the slow corner (1.08 V, 125 C) with the specification's uncertainties and 5% derates. Placed figures use ideal clocks and placement parasitics.
+Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``; later commits change only the testbench's cases, the flow, the checks and the documents. Timing is at the slow corner (1.08 V, 125 C) with the specification's uncertainties and 5% derates. Placed figures use ideal clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +57,33 @@ Each run that decided something has a record beside this table. Timing is at the
      - 2.8% of die over 100%
      - not run
      - 538,213 (synthesis)
+   * - R03
+     - ``2847fc4``
+     - ring_conc
+     - GDS, whole sign-off
+     - +0.355
+     - 0
+     - +0.126
+     - none
+     - 0
+     - 500,424
+   * - R04
+     - ``6208cf9``
+     - vbc_hub
+     - GDS, whole sign-off
+     - +0.707
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 482,828
+   * - R05
+     - ``2847fc4``
+     - both, flat
+     - own checks on the final layouts
+     - +0.462
+     - 0
+     - +0.066
+     - 
+     - 
+     - 
