@@ -87,3 +87,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - 
      - 
      - 
+   * - R06
+     - ``b3719e1``
+     - both
+     - clean rebuild, whole sign-off of both levels, own checks
+     - +0.355 / +0.707
+     - 0
+     - +0.126 / +0.065
+     - none
+     - 0
+     - 500,424 / 482,828

@@ -6,12 +6,12 @@ Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One 
 
 ## Targets and results
 
-Figures come from the sign-off runs and the project's own checks at commit `893b493`, recorded in [runs/](runs/runs.rst). Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with extracted parasitics, 5% on-chip variation and the specification's uncertainties.
+Figures come from the sign-off runs and the project's own checks recorded in [runs/](runs/runs.rst), on the layouts that `make signoff` rebuilds at commit `b3719e1`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with extracted parasitics, 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
-| Setup slack, both modes | >= 0 | +0.355 ns | +0.707 ns | R03, R04 |
-| Hold slack, both modes | >= 0 | +0.126 ns | +0.065 ns | R03, R04 |
+| Setup slack, both modes | >= 0 | +0.355 ns | +0.707 ns | R06 |
+| Hold slack, both modes | >= 0 | +0.126 ns | +0.065 ns | R06 |
 | Flat setup / hold across the hierarchy | >= 0 | | +0.462 / +0.066 ns | R05 |
 | Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.875 ns | R05 |
 | Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.010 ns | | R05 |
@@ -22,11 +22,15 @@ Figures come from the sign-off runs and the project's own checks at commit `893b
 | Strobe to last record write | <= 300 clk_core cycles | 275 | | testbench, `workload` |
 | Partition starting utilization | 53% | 53.0% | | R03 |
 | Channels between partitions | <= 40 um | | 37.8 um | R04 |
-| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.09% | R03, R04 |
+| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.09% | R06 |
 | TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R05 |
 | Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,612 | 21,857 | R01, R03, R04 |
 
-`ring_conc` is signed off: its whole `signoff` run ends in SIGNOFF PASS. `vbc_hub`'s whole run is recorded in R04 with its verdict. Items not yet met stand in [signoff/pending](signoff/pending) with their figures. The crossing report of every register pair between clk_core and a divided clock, with launch and capture insertion and slack at both corners, is written by `make report-crossings` to `build/reports/crossings_vbc_hub.rst`.
+Both levels are signed off. One `make signoff` from a clean build at commit `b3719e1` rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `ring_conc` (29 checks) and for `vbc_hub` (31 checks, the partition's run included), and every one of the project's own checks passed (run R06). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+
+The crossing report of every register pair between clk_core and a divided clock, with launch and capture insertion and slack at both corners, is written by `make report-crossings` to `build/reports/crossings_vbc_hub.rst`; its summary is in R05.
+
+Not checked: metal density and fill (the kit's density rules run only on request, and TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs. Sign-off's figures rest on the kit's full SRAM timing views.
 
 ## Building and checking
 
