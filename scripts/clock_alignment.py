@@ -160,6 +160,7 @@ def main():
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("+incdir+%s\n" % args.work)
+        handle.write("+incdir+%s\n" % os.path.join(ROOT, "tests", "common"))
         handle.write("\n".join(files) + "\n")
 
     command = shlex.split(args.simulator) + ["-f", file_list, "--top", "clock_alignment_tb", "--seed", str(args.seed)]

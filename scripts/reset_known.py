@@ -68,6 +68,7 @@ def main():
         sys.exit("reset known: missing %s" % ", ".join(missing))
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
+        handle.write("+incdir+%s\n" % os.path.join(ROOT, "tests", "common"))
         handle.write("\n".join(files) + "\n")
 
     command = shlex.split(args.simulator) + ["-f", file_list, "--top", "reset_known_tb", "--seed", str(args.seed)]
