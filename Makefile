@@ -16,7 +16,7 @@ LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 LEVELS := ring_conc vbc_hub
 STAGES := synth place cts route gds
 .PHONY: all $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-ring_conc abstract-ring_conc clean FORCE
-all: place-vbc_hub
+all: gds-ring_conc views-ring_conc gds-vbc_hub views-vbc_hub
 
 views-ring_conc: $(PARTITION_VIEWS)
 abstract-ring_conc: views-ring_conc
@@ -78,6 +78,17 @@ $(BUILD)/ring_conc/ring_conc.lef: $(BUILD)/ring_conc/abstract.md5
 	$(call run_layout,ring_conc,abstract,abstract_lef,VIEW=lef)
 $(BUILD)/ring_conc/ring_conc_%.lib: $(BUILD)/ring_conc/abstract.md5
 	$(call run_layout,ring_conc,abstract,abstract_$*,VIEW=$*)
+
+# the top's own views for the chip, made the same way
+TOP_VIEWS := $(BUILD)/vbc_hub/vbc_hub.lef \
+  $(BUILD)/vbc_hub/vbc_hub_slow.lib $(BUILD)/vbc_hub/vbc_hub_typ.lib $(BUILD)/vbc_hub/vbc_hub_fast.lib
+.PHONY: views-vbc_hub
+views-vbc_hub: $(TOP_VIEWS)
+$(eval $(call content_stamp,vbc_hub,abstract,$(BUILD)/vbc_hub/finish.odb $(SDC_vbc_hub) $(FLOW_COMMON) flow/vbc_hub.tcl flow/abstract.tcl $(PARTITION_VIEWS)))
+$(BUILD)/vbc_hub/vbc_hub.lef: $(BUILD)/vbc_hub/abstract.md5
+	$(call run_layout,vbc_hub,abstract,abstract_lef,VIEW=lef)
+$(BUILD)/vbc_hub/vbc_hub_%.lib: $(BUILD)/vbc_hub/abstract.md5
+	$(call run_layout,vbc_hub,abstract,abstract_$*,VIEW=$*)
 
 clean:
 	rm -rf $(BUILD)/ring_conc $(BUILD)/vbc_hub
@@ -206,7 +217,7 @@ ci:
 signoff-ring_conc: gds-ring_conc views-ring_conc
 	signoff run signoff/ring_conc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-vbc_hub: gds-vbc_hub signoff-ring_conc
+signoff-vbc_hub: gds-vbc_hub views-vbc_hub signoff-ring_conc
 	signoff run signoff/vbc_hub.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 project-checks: gds-ring_conc gds-vbc_hub

@@ -39,7 +39,7 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, design, testbench, coverage and mutants at both levels, the partition's flow through placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan targets |
-| `make gds-ring_conc views-ring_conc gds-vbc_hub` | both levels from RTL to GDS, with the partition's LEF and Liberty views (about 2 minutes on eight threads) |
+| `make` | both levels from RTL to GDS with their netlists, parasitics, LEF and per-corner Liberty views, the hand-off set (about 2 minutes on eight threads) |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks |
 | `make project-checks` | the project's own checks on the final layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level, and equivalence |
 | `make cases` | regenerates the testbench's cases from the reference model |
