@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
-
 import argparse
 import fnmatch
 import os

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Zero-delay simulation of the hub's netlist, in which the divided clocks must rise with the root clock."""
-
 import argparse
 import os
 import re

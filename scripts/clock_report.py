@@ -1,18 +1,10 @@
 #!/usr/bin/env python3
-"""Judge the clock tree from the timing sessions of clock_report.tcl.
-
-usage: clock_report.py LEVEL SESSION_DIR REPORT_DIR [--report-only]
-
-LEVEL is vbc_hub for the flat design or ring_conc for the partition alone.
-SESSION_DIR holds LEVEL_MODE_CORNER.tsv for both modes at both corners.
-With --report-only a missed limit is listed but does not fail; input that
-cannot be read still does.
-"""
-
 import csv
 import math
 import os
 import sys
+
+USAGE = 'usage: clock_report.py LEVEL SESSION_DIR REPORT_DIR [--report-only]'
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
@@ -114,7 +106,7 @@ def main():
     arguments = [argument for argument in sys.argv[1:] if argument != "--report-only"]
     report_only = len(arguments) < len(sys.argv) - 1
     if len(arguments) != 3:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     level, session_dir, report_dir = arguments
     flat = level == "vbc_hub"
     insertion_limit = INSERTION_FLAT if flat else INSERTION_ALONE

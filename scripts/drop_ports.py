@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Turns output ports of a flat netlist's top module into plain wires.
-
-usage: drop_ports.py NETLIST OUTPUT PORT...
-"""
-
 import re
 import sys
+
+USAGE = 'usage: drop_ports.py NETLIST OUTPUT PORT...'
 
 
 def drop_ports(text, ports):
@@ -29,7 +26,7 @@ def drop_ports(text, ports):
 
 def main():
     if len(sys.argv) < 4:
-        raise SystemExit(__doc__.strip())
+        raise SystemExit(USAGE)
     netlist, output = sys.argv[1:3]
     with open(netlist) as handle:
         text = handle.read()

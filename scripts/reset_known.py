@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state simulation of the synthesized hub, in which every control output must be known after reset."""
-
 import argparse
 import os
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a placed and stitched layout."""
-
 import argparse
 import os
 import re

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of a netlist with the nets on two input pins of one instance swapped.
-
-The copy is a known bad input for the equivalence check. Without --instance the
-first instance of the cell is taken.
-
-usage: swap_pins.py NETLIST OUTPUT [--cell sg13g2_mux2_1] [--pins A0 A1] [--instance NAME]
-"""
-
 import argparse
 import re
 

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Check the TopMetal2 spacing of wide lines (TM2.bR) on a GDS.
-
-usage: tm2_spacing.py LAYOUT.gds [--top CELL] [--report FILE]
-
-A line wider than 5 um keeps 5 um to any TopMetal2 shape that runs beside it
-for more than 50 um. Power straps and rings count like signal wires.
-"""
-
 import argparse
 import os
 import sys

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of a SPEF with one clock leaf net made far heavier.
-
-usage: edit_spef.py IN.spef OUT.spef [FACTOR]
-
-Every capacitance of the first clk_core leaf net that drives register clock
-pins is multiplied by FACTOR (default 150). Its registers then see their clock
-well over the skew limit later than their neighbours at the slow corner.
-"""
-
 import re
 import sys
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a placed DEF with one floorplan rule broken: the south history bank of ring_conc
-turned to R0, or a cell of vbc_hub moved into the keep-out."""
-
 import re
 import shutil
 import sys

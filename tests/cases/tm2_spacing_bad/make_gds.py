@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Write two wide TopMetal2 strips side by side.
-
-usage: make_gds.py OUT.gds [SPACE_UM]
-
-The strips are 10 um wide and 60 um long. At the default space of 4 um they
-break the wide-line rule, and at 5 um they meet it.
-"""
-
 import sys
 
 import klayout.db as db
