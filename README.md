@@ -30,6 +30,8 @@ Both levels are signed off. One `make signoff` from a clean build at commit `b37
 
 The crossing report of every register pair between clk_core and a divided clock, with launch and capture insertion and slack at both corners, is written by `make report-crossings` to `build/reports/crossings_vbc_hub.rst`; its summary is in R05.
 
+Known weaknesses of the tests: at one lane no run has a slot write take a history bank from a lane read, so that rule of the access order is specified but not exercised. The mutants that survive change nothing that a port shows in these runs: in the partition the snapshot gate's clock inverted, the write position without reset, one wait bound of the writer and one lane start condition (each planted by hand and compared cycle by cycle), and at the top a sent-command counter bit that needs 16,384 commands, the soft-reset stretch length (bounded only from below) and the lane read grant, which one lane never needs.
+
 Not checked: metal density and fill (the kit's density rules run only on request, and TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs. Sign-off's figures rest on the kit's full SRAM timing views.
 
 ## Building and checking
