@@ -29,6 +29,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
+# scan capture, where the design times it as a mode of its own
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+optional = true
+
 # any other clock the SDC defines
 [[timing.clock]]
 name = ["*"]
@@ -44,3 +52,8 @@ max = 300
 [[goal]]
 figure = "bench_max_slot_latency_ring_cycles"
 max = 5
+
+# the outline, fixed at RTL freeze: 2,308.80 x 521.64 um die, 1,204,362 um2, from the core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1205000

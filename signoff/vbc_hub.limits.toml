@@ -34,6 +34,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
+# scan capture, where the design times it as a mode of its own
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+optional = true
+
 # any other clock the SDC defines
 [[timing.clock]]
 name = ["*"]
@@ -79,3 +87,8 @@ max = 300
 [[goal]]
 figure = "bench_max_slot_latency_ring_cycles"
 max = 5
+
+# the outline, fixed at RTL freeze: 2,938.08 x 2,222.64 um die, 6,530,309 um2, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 6531000
