@@ -113,11 +113,15 @@ endef
 # Each session reads one level's netlist and parasitics at one corner and mode.
 MEASURE_THREADS ?= 3
 
-# $(1) layout, $(2) SPEF
+# $(1) layout, $(2) rules, $(3) SPEF
+# Extraction runs in openroad, whose result on the same layout and rules is the one that
+# sign-off times; the router's own extraction read 4.5% more capacitance there.
+EXTRACTOR ?= openroad -no_splash -no_init
 define run_extraction
-	@mkdir -p $(dir $(2))
-	LAYOUT=$(1) OUTPUT=$(2) $(PNR) -threads $(MEASURE_THREADS) -exit scripts/extract_parasitics.tcl \
-	  > $(2:.spef=.log) 2>&1 || { tail -20 $(2:.spef=.log); exit 1; }
+	@mkdir -p $(dir $(3))
+	LAYOUT=$(1) RULES=$(2) OUTPUT=$(3) $(EXTRACTOR) -threads $(MEASURE_THREADS) -exit scripts/extract_parasitics.tcl \
+	  > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
+	@grep -q "^extract_parasitics: wrote" $(3:.spef=.log) || { tail -20 $(3:.spef=.log); exit 1; }
 endef
 
 # $(1) level, $(2) mode, $(3) corner, $(4) script, $(5) output, $(6) more environment
