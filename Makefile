@@ -121,9 +121,8 @@ equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
 
 # clock tree, clock slew and TopMetal2 measurements
 # These cover targets that the sign-off command leaves to the project. The flat targets
-# read both levels' final netlists and parasitics. Setting SPEF_<level>_<corner> to
-# $(MEASURE)/<level>/parasitics.spef extracts them here from the final layout instead.
-# Further measurements go in this block.
+# read both levels' final netlists and the parasitics of each corner, extracted here
+# from the final layouts. Further measurements go in this block.
 MEASURE ?= $(BUILD)/measure
 REPORTS ?= $(BUILD)/reports
 FINAL_NETLIST_ring_conc ?= $(BUILD)/ring_conc/final.v
@@ -134,11 +133,31 @@ GDS_vbc_hub ?= $(BUILD)/vbc_hub/final.gds
 MEASURE_MODES := func shift
 MEASURE_CORNERS := slow fast
 
-$(foreach level,ring_conc vbc_hub,$(foreach corner,$(MEASURE_CORNERS),\
-  $(eval SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
+# parasitics at each corner
+# The flow platform's extraction rules hold one nominal model. The slow corner takes them
+# at maximum RC and the fast corner at minimum RC, scaled by the spread between the kit's
+# own maximum, nominal and minimum rules on the same layout.
+PLATFORM_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+KIT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+.PHONY: parasitics
+parasitics: $(foreach level,ring_conc vbc_hub,$(foreach corner,slow typ fast,$(MEASURE)/$(level)/$(corner).spef))
 
-$(foreach level,ring_conc vbc_hub,$(eval $(MEASURE)/$(level)/parasitics.spef: $(LAYOUT_$(level)) \
-  scripts/extract_parasitics.tcl ; $$(call run_extraction,$(LAYOUT_$(level)),$$@)))
+$(foreach level,ring_conc vbc_hub,$(foreach corner,slow typ fast,\
+  $(eval SPEF_$(level)_$(corner) ?= $(MEASURE)/$(level)/$(corner).spef)))
+
+# $(1) level
+define parasitics_rules
+$(MEASURE)/$(1)/typ.spef: $(LAYOUT_$(1)) scripts/extract_parasitics.tcl
+	$$(call run_extraction,$(LAYOUT_$(1)),$(PLATFORM_RULES),$$@)
+$(MEASURE)/$(1)/kit_%.spef: $(LAYOUT_$(1)) scripts/extract_parasitics.tcl
+	$$(call run_extraction,$(LAYOUT_$(1)),$(KIT_RULES).$$*.magic.rules,$$@)
+$(MEASURE)/$(1)/slow.spef $(MEASURE)/$(1)/fast.spef &: $(MEASURE)/$(1)/typ.spef \
+    $(MEASURE)/$(1)/kit_nom.spef $(MEASURE)/$(1)/kit_max.spef $(MEASURE)/$(1)/kit_min.spef scripts/rc_corners.py
+	python3 scripts/rc_corners.py --nominal $$< \
+	  --kit $(MEASURE)/$(1)/kit_nom.spef $(MEASURE)/$(1)/kit_max.spef $(MEASURE)/$(1)/kit_min.spef \
+	  --slow $(MEASURE)/$(1)/slow.spef --fast $(MEASURE)/$(1)/fast.spef --report $(MEASURE)/$(1)/rc_spread.tsv
+endef
+$(foreach level,ring_conc vbc_hub,$(eval $(call parasitics_rules,$(level))))
 
 # $(1) level, $(2) script
 define measure_sessions

@@ -1,8 +1,11 @@
 set layout $::env(LAYOUT)
 set output $::env(OUTPUT)
-if {![file isfile $layout]} {
-  puts "extract_parasitics: FAIL, cannot read $layout"
-  exit 1
+set rules $::env(RULES)
+foreach path [list $layout $rules] {
+  if {![file isfile $path]} {
+    puts "extract_parasitics: FAIL, cannot read $path"
+    exit 1
+  }
 }
 
 # a DEF comes with the list of LEF files that the flow wrote beside it
@@ -22,9 +25,16 @@ if {[file extension $layout] eq ".def"} {
   read_db $layout
 }
 
-# The kit's extraction rules hold one nominal corner, so these parasitics serve the slow
-# and the fast sessions alike.
+# cut resistances from the technology LEF
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] <= 0} {
+    puts "extract_parasitics: FAIL, cut layer [$layer getName] has no resistance"
+    exit 1
+  }
+}
+
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $output]
 write_spef $output
+puts "extract_parasitics: wrote $output"
