@@ -2,7 +2,7 @@
 Othrys-VBC timing constraints
 =============================
 
-The hub is timed at two levels, the top ``vbc_hub`` and the hardened partition ``ring_conc``, and in two modes at each level. The constraints of a level and mode stand in one SDC file:
+The hub is timed at two levels, the top ``vbc_hub`` and the hardened partition ``ring_conc``, and in three modes at each level. The constraints of a level and mode stand in one SDC file:
 
 .. list-table::
    :header-rows: 1
@@ -10,12 +10,15 @@ The hub is timed at two levels, the top ``vbc_hub`` and the hardened partition `
    * - Level
      - Functional mode
      - Shift mode
+     - Capture mode
    * - ``vbc_hub``
      - ``constraints/vbc_hub.func.sdc``
      - ``constraints/vbc_hub.shift.sdc``
+     - ``constraints/vbc_hub.capture.sdc``
    * - ``ring_conc``
      - ``constraints/ring_conc.func.sdc``
      - ``constraints/ring_conc.shift.sdc``
+     - ``constraints/ring_conc.capture.sdc``
 
 Each file names only ports and leaf pins of the synthesized netlist, because sign-off reads the layout flat. The same file serves synthesis, the layout flow and sign-off (see `Use in the flow`_).
 
@@ -56,7 +59,7 @@ Clocks
      - 40
      - 0, 20
      - 1.0 / 0.05
-     - shift
+     - shift, capture
 
 The generated clocks take port ``clk_core`` as their source, so their latency runs from the pin through the root mux and their gate. Every path between clk_core, clk_half and clk_ring is timed as a synchronous path at the nearest pair of edges. No false path, clock group or multicycle path is set between them.
 
@@ -85,8 +88,15 @@ Modes
      - 1
      - 1
      - scan shift
+   * - capture
+     - clk_scan on port ``clk_scan`` (top), on both clock ports (partition)
+     - 1
+     - 0
+     - scan capture
 
 In shift mode ``scan_mode`` selects clk_scan at the root mux and holds all three clock gates of ``clock_gen`` open through their test enables, so clk_scan reaches every register, the enable counter included. ``scan_en`` selects the scan input of every scan flip-flop and is the test enable of the partition's own clock gate. The partition does not read ``scan_mode``, so its files leave that port free with an input delay.
+
+Capture mode times the capture pulse between shifts. ``scan_mode`` still selects clk_scan and holds the three gates of ``clock_gen`` open, while ``scan_en`` is low, so every scan flip-flop takes its functional input and the partition's own gate follows its enable. Every path of the design is then timed from one clk_scan edge to the next, the paths between the clk_core, clk_half and clk_ring trees included. Setup has the whole 40 ns period, and the case to read is hold between the trees at the fast corner.
 
 Top interfaces
 ==============
@@ -131,13 +141,13 @@ Every top-level budget is taken against an ideal division of clk_core at the ``c
      - clk_half
      -
      - 0 / 8.333
-   * - All ports, shift
+   * - All ports, shift and capture
      - every port but ``clk_scan`` and ``rst_n``
      - clk_scan
      - 20
      - 0 / 20
 
-In functional mode ``clk_scan`` reaches only the unselected input of the root mux, and in shift mode ``clk_core`` does. Each is given the input delay of its mode so that no input is left without one.
+In functional mode ``clk_scan`` reaches only the unselected input of the root mux, and in shift and capture mode ``clk_core`` does. Each is given the input delay of its mode so that no input is left without one.
 
 Phase outputs
 -------------
@@ -159,7 +169,7 @@ The toggle then reaches the pin after the clk_core edge at which its divided clo
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through the two-stage synchronizer in ``reset_ctrl``, which is its only load in functional mode. In scan mode ``reset_ctrl`` passes ``rst_n`` straight to the reset of every register, the partitions' included, so that no shifting register can reset another. The port carries the input delay of its mode (4.1665 ns on clk_core, 20 ns on clk_scan), and its path is bounded by a maximum delay of one period of the mode's clock, without clock latency. It has no hold check in either mode. Sign-off lists it as a reset crossing in functional mode, and as a crossing taken on its reason in shift mode.
+``rst_n`` is asserted asynchronously and released through the two-stage synchronizer in ``reset_ctrl``, which is its only load in functional mode. In scan mode ``reset_ctrl`` passes ``rst_n`` straight to the reset of every register, the partitions' included, so that no shifting register can reset another. The port carries the input delay of its mode (4.1665 ns on clk_core, 20 ns on clk_scan), and its path is bounded by a maximum delay of one period of the mode's clock, without clock latency. It has no hold check in any mode, since it is held steady through shift and capture. Sign-off lists it as a reset crossing in functional mode, and as a crossing taken on its reason in shift and capture mode.
 
 Partition interfaces
 ====================
@@ -245,7 +255,7 @@ The ring ports pass the top in buffers alone, so the partition carries the top's
 Other ports
 -----------
 
-The scan inputs take half the period of the mode's clock (4.1665 ns on clk_core in func, 20 ns on clk_scan in shift). In func, ``scan_out`` is timed against clk_ring with 0 / 16.666 ns, because every chain ends on clk_ring registers. In shift mode every port is on clk_scan with 20 ns in and 0 / 20 ns out, ``rst_n`` included. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, as at the top.
+The scan inputs take half the period of the mode's clock (4.1665 ns on clk_core in func, 20 ns on clk_scan in shift). In func, ``scan_out`` is timed against clk_ring with 0 / 16.666 ns, because every chain ends on clk_ring registers. In shift and capture mode every port is on clk_scan with 20 ns in and 0 / 20 ns out, ``rst_n`` included. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF, as at the top.
 
 Exceptions
 ==========
@@ -276,18 +286,24 @@ Every exception carries its reason in a comment beside it in the SDC. No path is
    * - top and partition, shift
      - ``set_case_analysis 1`` on ``scan_en``
      - every scan flip-flop takes its scan input (in the partition, the history writer's clock gate is also held open)
+   * - top, capture
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - the root mux selects clk_scan and every clock gate of ``clock_gen`` is held open
+   * - top and partition, capture
+     - ``set_case_analysis 0`` on ``scan_en``
+     - every scan flip-flop takes its functional input (in the partition, the history writer's clock gate follows its enable)
    * - top, func
      - ``set_max_delay 8.333 -ignore_clock_latency -from rst_n``
      - asynchronous reset, released through the synchronizer; the bound keeps assertion within one clk_core period
-   * - top, shift
+   * - top, shift and capture
      - ``set_max_delay 40 -ignore_clock_latency -from rst_n``
      - asynchronous reset, passed straight to every register in scan mode; the bound keeps it within one clk_scan period
    * - top, func
      - ``set_false_path -hold -from rst_n``
      - the release is resynchronized, so the asynchronous input has no hold check
-   * - top, shift
+   * - top, shift and capture
      - ``set_false_path -hold -from rst_n``
-     - rst_n is held steady while the chains shift
+     - rst_n is held steady through shift and capture
 
 Use in the flow
 ===============

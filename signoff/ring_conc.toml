@@ -15,6 +15,10 @@ sdc = ["constraints/ring_conc.func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_conc.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/ring_conc.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -18,6 +18,10 @@ sdc = ["constraints/vbc_hub.func.sdc"]
 name = "shift"
 sdc = ["constraints/vbc_hub.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vbc_hub.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -39,8 +43,8 @@ reason = "outside pin, asserted asynchronously and released through the two-stag
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan mode reset_ctrl passes rst_n straight to every register so that no shifting register resets another, and rst_n is held high while the chains shift"
+modes = ["shift", "capture"]
+reason = "in scan mode reset_ctrl passes rst_n straight to every register so that no shifting register resets another, and rst_n is held high while the chains shift and capture"
 
 [[allow]]
 what = "unread_input"
