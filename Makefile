@@ -130,7 +130,7 @@ FINAL_NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/final.v
 LAYOUT_ring_conc ?= $(BUILD)/ring_conc/final.def
 LAYOUT_vbc_hub ?= $(BUILD)/vbc_hub/final.def
 GDS_vbc_hub ?= $(BUILD)/vbc_hub/final.gds
-MEASURE_MODES := func shift
+MEASURE_MODES := func shift capture
 MEASURE_CORNERS := slow fast
 
 # parasitics at each corner
@@ -185,8 +185,9 @@ check-clocks: $(vbc_hub_clock_report_sessions)
 check-clocks-ring_conc: $(ring_conc_clock_report_sessions)
 	python3 scripts/clock_report.py ring_conc $(MEASURE)/clock_report $(REPORTS)
 
+# the crossing report of the released layouts, a generated document under runs/
 report-crossings: $(vbc_hub_clock_report_sessions)
-	python3 scripts/clock_report.py vbc_hub $(MEASURE)/clock_report $(REPORTS) --report-only
+	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report runs/crossings.rst
 
 check-slew: $(vbc_hub_clock_slew_sessions)
 check-slew-ring_conc: $(ring_conc_clock_slew_sessions)

@@ -4,9 +4,9 @@ import math
 import os
 import sys
 
-USAGE = 'usage: clock_report.py LEVEL SESSION_DIR REPORT_DIR [--report-only]'
+USAGE = 'usage: clock_report.py LEVEL SESSION_DIR REPORT_DIR'
 
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 CORNERS = ["slow", "fast"]
 DIVIDED = ("clk_half", "clk_ring")
 SKEW_LIMIT = 0.6
@@ -24,7 +24,7 @@ ARRIVALS = ("Arrivals are the late arrivals of the rising clock edge at the pin,
             "edge at the clock port, with the constraints' input driver and late derate.")
 
 NUMBERS = {"sink": 5, "crossing": 5, "slack": 2}
-FIELDS = {"session": 5, "sink": 7, "pair": 3, "crossing": 7, "slack": 5, "end": 4}
+FIELDS = {"session": 5, "sink": 7, "pair": 3, "crossing": 7, "exception": 4, "slack": 5, "end": 4}
 
 
 class Failure(Exception):
@@ -37,6 +37,7 @@ class Session:
         self.sinks = {}
         self.pairs = []
         self.crossings = []
+        self.exceptions = []
         self.slack = {}
         if not os.path.isfile(path):
             raise Failure("cannot read %s" % path)
@@ -79,6 +80,9 @@ class Session:
             launch, capture, launch_clock, capture_clock, setup, hold = fields[1:]
             self.crossings.append((launch, capture, launch_clock, capture_clock,
                                    slack_value(setup), slack_value(hold)))
+        elif kind == "exception":
+            touched = fields[3] if fields[3] == "undecided" else int(fields[3])
+            self.exceptions.append((int(fields[1]), fields[2], touched))
         elif kind == "slack":
             self.slack[fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
 
@@ -103,8 +107,7 @@ def list_table(title, header, rows):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != "--report-only"]
-    report_only = len(arguments) < len(sys.argv) - 1
+    arguments = sys.argv[1:]
     if len(arguments) != 3:
         sys.exit(USAGE)
     level, session_dir, report_dir = arguments
@@ -300,7 +303,7 @@ def main():
     for failure in failures:
         print("FAIL %s" % failure)
     print("clock_report: %s, %d failures" % ("FAIL" if failures else "PASS", len(failures)))
-    return 1 if failures and not report_only else 0
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -48,6 +48,7 @@ proc pair_slack {launch instance launch_clock capture_clock delay} {
 }
 
 set divided {clk_half clk_ring}
+set crossings {}
 set pair_count 0
 set crossing_count 0
 foreach instance [array names clock_pins_of] {
@@ -84,11 +85,60 @@ foreach instance [array names clock_pins_of] {
             set hold none
           }
           puts $handle [join [list crossing $launch $capture $launch_clock $capture_clock $setup $hold] \t]
+          lappend crossings [list $launch $launch_clock $capture $instance $capture_clock]
           incr crossing_count
         }
       }
     }
   }
+}
+
+# crossing pairs that each path exception of the constraints names
+# An exception through a pin or on a timing arc cannot be decided from its end points.
+proc names_match {names pin instance clock} {
+  foreach name $names {
+    if {$name eq $pin || $name eq $instance || $name eq $clock || [string match "$instance/*" $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set index 0
+foreach exception $::exceptions {
+  lassign $exception command named
+  set touched 0
+  if {$command eq "set_disable_timing" || [llength [dict get $named through]] > 0} {
+    set touched undecided
+  } else {
+    foreach crossing $crossings {
+      lassign $crossing launch launch_clock capture instance capture_clock
+      set launch_instance [get_full_name [get_cells -of_objects [get_pins $launch]]]
+      if {$command eq "set_clock_groups"} {
+        set launch_group ""
+        set capture_group ""
+        foreach group [dict get $named groups] {
+          if {$launch_clock in $group} {
+            set launch_group $group
+          }
+          if {$capture_clock in $group} {
+            set capture_group $group
+          }
+        }
+        if {$launch_group ne $capture_group} {
+          incr touched
+        }
+        continue
+      }
+      set from [dict get $named from]
+      set to [dict get $named to]
+      if {([llength $from] == 0 || [names_match $from $launch $launch_instance $launch_clock]) &&
+          ([llength $to] == 0 || [names_match $to $capture $instance $capture_clock])} {
+        incr touched
+      }
+    }
+  }
+  puts $handle [join [list exception $index $command $touched] \t]
+  incr index
 }
 
 # flat timing
