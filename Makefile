@@ -172,7 +172,7 @@ $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl 
 $(1)_$(2)_sessions += $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv
 endef
 
-$(foreach level,ring_conc vbc_hub,$(foreach script,clock_report clock_slew,$(eval $(call measure_sessions,$(level),$(script)))))
+$(foreach level,ring_conc vbc_hub,$(foreach script,clock_report clock_slew path_report,$(eval $(call measure_sessions,$(level),$(script)))))
 
 .PHONY: check-clocks check-clocks-ring_conc report-crossings check-slew check-slew-ring_conc check-tm2
 .PHONY: measure-checks measure-checks-broken check-clocks-broken check-slew-broken check-tm2-broken
@@ -191,6 +191,14 @@ report-crossings: $(vbc_hub_clock_report_sessions)
 
 check-slew: $(vbc_hub_clock_slew_sessions)
 check-slew-ring_conc: $(ring_conc_clock_slew_sessions)
+
+# worst paths of each level at sign-off and of the project's own sessions, a generated document under runs/
+SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: report-paths
+report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
+	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/ring_conc --signoff vbc_hub=$(SIGNOFF_OUT)/vbc_hub \
+	  --session "ring_conc alone, own sessions=$(MEASURE)/path_report/ring_conc_*.tsv" \
+	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" runs/paths.rst
 
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_vbc_hub) --report $(REPORTS)/tm2_spacing.txt
