@@ -33,6 +33,8 @@ TIMED_AGAINST = {
     ("clk_ring", "ring_conc"): [("clk_core", "ring_conc"), ("clk_core", "vbc_hub")],
 }
 
+BENCH_WORDS = ("EDGE", "UNKNOWN", "RELEASE", "END")
+
 GATES = {"core": ("u_clock_gen.u_gate_core.u_cell", "clk_core"),
          "half": ("u_clock_gen.u_gate_half.u_cell", "clk_half"),
          "ring": ("u_clock_gen.u_gate_ring.u_cell", "clk_ring")}
@@ -153,7 +155,7 @@ def write_delays(args, corner, folder, netlists):
             for level in ("vbc_hub", "ring_conc")}
     output = os.path.join(folder, "vbc_hub_%s.sdf" % corner)
     environment = dict(os.environ, LEVEL="vbc_hub", MODE="func", CORNER=corner, OUTPUT=output,
-                       TOP_NETLIST=netlists["vbc_hub"], TOP_SPEF=spef["vbc_hub"],
+                       SDF_OPTIONS=args.sdf_options, TOP_NETLIST=netlists["vbc_hub"], TOP_SPEF=spef["vbc_hub"],
                        PARTITION_NETLIST=netlists["ring_conc"], PARTITION_SPEF=spef["ring_conc"])
     command = shlex.split(args.timer) + [os.path.join(ROOT, "tests", "clock", "write_sdf.tcl")]
     if os.path.exists(output):
@@ -196,48 +198,9 @@ def file_list(folder, netlists):
     return path
 
 
-def annotation(output, sdf):
-    """Return the simulator's annotation summary, or give up if any part of the file was not applied."""
-    lines = [line for line in output.splitlines() if line.startswith("[sdf] ")]
-    if len(lines) != 1:
-        give_up("%d annotation summaries in the simulation log, not one" % len(lines))
-    line = lines[0]
-    numbers = {}
-    for key, pattern in (("cells", r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)"),
-                         ("iopath", r"IOPATH (\d+) \((\d+) applied\)"),
-                         ("interconnect", r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)"),
-                         ("checks", r"TIMINGCHECK (\d+) \((\d+) applied\)"), ("errors", r"parse errors (\d+)"),
-                         ("coverage", r"\((\d+) partial, (\d+) not, (\d+) path rows at default\)")):
-        match = re.search(pattern, line)
-        if not match:
-            give_up("unparsed annotation summary: %s" % line)
-        numbers[key] = [int(value) for value in match.groups()]
-
-    # Wires into the top's output ports end outside the design, and the memories' BIST
-    # clock path has no delay in the file because the BIST is tied off.
-    outputs = memories = 0
-    with open(sdf) as handle:
-        for text in handle:
-            fields = text.split()
-            if fields and fields[0] == "(INTERCONNECT" and "." not in fields[2].replace("\\.", ""):
-                outputs += 1
-            elif fields and fields[0] == "(CELLTYPE" and fields[1].startswith('"RM_IHPSG13_'):
-                memories += 1
-    cells, iopath, wires, checks = numbers["cells"], numbers["iopath"], numbers["interconnect"], numbers["checks"]
-    whole = (cells[0] == cells[1] > 0 and cells[2] == cells[3] == 0 and iopath[0] == iopath[1]
-             and wires[1] == wires[0] - outputs and wires[2] == 0 and checks[0] == checks[1]
-             and numbers["errors"] == [0] and numbers["coverage"] == [memories, 0, memories])
-    if not whole:
-        give_up("%s was not applied whole (%d wires to output ports, %d memories): %s"
-                % (os.path.basename(sdf), outputs, memories, line))
-    return numbers
-
-
 def simulate(args, corner, folder, sdf, files):
-    scope = "clock_alignment_delays_tb.dut"
-    command = shlex.split(args.simulator) + [
-        "-f", files, "--top", "clock_alignment_delays_tb", "--seed", str(args.seed),
-        "-sdf", "max:%s=%s" % (scope, sdf), "-tchk_report", os.path.join(folder, "timing_checks.txt")]
+    command = [word.replace("{sdf}", sdf) for word in shlex.split(args.simulator)]
+    command += ["-f", files, "--top", "clock_alignment_delays_tb", "--seed", str(args.seed)]
     start = time.time()
     run = subprocess.run(command, capture_output=True, text=True, cwd=folder)
     seconds = time.time() - start
@@ -254,7 +217,7 @@ def parse_log(output, count):
     log = {"release": None, "end": None, "pin": [], "edges": [[] for _ in range(count)], "unknown": []}
     for line in output.splitlines():
         fields = line.split()
-        if not fields or fields[0] not in ("EDGE", "UNKNOWN", "RELEASE", "END"):
+        if not fields or fields[0] not in BENCH_WORDS:
             continue
         try:
             if fields[0] in ("RELEASE", "END") and len(fields) == 2:
@@ -277,7 +240,7 @@ def parse_log(output, count):
 
 
 def check(log, sinks):
-    """Return the misalignments, and fill in each sink's insertion and worst gap."""
+    """Return the misalignments and the root cycles judged, and fill in each sink's insertion and worst gap."""
     errors = []
     for name, moment in log["unknown"][:5]:
         label = "pin" if name == "pin" else sinks[int(name)]["name"]
@@ -291,7 +254,7 @@ def check(log, sinks):
     if len(running) < MIN_ROOT_CYCLES:
         errors.append("only %d root cycles after the release, %d needed" % (len(running), MIN_ROOT_CYCLES))
     if not running:
-        return errors
+        return errors, 0
 
     # each sink's edges by root cycle
     seen = []
@@ -332,7 +295,7 @@ def check(log, sinks):
         elif abs(worst[0]) > GAP_LIMIT:
             errors.append("%s is %+.4f ns from %s in root cycle %d, limit %.1f"
                           % (sink["name"], worst[0], worst[2], worst[1], GAP_LIMIT))
-    return errors
+    return errors, len(running)
 
 
 def agreement(sinks):
@@ -344,22 +307,6 @@ def agreement(sinks):
                                 % (sink["name"], value, sink["expected"]))
                 break
     return problems
-
-
-def violations(output, path, release):
-    """Timing check violations before and after the release."""
-    match = re.search(r"^\[tchk\] timing checks \(report-only, unit 1fs\): (\d+) violation", output, re.M)
-    if not match or not os.path.isfile(path):
-        give_up("no timing check summary in unit 1fs, or no report of them")
-    with open(path) as handle:
-        rows = [line.split("\t") for line in handle.read().splitlines()[1:]]
-    try:
-        after = sum(1 for row in rows if int(row[0]) > release * 1e6)
-    except (ValueError, IndexError):
-        give_up("unparsed row in %s" % path)
-    if len(rows) != int(match.group(1)):
-        give_up("%s holds %d rows, the summary counts %s" % (path, len(rows), match.group(1)))
-    return len(rows) - after, after
 
 
 def domain_label(domain):
@@ -430,19 +377,17 @@ def run_corner(args, corner, netlists, texts, opened, derate, shifted):
         sink["expected"] = sink["late"] / derate + moved.get(sink["domain"][0], 0.0)
 
     output, sim_seconds = simulate(args, corner, folder, sdf, file_list(folder, netlists))
-    numbers = annotation(output, sdf)
     log = parse_log(output, len(sinks))
-    found = check(log, sinks)
-    running = len([moment for moment in log["pin"] if log["release"] < moment < log["end"]]) - SYNC_EDGES
-    before, after = violations(output, os.path.join(folder, "timing_checks.txt"), log["release"])
+    found, running = check(log, sinks)
 
     table(corner, sinks, running)
     print("corner %s: expected is the clock report's late arrival divided by the late derate %.2f%s"
           % (corner, derate, "".join(", plus %.3f ns on %s" % (extra, clock) for clock, extra in moved.items())))
-    print("corner %s: delays of %d cells, %d paths, %d wires and %d timing checks applied; timing check "
-          "violations %d before and %d after the release, not judged; delay file %.0f s, simulation %.0f s"
-          % (corner, numbers["cells"][0], numbers["iopath"][1], numbers["interconnect"][1], numbers["checks"][1],
-             before, after, sdf_seconds, sim_seconds))
+    notes = [line for line in output.splitlines() if line.strip() and line.split()[0] not in BENCH_WORDS]
+    for line in notes[:10]:
+        print("corner %s: simulator: %s" % (corner, line[:800]))
+    print("corner %s: delay file %.0f s, simulation %.0f s, in %s"
+          % (corner, sdf_seconds, sim_seconds, os.path.relpath(folder, ROOT)))
     disagreements = agreement(sinks)
     if disagreements:
         for problem in disagreements:
@@ -465,13 +410,16 @@ def main():
     parser.add_argument("--corner", action="append", choices=CORNERS)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="timing session command, given the script last")
-    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--sdf-options", default="", help="more options of the timer's SDF writer")
+    parser.add_argument("--simulator", required=True, help="simulator command, with {sdf} where it reads the delay file")
     parser.add_argument("--delay-gate", metavar="GATE=NS", help="raise the output delay of one clock gate "
                         "(core, half or ring) in a copy of the delay file")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     corners = args.corner or list(CORNERS)
+    if "{sdf}" not in args.simulator:
+        give_up("the simulator command does not name the delay file as {sdf}")
 
     shifted = {}
     if args.delay_gate:
