@@ -100,6 +100,29 @@ clock-alignment-broken:
 	  --work $(CHECK_DIR)/clock_alignment_broken --corrupt ring-enable --simulator "$(CLOCK_SIMULATOR)"; \
 	  test $$? -eq 3
 
+# the same with the routed delays of each corner, written by one timing session a corner
+# The writer also fills in the set, reset and constant arcs, which timing leaves out and
+# would otherwise write as zero. The simulator takes the late delays, as the clock report
+# judges late arrivals.
+CLOCK_DELAY_CORNERS ?= slow fast
+CLOCK_DELAY_TIMER = $(PNR) -threads $(CHECK_THREADS) -exit
+CLOCK_DELAY_SDF_OPTIONS = -compute_unused_arcs
+CLOCK_DELAY_SIMULATOR = $(SIMULATOR) sim --threads $(CHECK_THREADS) -sdf max:clock_alignment_delays_tb.dut={sdf}
+clock_delay_command = python3 scripts/clock_alignment_delays.py \
+	  --netlist $(FINAL_NETLIST_vbc_hub) --partition $(FINAL_NETLIST_ring_conc) \
+	  --spef "$(MEASURE)/{level}/{corner}.spef" --clock-report "$(MEASURE)/clock_report/vbc_hub_func_{corner}.tsv" \
+	  --timer "$(CLOCK_DELAY_TIMER)" --sdf-options="$(CLOCK_DELAY_SDF_OPTIONS)" --simulator "$(CLOCK_DELAY_SIMULATOR)"
+
+.PHONY: clock-alignment-delays clock-alignment-delays-broken
+
+clock-alignment-delays:
+	$(clock_delay_command) --work $(CHECK_DIR)/clock_alignment_delays $(addprefix --corner ,$(CLOCK_DELAY_CORNERS))
+
+# passes only when the clk_ring gate's output delay, raised by 1 ns, is reported as misaligned (exit 3)
+clock-alignment-delays-broken:
+	$(clock_delay_command) --work $(CHECK_DIR)/clock_alignment_delays_broken --corner slow --delay-gate ring=1.0; \
+	  test $$? -eq 3
+
 .DEFAULT_GOAL := $(saved_default_goal)
 
 # $(1) level
