@@ -250,6 +250,11 @@ signoff-vbc_hub: gds-vbc_hub views-vbc_hub signoff-ring_conc
 
 project-checks: gds-ring_conc gds-vbc_hub
 	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final
-	$(MAKE) --no-print-directory measure-checks clock-alignment equivalence-ring_conc equivalence-vbc_hub
+	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays equivalence-ring_conc equivalence-vbc_hub
 
-signoff: signoff-vbc_hub project-checks
+# the generated documents under runs/ come from the signed-off layouts and sign-off's reports
+.PHONY: reports
+reports:
+	$(MAKE) --no-print-directory report-crossings report-paths
+
+signoff: signoff-vbc_hub project-checks reports
