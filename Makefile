@@ -252,6 +252,12 @@ project-checks: gds-ring_conc gds-vbc_hub
 	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final
 	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays equivalence-ring_conc equivalence-vbc_hub
 
+# every own check against its damaged input
+.PHONY: checks-broken
+checks-broken:
+	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
+	  clock-alignment-delays-broken equivalence-ring_conc-broken
+
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 .PHONY: reports
 reports:
