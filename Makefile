@@ -259,8 +259,15 @@ checks-broken:
 	  clock-alignment-delays-broken equivalence-ring_conc-broken
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
-.PHONY: reports
-reports:
+.PHONY: reports pictures
+reports: pictures
 	$(MAKE) --no-print-directory report-crossings report-paths
+
+# the README's pictures, rendered from each level's final GDS
+pictures: runs/images/ring_conc_layout.png runs/images/vbc_hub_layout.png
+runs/images/ring_conc_layout.png: $(BUILD)/ring_conc/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+runs/images/vbc_hub_layout.png: $(BUILD)/vbc_hub/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out
 
 signoff: signoff-vbc_hub project-checks reports
