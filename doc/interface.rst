@@ -490,7 +490,7 @@ Resets
      - asserted asynchronously; released through a two-stage synchronizer on the root clock. The first root edge at which the logic runs is the third after ``rst_n`` rises. Every port is idle and takes nothing in reset.
    * - CTRL bit n
      - partition n and its top command queue
-     - 8 clk_core cycles, stretched by the top
+     - while the bit is set, stretched by the top
      - the partition's history, queues, counters and break location are cleared; its transmit ports stop, its receive ports and command port take nothing, and its results are missing from records. The other partitions, the records and the AXI and valve-controller ports go on.
 
-A soft reset lasts while its CTRL bit is set and at least 8 clk_core cycles. After it ends the partition starts a fresh frame at the next frame start, and its submodules read as missing until each has two new samples.
+A soft reset lasts while its CTRL bit is set and for exactly 7 clk_core cycles more, counted from the clk_half edge at which the write that clears the bit takes effect (the edge that raises its write response). A command for the ring taken within those cycles is dropped, and one taken later is queued. After the reset ends the partition starts a fresh frame at the next frame start, and its submodules read as missing until each has two new samples.

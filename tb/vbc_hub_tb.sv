@@ -4,7 +4,7 @@ module vbc_hub_tb;
 
   localparam logic [31:0] SYNC = 32'h1ACFFC1D;
   localparam int RECORD_WORDS = 1 + 3 * 512 + 4;
-  localparam int MAX_COMMANDS = 512;
+  localparam int MAX_COMMANDS = 16640;
   localparam int MAX_STROBES = 256;
 
   // ports
@@ -135,9 +135,13 @@ module vbc_hub_tb;
     else forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // watchdog, the longest run ends near 0.6 ms
+  // watchdog, the longest case run ends near 0.6 ms
   initial begin
-    #2ms;
+    string name = "";
+    void'($value$plusargs("test=%s", name));
+    if (name == "drop_count") #200ms;
+    else if (name == "command_count") #25ms;
+    else #2ms;
     $display("BENCH FAIL watchdog in run %s", test);
     $finish;
   end
@@ -973,6 +977,207 @@ module vbc_hub_tb;
     join
   endtask
 
+  // generated ring traffic
+  // Every submodule keeps one voltage and status, so its interpolated result is known
+  // without the reference model, whichever two samples the strobe finds.
+  function automatic logic [15:0] slot_voltage(input int ring, input int slot);
+    return 16'(1000 + 211 * slot + 9000 * ring);
+  endfunction
+
+  function automatic logic [3:0] slot_status(input int ring, input int slot);
+    return 4'(slot + ring);
+  endfunction
+
+  function automatic logic [31:0] result_word(input int number, input bit present);
+    int ring = number / 128;
+    int slot = number % 128;
+    if (!present) return {9'(number), 23'd0};
+    return {9'(number), 3'b001, slot_status(ring, slot), slot_voltage(ring, slot)};
+  endfunction
+
+  // frames on one receive port from ring cycle first on; with break_slot at 0 or above,
+  // the counterclockwise port carries good slots below it and the clockwise port the rest
+  task automatic generate_frames(input int port, input int first, input int break_slot);
+    int ring = port / 2;
+    bit ccw = port % 2 == 1;
+    for (int n = first; n < 16384; n++) begin
+      int j = (n - first) % 280;
+      logic [31:0] data;
+      data = j == 0 ? SYNC : 32'h0;
+      if (j >= 17 && j <= 272) begin
+        int slot = (j - 17) / 2;
+        logic [31:0] word_a;
+        logic [15:0] word_b;
+        bit good;
+        word_a = {slot_voltage(ring, slot), slot_status(ring, slot), 12'd5};
+        word_b = {7'(slot), 9'd0};
+        good = break_slot < 0 || (ccw ? slot < break_slot : slot >= break_slot);
+        if (good) data = (j - 17) % 2 == 0 ? word_a : {word_b, crc16({word_a, word_b})};
+      end
+      rx_memory[n * 8 + port] = {2'b00, 1'b1, j == 0, data};
+    end
+  endtask
+
+  task automatic oneshot_strobe(input int lead);
+    logic [1:0] response;
+    axi_write(12'h00C, ring_cycle() + lead, 4'hF, response);
+    if (response !== 2'b00) fail("STROBE_AT write response");
+  endtask
+
+  task automatic wait_record(output bit arrived);
+    int received = records_received;
+    int wait_count = 0;
+    while (records_received == received && wait_count < 4000) begin
+      @(negedge clk_core);
+      wait_count++;
+    end
+    arrived = records_received != received;
+  endtask
+
+  // soft-reset stretch, seen at the command port
+  // The clearing write takes effect at the edge that raises its response. A command for
+  // the ring taken 6 cycles after that edge falls inside the 7-cycle stretch and must be
+  // dropped, and one taken 8 cycles after it must be queued and sent.
+  task automatic stretch_check();
+    logic [1:0] response;
+    logic [63:0] early_command = {2'd3, 7'd11, 23'd0, 32'h5EED_0006};
+    logic [63:0] late_command = {2'd3, 7'd12, 23'd0, 32'h5EED_0008};
+    int clear_edge = -1;
+    int wait_count = 0;
+    while (ring_cycle() % 280 != 40) ring_tick();
+    control_write(32'h8, 4'h1, response);
+    repeat (20) ring_tick();
+    fork
+      control_write(32'h0, 4'h1, response);
+      begin
+        do @(negedge clk_core); while (axi_bvalid !== 1'b1);
+        clear_edge = edge_index;
+        do @(negedge clk_core); while (edge_index < clear_edge + 5);
+        vc_cmd_data = early_command;
+        vc_cmd_valid = 1'b1;
+        repeat (2) @(negedge clk_core);
+        vc_cmd_data = late_command;
+        repeat (2) @(negedge clk_core);
+        vc_cmd_valid = 1'b0;
+      end
+    join
+    command_word[3][command_count[3]] = early_command[31:0];
+    command_slot[3][command_count[3]] = early_command[61:55];
+    command_flags[3][command_count[3]] = 8'h02;
+    command_count[3]++;
+    commands_must_drop[3]++;
+    command_word[3][command_count[3]] = late_command[31:0];
+    command_slot[3][command_count[3]] = late_command[61:55];
+    command_flags[3][command_count[3]] = 8'h01;
+    command_count[3]++;
+    while (commands_sent[3] == 0 && wait_count < 2 * 280) begin
+      ring_tick();
+      wait_count++;
+    end
+    if (commands_sent[3] == 0) fail("stretch: the command taken 8 cycles after the clearing write was never sent");
+    command_check(3, 1'b0);
+  endtask
+
+  // records with one partition running
+  // The partitions run alone in the order 0, 1, 3, 2, so that each one finds the even and
+  // odd round robins pointing one, two and three places behind it, or at itself.
+  task automatic single_partition_records();
+    logic [1:0] response;
+    int order [4] = '{0, 1, 3, 2};
+    for (int index = 0; index < 4; index++) begin
+      int ring = order[index];
+      logic [3:0] mask;
+      bit arrived;
+      mask = 4'hF & ~(4'b1 << ring);
+      control_write({28'd0, mask}, 4'h1, response);
+      repeat (3 * 280 + 40) ring_tick();
+      oneshot_strobe(8);
+      wait_record(arrived);
+      if (!arrived) begin
+        fail($sformatf("no record with ring %0d alone", ring));
+        continue;
+      end
+      for (int n = 0; n < 512; n++)
+        if (words[n] !== result_word(n, n / 128 == ring))
+          fail($sformatf("ring %0d alone: submodule %0d word %08x, expected %08x", ring, n, words[n], result_word(n, n / 128 == ring)));
+      if (trailer[2][15:0] !== 16'd300) fail($sformatf("ring %0d alone: fill cycles %0d, expected 300", ring, trailer[2][15:0]));
+    end
+    control_write(32'h0, 4'h1, response);
+  endtask
+
+  // after the case script of the resets run
+  task automatic partition_tail();
+    logic [1:0] response;
+    int quiet = 0;
+    control_write(32'h0, 4'h3, response);
+    periodic = 1'b1;
+    ready_mode = 0;
+    while (quiet < 400) begin
+      @(negedge clk_core);
+      quiet = vc_rec_valid === 1'b1 ? 0 : quiet + 1;
+    end
+    for (int p = 0; p < 8; p++) generate_frames(p, ring_cycle() + 4 + 3 * (p % 2), -1);
+    stretch_check();
+    single_partition_records();
+    $display("resets tail: stretch and single-partition records checked");
+  endtask
+
+  // long runs for the 16-bit counters
+  // 16,400 commands for every ring carry each RING_CMD sent count past bit 14.
+  localparam int LONG_COMMANDS = 16400;
+
+  task automatic command_count_test();
+    int queued [4] = '{0, 0, 0, 0};
+    int turn = 0;
+    int wait_count = 0;
+    while (queued[0] < LONG_COMMANDS || queued[1] < LONG_COMMANDS || queued[2] < LONG_COMMANDS || queued[3] < LONG_COMMANDS) begin
+      bit sent = 1'b0;
+      half_tick();
+      for (int k = 0; k < 4; k++) begin
+        int r = (turn + k) % 4;
+        if (!sent && queued[r] < LONG_COMMANDS && vc_cmd_space[r] === 1'b1 && last_command_cycle[r] < edge_index / 2 - 1) begin
+          send_command({2'(r), 7'($urandom), 23'd0, $urandom | 32'h1}, 8'h00);
+          queued[r]++;
+          sent = 1'b1;
+          turn = r + 1;
+        end
+      end
+    end
+    while ((commands_sent[0] < LONG_COMMANDS || commands_sent[1] < LONG_COMMANDS || commands_sent[2] < LONG_COMMANDS || commands_sent[3] < LONG_COMMANDS) && wait_count < 4 * 280) begin
+      ring_tick();
+      wait_count++;
+    end
+    for (int r = 0; r < 4; r++) command_check(r, 1'b0);
+    $display("commands sent on rings 0 to 3: %0d %0d %0d %0d", commands_sent[0], commands_sent[1], commands_sent[2], commands_sent[3]);
+  endtask
+
+  // 65,600 periodic strobes with vc_rec_ready low: two records fill the buffers and the
+  // others are dropped, so REC_DROPS must stop at 0xFFFF
+  localparam int LONG_STROBES = 65600;
+
+  task automatic drop_count_test();
+    logic [1:0] response;
+    logic [31:0] data;
+    int start;
+    periodic = 1'b1;
+    ready_mode = 1;
+    axi_write(12'h008, 32'd80, 4'hF, response);
+    control_write(32'h100, 4'h2, response);
+    start = ring_cycle();
+    for (int checkpoint = 1; checkpoint <= LONG_STROBES / 8192 + 1; checkpoint++) begin
+      int fired, low, high;
+      while (ring_cycle() < start + 80 * (checkpoint == LONG_STROBES / 8192 + 1 ? LONG_STROBES : 8192 * checkpoint)) ring_tick();
+      axi_read(12'h018, data, response);
+      fired = (ring_cycle() - start) / 80;
+      low = fired - 4 > 65535 ? 65535 : fired - 4;
+      high = fired > 65535 ? 65535 : fired;
+      if (int'(data[15:0]) < low || int'(data[15:0]) > high || data[31:16] != 0)
+        fail($sformatf("REC_DROPS %08x after about %0d strobes", data, fired));
+    end
+    if (data[15:0] !== 16'hFFFF) fail($sformatf("records dropped %0d, expected to stop at 65535", data[15:0]));
+    $display("REC_DROPS %08x after %0d ring cycles of periodic strobes", data, ring_cycle() - start);
+  endtask
+
   // event script
   initial begin : event_script
     int index;
@@ -986,8 +1191,26 @@ module vbc_hub_tb;
       $finish;
       disable event_script;
     end
-    folder = {"tests/cases/", test, "/"};
     for (int i = 0; i < 131072; i++) rx_memory[i] = {2'b11, 34'h0};
+    for (int r = 0; r < 4; r++) begin
+      command_count[r] = 0;
+      clear_ring_commands(r);
+      tx_state[r] = TX_RUN;
+      last_command_cycle[r] = -10;
+    end
+    if (test == "command_count" || test == "drop_count") begin
+      rst_n = 1'b0;
+      repeat (10) @(negedge clk_core);
+      rst_n = 1'b1;
+      repeat (20) ring_tick();
+      if (test == "command_count") command_count_test();
+      else drop_count_test();
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+      disable event_script;
+    end
+    folder = {"tests/cases/", test, "/"};
     for (int i = 0; i < 8192; i++) event_memory[i] = '0;
     $readmemh({folder, "rx.hex"}, rx_memory);
     $readmemh({folder, "events.hex"}, event_memory);
@@ -995,12 +1218,6 @@ module vbc_hub_tb;
     for (int n = 0; n < 512; n++) begin
       latency_new[n] = 1000;
       latency_old[n] = 0;
-    end
-    for (int r = 0; r < 4; r++) begin
-      command_count[r] = 0;
-      clear_ring_commands(r);
-      tx_state[r] = TX_RUN;
-      last_command_cycle[r] = -10;
     end
     if (event_memory[0][127:120] == 0) begin
       $display("BENCH FAIL no events for run %s", test);
@@ -1092,6 +1309,7 @@ module vbc_hub_tb;
     end
     repeat (100) @(negedge clk_core);
     if (vc_rec_valid === 1'b1 && !periodic) fail("record beats with no strobe");
+    if (test == "resets") partition_tail();
 
     $display("records checked %0d, received %0d, periodic %0d, dropped %0d", records_checked, records_received, periodic_records, drops);
     $display("commands sent on rings 0 to 3: %0d %0d %0d %0d, frames checked %0d", commands_sent[0], commands_sent[1], commands_sent[2], commands_sent[3], frames_checked);
