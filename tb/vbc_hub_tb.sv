@@ -385,6 +385,8 @@ module vbc_hub_tb;
   int beat = 0;
   logic [31:0] words [512];
   logic [63:0] trailer [3];
+  logic [31:0] saved_words [4][512];
+  int saved_fill [4];
   int first_valid_edge = -1;
   int worst_fill = -1;
   int worst_first_beat = -1;
@@ -411,6 +413,8 @@ module vbc_hub_tb;
     bit any = 1'b0;
     int fill = trailer[2][15:0];
     records_received++;
+    saved_words[records_received % 4] = words;
+    saved_fill[records_received % 4] = fill;
     for (int n = 0; n < 512; n++) begin
       if (words[n][31:23] != 9'(n)) fail($sformatf("record word %0d carries submodule %0d", n, words[n][31:23]));
       if (words[n][22] != 1'b0) fail($sformatf("record word %0d bit 22 set", n));
@@ -1105,6 +1109,41 @@ module vbc_hub_tb;
     control_write(32'h0, 4'h1, response);
   endtask
 
+  // bank contention
+  // The counterclockwise frames trail the clockwise ones by 128 ring cycles and the break
+  // lies at slot 64, so both directions deliver slots of one bank in the same ring cycle,
+  // every second ring cycle from ring cycle 147 to 273 of each clockwise frame. Each pair's
+  // second write may wait no more than two cycles, so the lane gives way to the writes and
+  // no partition gets all of its results into the window. Records start with the fourth
+  // frame, once the break location has moved and every submodule holds two new samples.
+  task automatic contention_records();
+    logic [1:0] response;
+    int first;
+    control_write(32'h0, 4'h1, response);
+    first = ring_cycle() + 4;
+    for (int p = 0; p < 8; p++) generate_frames(p, first + (p % 2) * 128, 64);
+    for (int frame = 3; frame < 6; frame++) begin
+      int strobe_at = first + 280 * frame + 150;
+      int missing [4] = '{0, 0, 0, 0};
+      bit arrived;
+      while (ring_cycle() < strobe_at - 8) ring_tick();
+      axi_write(12'h00C, strobe_at, 4'hF, response);
+      wait_record(arrived);
+      if (!arrived) begin
+        fail($sformatf("contention: no record for frame %0d", frame));
+        continue;
+      end
+      for (int n = 0; n < 512; n++) begin
+        if (words[n] === result_word(n, 1'b0)) missing[n / 128]++;
+        else if (words[n] !== result_word(n, 1'b1))
+          fail($sformatf("contention: frame %0d, submodule %0d word %08x, expected %08x", frame, n, words[n], result_word(n, 1'b1)));
+      end
+      for (int r = 0; r < 4; r++)
+        if (missing[r] == 0) fail($sformatf("contention: ring %0d delivered every result of frame %0d inside the window", r, frame));
+      if (debug) $display("contention frame %0d: missing %0d %0d %0d %0d, fill %0d", frame, missing[0], missing[1], missing[2], missing[3], trailer[2][15:0]);
+    end
+  endtask
+
   // after the case script of the resets run
   task automatic partition_tail();
     logic [1:0] response;
@@ -1119,7 +1158,8 @@ module vbc_hub_tb;
     for (int p = 0; p < 8; p++) generate_frames(p, ring_cycle() + 4 + 3 * (p % 2), -1);
     stretch_check();
     single_partition_records();
-    $display("resets tail: stretch and single-partition records checked");
+    contention_records();
+    $display("resets tail: stretch, single-partition and contention records checked");
   endtask
 
   // long runs for the 16-bit counters
