@@ -271,3 +271,5 @@ runs/images/vbc_hub_layout.png: $(BUILD)/vbc_hub/final.gds scripts/layout_pictur
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out
 
 signoff: signoff-vbc_hub project-checks reports
+
+include handoff.mk
