@@ -2,56 +2,104 @@
 Integration notes
 =================
 
-The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies of the hardened partition ``ring_conc``. The chip places one hub. This chapter lists what the chip must provide and what it receives.
+The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies (``u_ring0`` to ``u_ring3``) of the hardened partition ``ring_conc``. The chip places one hub. This chapter lists what the chip receives and what it must provide.
 
-Hand-off views
-==============
+Hand-off set
+============
 
-``make signoff`` rebuilds every view from the repository and the installed tools. The views are written under ``build/``:
+``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from ``make report-crossings`` and refused if it is older than the parasitics that it reads.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Partition
-     - Top
-   * - layout
-     - ``build/ring_conc/final.gds``
-     - ``build/vbc_hub/final.gds``
-   * - netlist
-     - ``build/ring_conc/final.v``
-     - ``build/vbc_hub/final.v``
-   * - parasitics
-     - ``build/ring_conc/final.spef``
-     - ``build/vbc_hub/final.spef``
-   * - abstract and timing views
-     - ``build/ring_conc/ring_conc.lef``, ``ring_conc_{slow,typ,fast}.lib``
-     - ``build/vbc_hub/vbc_hub.lef``, ``vbc_hub_{slow,typ,fast}.lib``
-   * - constraints
-     - ``constraints/ring_conc.{func,shift}.sdc``
-     - ``constraints/vbc_hub.{func,shift}.sdc``
-   * - crossing report
-     -
-     - ``build/reports/crossings_vbc_hub.rst`` and ``.tsv``
+   * - File
+     - Content
+     - Use
+   * - ``<level>.gds``
+     - final layout with its fill cells. The top's holds the four partitions, the SRAMs and the standard cells.
+     - merge into the chip (top), LVS
+   * - ``<level>.v``
+     - final netlist with antenna diodes and tie cells, without fill
+     - LVS, timing with the parasitics
+   * - ``<level>.logic.v``
+     - the final netlist without its physical-only cells (fill, decap, antenna diodes). Tie cells stay, since they drive logic.
+     - simulation, equivalence
+   * - ``<level>.lef``
+     - abstract with the outline, the pins and an obstruction on every layer over the whole outline
+     - chip floorplan and routing
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the routed level in functional mode at each corner
+     - chip timing with the level as one cell
+   * - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the final layout at each corner
+     - chip timing with the netlist
+   * - ``<level>.<mode>.sdc``
+     - the constraints of each mode for a plain timing session (see `Constraints`_). A mode whose reference pins differ between corners has one file per corner, ``<level>.<mode>.<corner>.sdc``.
+     - chip timing, in every mode
+   * - ``crossings_vbc_hub.rst``, ``.tsv`` (top)
+     - every register pair between clk_core and a divided clock, with launch and capture arrival and slack at the slow and fast corners
+     - review of the crossings
+   * - ``manifest.txt``
+     - the SHA-256, size and name of every other file, the commit and whether the work tree was clean
+     - identifies the set
 
-Each Liberty view is written in a session with only its own corner loaded, from constraints without the driving cells of the ports.
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC). Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cells of the ports. The layout flow and these views time the standard cells with the kit's Liberty files, while sign-off reads the flow platform's copy of them, an earlier revision (0.1.3, against the kit's 0.1.4) whose delays are shorter on the block's worst paths.
+
+Constraints
+-----------
+
+The SDC files under ``constraints/`` are the ones that synthesis, the layout flow and sign-off read. They depend on the sign-off command in two ways. The partition's clk_core budgets call ``at_mean_arrival`` from the command's SDC procedures, and every file propagates its clocks only when the Tcl variable ``::clock_tree_built`` is set. The hand-off SDC is written from the committed file with both resolved. Each reference pin is the register nearest the mean clk_core arrival at that corner, found from the final netlist and the corner's parasitics, and every clock is propagated, so the file serves the routed block only. On the current layout the partition's functional mode has one file per corner, and every other mode one file for all corners. The file's first line names the command and the commit that wrote it, and its last line sets on-chip-variation analysis, as sign-off times.
+
+A session that is to reproduce sign-off's figures must read the flow platform's standard-cell Liberty and keep recovery, removal and clock-gating checks on, since sign-off counts them into its setup and hold slack. To time the top with its netlist, the session reads ``ring_conc.v`` before ``vbc_hub.v``, links ``vbc_hub``, reads ``vbc_hub_<corner>.spef``, and reads ``ring_conc_<corner>.spef`` once for each copy with ``read_spef -path u_ring<n>``.
+
+``make handoff-check`` times each level, mode and corner so, in plain OpenSTA sessions with no file of the sign-off command. It holds the worst setup and hold slack to sign-off's figures in ``build/signoff/<level>/report.json`` within 2% of the period of the worst path's capture clock, the sign-off command's record tolerance. At the top the figure covers every path that crosses a partition pin or ends in the top. Paths wholly inside one partition copy are left out, because the top's sign-off times each copy by its Liberty view and the partition's own sign-off times them against its budgets. A missing figure, SDC or session fails the check.
 
 Placement at the chip
 =====================
 
-The block's outline is a rectangle of about 1.3:1. Its ring ports are on the west edge, the valve-controller port on the east edge, the AXI4-Lite port, the clocks and the reset on the north edge, and the test ports on the south edge, west of the keep-out. The 300 x 300 um keep-out at the southeast corner is reserved for the chip's process monitor: the block has no cells, wires or supply straps there, and the chip must route nothing into it from the block's side either. The block routes up to TopMetal2 and brings its supplies out on TopMetal2 straps 4.8 um wide, so the chip's grid joins it from above. The static drop inside the block is held to 1.5% of each rail, and the chip's own grid must keep its share to the remaining 1.5%.
+The block is 2,938.08 x 2,222.64 um. Its ring ports and ``ring_phase`` are on the west edge, the valve-controller port and ``vc_phase`` on the east edge above the keep-out, the AXI4-Lite port, ``axi_phase``, the clocks and the reset on the north edge, and the test ports on the south edge, west of the keep-out. Signal pins are on Metal3 at the west and east edges and on Metal2 at the north and south edges.
+
+The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 um, y from 0 to 300 um) is reserved for the chip's process monitor. The block has no cells, wires or supply straps there. The LEF abstract still obstructs every layer over the whole outline, the keep-out included, so the chip must take the keep-out from this note when it places the monitor and routes to it from the south or east.
+
+``VDD`` and ``VSS`` are pins on the block's TopMetal2 straps, 4.8 um wide, which run east to west across the block in pairs every 60 um (VSS 10 um south of VDD). They reach from 7.68 um inside the west edge to 7.68 um inside the east edge, and those south of y = 300 um stop 2 um short of the keep-out. TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 itself. A TopMetal2 line of the chip that is wider than 5 um must stay 5 um from the straps wherever it runs beside them for over 50 um (TM2.bR). The static drop from the supply pins into the block is held to 1.5% of each rail in the top's grid and 1.5% in each partition's. The drop in the chip's grid up to the straps comes on top of these. The block carries no metal fill, and the chip's fill must bring every layer over it to the kit's density rules.
 
 Clocks and phase
 ================
 
-``clk_core`` enters at the north edge, and the block divides it internally. The interface budgets count against an ideal division of ``clk_core`` at the block's pin, so the logic outside times every port against ``clk_core`` edges. The outside cannot see which ``clk_core`` edges are ``clk_half`` or ``clk_ring`` edges, and must find them from the phase outputs: ``ring_phase``, ``vc_phase`` and ``axi_phase`` toggle at every rising edge of their clock from 0 after reset. The outside must register a phase output at the ``clk_core`` edge after the divided clock's edge. The block's constraints hold each phase output to 3.5 ns before that edge at every corner. ``clk_scan`` is used only in scan shift.
+The chip drives ``clk_core`` at 120 MHz (8.333 ns) and, in scan test, ``clk_scan`` at 25 MHz (40 ns). The constraints take every input, both clock pins included, as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF. Their clock uncertainty (0.25 ns for setup and 0.05 ns for hold on clk_core, 1.0 ns and 0.05 ns on clk_scan) must cover the jitter of the chip's clocks.
+
+The block divides ``clk_core`` internally. Every port budget counts against an ideal division of ``clk_core`` at the block's pin, so the logic outside times every port against ``clk_core`` edges at that pin. The budgets stand in the table of top interfaces in the constraints chapter. The outside cannot see which ``clk_core`` edges are ``clk_half`` or ``clk_ring`` edges, and must find them from the phase outputs. ``ring_phase`` toggles at every rising edge of clk_ring, and ``vc_phase`` and ``axi_phase`` at every rising edge of clk_half, each from 0 after reset. The outside must register a phase output at the ``clk_core`` edge that follows the divided clock's edge, and at no other. The constraints hold each toggle to the pin between that divided clock's edge and 3.5 ns before the capturing ``clk_core`` edge, at every corner.
 
 Reset
 =====
 
-``rst_n`` is asserted asynchronously and must be held low for at least four ``clk_core`` cycles with ``clk_core`` running. The block leaves reset on the third ``clk_core`` edge after ``rst_n`` rises, and that edge is a rising edge of all three clocks. No port takes a transfer in reset.
+``rst_n`` is asserted asynchronously and must be held low for at least four ``clk_core`` cycles with ``clk_core`` running. It is released through a two-stage synchronizer. The block leaves reset on the third ``clk_core`` edge after ``rst_n`` rises, and that edge is a rising edge of all three clocks. No port takes a transfer in reset.
 
 Test
 ====
 
-With ``scan_mode`` high the root mux selects ``clk_scan``, every clock gate is held open, and the internal resets come straight from ``rst_n``. ``scan_en`` selects shift. Chains 0 to 15 run through the partitions (ring n owns chains 4n to 4n+3) and chains 16 to 19 through the top's own registers. Every chain starts on ``clk_core`` registers and ends on the level's slowest clock behind a lockup latch, so in functional mode each ``scan_out`` is timed against that clock.
+In normal operation ``scan_mode`` and ``scan_en`` must be held low, since the functional constraints take both as constant 0. With ``scan_mode`` high the root mux selects ``clk_scan``, every clock gate is held open, and the internal resets come straight from ``rst_n``, which must be held high while the chains shift and capture. The chains shift with ``scan_en`` high, and each capture is a ``clk_scan`` pulse with ``scan_en`` low. Every port is then timed on clk_scan, with 20 ns of input delay and an output delay of 0 to 20 ns.
+
+The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each starts on clk_core registers, and wherever it passes to a slower clock's segment a lockup latch, open while the launching clock is low, gives that segment half a shift cycle of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Segments, first to last
+     - ``scan_out`` in functional mode
+   * - 0 to 15
+     - partition n holds chains 4n to 4n+3
+     - clk_core, lockup latch, clk_ring
+     - against clk_ring, 0 / 16.666 ns
+   * - 16 to 18
+     - top
+     - clk_core, lockup latch, clk_half
+     - against clk_half, 0 / 8.333 ns
+   * - 19
+     - top
+     - clk_core, lockup latch, clk_half, lockup latch, ``ring_phase``'s clk_ring register
+     - against clk_half, 0 / 8.333 ns
+
+``scan_in`` is timed against clk_core with 4.1665 ns of input delay in functional mode, since the first register of every chain is a clk_core register.
