@@ -7,6 +7,21 @@ synth = "build/ring_conc/synth.v"
 def = "build/ring_conc/final.def"
 gds = "build/ring_conc/final.gds"
 
+# The cells are timed with the kit's own Liberty, which synthesis, the layout flow, the
+# partition's views and the project's sessions read, in place of the flow platform's copy of
+# an earlier revision whose delays are shorter.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ring_conc.func.sdc"]
