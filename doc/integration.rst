@@ -25,7 +25,7 @@ Hand-off set
      - the final netlist without its physical-only cells (fill, decap, antenna diodes). Tie cells stay, since they drive logic.
      - simulation, equivalence
    * - ``<level>.lef``
-     - abstract with the outline, the pins and an obstruction on every layer over the whole outline
+     - abstract with the outline, the pins and an obstruction on every layer over the whole outline but the top's keep-out
      - chip floorplan and routing
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the routed level in functional mode at each corner
@@ -43,14 +43,14 @@ Hand-off set
      - the SHA-256, size and name of every other file, the commit and whether the work tree was clean
      - identifies the set
 
-The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC). Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cells of the ports. The layout flow and these views time the standard cells with the kit's Liberty files, while sign-off reads the flow platform's copy of them, an earlier revision (0.1.3, against the kit's 0.1.4) whose delays are shorter on the block's worst paths.
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC). Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cells of the ports. Synthesis, the layout flow, these views and sign-off all time the standard cells with the kit's Liberty files (revision 0.1.4).
 
 Constraints
 -----------
 
 The SDC files under ``constraints/`` are the ones that synthesis, the layout flow and sign-off read. They depend on the sign-off command in two ways. The partition's clk_core budgets call ``at_mean_arrival`` from the command's SDC procedures, and every file propagates its clocks only when the Tcl variable ``::clock_tree_built`` is set. The hand-off SDC is written from the committed file with both resolved. Each reference pin is the register nearest the mean clk_core arrival at that corner, found from the final netlist and the corner's parasitics, and every clock is propagated, so the file serves the routed block only. On the current layout the partition's functional mode has one file per corner, and every other mode one file for all corners. The file's first line names the command and the commit that wrote it, and its last line sets on-chip-variation analysis, as sign-off times.
 
-A session that is to reproduce sign-off's figures must read the flow platform's standard-cell Liberty and keep recovery, removal and clock-gating checks on, since sign-off counts them into its setup and hold slack. To time the top with its netlist, the session reads ``ring_conc.v`` before ``vbc_hub.v``, links ``vbc_hub``, reads ``vbc_hub_<corner>.spef``, and reads ``ring_conc_<corner>.spef`` once for each copy with ``read_spef -path u_ring<n>``.
+A session that is to reproduce sign-off's figures must read the kit's standard-cell Liberty and keep recovery, removal and clock-gating checks on, since sign-off counts them into its setup and hold slack. To time the top with its netlist, the session reads ``ring_conc.v`` before ``vbc_hub.v``, links ``vbc_hub``, reads ``vbc_hub_<corner>.spef``, and reads ``ring_conc_<corner>.spef`` once for each copy with ``read_spef -path u_ring<n>``.
 
 ``make handoff-check`` times each level, mode and corner so, in plain OpenSTA sessions with no file of the sign-off command. It holds the worst setup and hold slack to sign-off's figures in ``build/signoff/<level>/report.json`` within 2% of the period of the worst path's capture clock, the sign-off command's record tolerance. At the top the figure covers every path that crosses a partition pin or ends in the top. Paths wholly inside one partition copy are left out, because the top's sign-off times each copy by its Liberty view and the partition's own sign-off times them against its budgets. A missing figure, SDC or session fails the check.
 
@@ -59,7 +59,7 @@ Placement at the chip
 
 The block is 2,938.08 x 2,222.64 um. Its ring ports and ``ring_phase`` are on the west edge, the valve-controller port and ``vc_phase`` on the east edge above the keep-out, the AXI4-Lite port, ``axi_phase``, the clocks and the reset on the north edge, and the test ports on the south edge, west of the keep-out. Signal pins are on Metal3 at the west and east edges and on Metal2 at the north and south edges.
 
-The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 um, y from 0 to 300 um) is reserved for the chip's process monitor. The block has no cells, wires or supply straps there. The LEF abstract still obstructs every layer over the whole outline, the keep-out included, so the chip must take the keep-out from this note when it places the monitor and routes to it from the south or east.
+The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 um, y from 0 to 300 um) is reserved for the chip's process monitor. The block has no cells, wires or supply straps there, and the LEF abstract's obstructions stop at its edges. The outline in the LEF is still the whole rectangle, so the chip must allow the monitor to stand inside the block's outline, and may route to it from the south or east.
 
 ``VDD`` and ``VSS`` are pins on the block's TopMetal2 straps, 4.8 um wide, which run east to west across the block in pairs every 60 um (VSS 10 um south of VDD). They reach from 7.68 um inside the west edge to 7.68 um inside the east edge, and those south of y = 300 um stop 2 um short of the keep-out. TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 itself. A TopMetal2 line of the chip that is wider than 5 um must stay 5 um from the straps wherever it runs beside them for over 50 um (TM2.bR). The static drop from the supply pins into the block is held to 1.5% of each rail in the top's grid and 1.5% in each partition's. The drop in the chip's grid up to the straps comes on top of these. The block carries no metal fill, and the chip's fill must bring every layer over it to the kit's density rules.
 

@@ -17,15 +17,9 @@ proc need_file {path} {
 }
 
 # libraries
-# The standard cells are read from the flow platform's Liberty, the one that sign-off times
-# with. The kit's own files are a later revision with longer delays, which move the top's
-# worst setup slack by more than the tolerance and would hide what the constraints change.
-set sign_off_corner(slow) slow_1p08V_125C
-set sign_off_corner(typ) typ_1p20V_25C
-set sign_off_corner(fast) fast_1p32V_m40C
 set masters(ring_conc) {RM_IHPSG13_1P_512x32_c2_bm_bist}
 set masters(vbc_hub) {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-read_liberty [need_file $platform_dir/lib/sg13g2_stdcell_$sign_off_corner($corner).lib]
+read_liberty [need_file $cell_lib($corner)]
 foreach master $masters($level) {
   read_liberty [need_file [sram_lib $master $corner]]
 }
