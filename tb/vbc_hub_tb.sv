@@ -385,8 +385,6 @@ module vbc_hub_tb;
   int beat = 0;
   logic [31:0] words [512];
   logic [63:0] trailer [3];
-  logic [31:0] saved_words [4][512];
-  int saved_fill [4];
   int first_valid_edge = -1;
   int worst_fill = -1;
   int worst_first_beat = -1;
@@ -413,8 +411,6 @@ module vbc_hub_tb;
     bit any = 1'b0;
     int fill = trailer[2][15:0];
     records_received++;
-    saved_words[records_received % 4] = words;
-    saved_fill[records_received % 4] = fill;
     for (int n = 0; n < 512; n++) begin
       if (words[n][31:23] != 9'(n)) fail($sformatf("record word %0d carries submodule %0d", n, words[n][31:23]));
       if (words[n][22] != 1'b0) fail($sformatf("record word %0d bit 22 set", n));
@@ -1083,8 +1079,8 @@ module vbc_hub_tb;
   endtask
 
   // records with one partition running
-  // The partitions run alone in the order 0, 1, 3, 2, so that each one finds the even and
-  // odd round robins pointing one, two and three places behind it, or at itself.
+  // The partitions run alone in the order 0, 1, 3, 2, so that the one with results lies at,
+  // one after and two after the place where the round robins point.
   task automatic single_partition_records();
     logic [1:0] response;
     int order [4] = '{0, 1, 3, 2};
