@@ -166,7 +166,7 @@ endef
 
 # $(1) level, $(2) script, $(3) mode, $(4) corner
 define measure_session
-$(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl constraints/$(1).$(3).sdc \
+$(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl scripts/session_common.tcl constraints/$(1).$(3).sdc \
     $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_$(4)) $(if $(filter vbc_hub,$(1)),$(FINAL_NETLIST_vbc_hub) $(SPEF_vbc_hub_$(4)))
 	$$(call run_measure,$(1),$(3),$(4),$(2),$$@)
 $(1)_$(2)_sessions += $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv

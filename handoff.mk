@@ -53,7 +53,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(MEASURE)/$(1)/%.spef
 # Every mode in the sign-off configuration gets its SDC, written afresh each time so that the
 # first line names the current commit.
 $(HANDOFF)/work/$(1)/sdc.list: FORCE signoff/$(1).toml $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.py \
-    scripts/handoff_sdc.tcl scripts/handoff_session.tcl $(BUILD)/ring_conc/final.gds $(BUILD)/$(1)/final.gds $(HANDOFF_SPEF)
+    scripts/handoff_sdc.tcl scripts/session_common.tcl $(BUILD)/ring_conc/final.gds $(BUILD)/$(1)/final.gds $(HANDOFF_SPEF)
 	python3 scripts/handoff_sdc.py $(1) $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) --jobs $(HANDOFF_JOBS) $(HANDOFF_SDC_FLAGS)
 
 $(HANDOFF)/$(1)/manifest.txt: FORCE $$(HANDOFF_FILES_$(1)) $(HANDOFF)/work/$(1)/sdc.list scripts/handoff_manifest.py

@@ -1,5 +1,5 @@
 set check_name handoff_check
-source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
+source [file join [file dirname [file normalize [info script]]] session_common.tcl]
 
 # hand-off constraints, then parasitics
 read_sdc [need_file $::env(HANDOFF_SDC)]
@@ -8,31 +8,7 @@ if {[info commands at_mean_arrival] ne "" || [info exists ::clock_tree_built]} {
 }
 read_parasitics
 
-# A driver with no load has no parasitics in the extraction and is harmless. Any
-# other unannotated driver means the SPEF does not belong to this netlist.
-sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $text]} {
-  fail "no parasitic annotation report"
-}
-set missing 0
-foreach line [split $text \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  if {[llength [get_pins -quiet $name]] == 1} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } elseif {[llength [get_ports -quiet $name]] == 1} {
-    set net [get_nets -quiet $name]
-  } else {
-    fail "unparsed line in the annotation report: $line"
-  }
-  if {[llength $net] == 0} continue
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr missing
-  }
-}
-if {$missing > 0} {
-  fail "$missing loaded drivers have no parasitics"
-}
+check_annotation
 
 # checks that sign-off counts with setup and hold
 set sta_recovery_removal_checks_enabled 1

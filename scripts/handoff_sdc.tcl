@@ -1,5 +1,5 @@
 set check_name handoff_sdc
-source [file join [file dirname [file normalize [info script]]] handoff_session.tcl]
+source [file join [file dirname [file normalize [info script]]] session_common.tcl]
 read_parasitics
 
 # committed constraints, as sign-off reads them on the routed block
