@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Equivalence proof of a mutated partition against the frozen RTL.
+
+usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers]
+
+MUTANT names a patch in tests/mutants/patches, by its leading number or its whole name.
+"""
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = ROOT / "tests" / "mutants"
+FILES = ["break_locator.sv", "clock_gate.sv", "cmd_queue.sv", "hist_writer.sv", "hop_tracker.sv",
+         "interp_lane.sv", "ring_conc.sv", "ring_rx.sv", "ring_tx.sv", "sram_512x32.sv"]
+
+# The clk_ring side reaches the history only through the take registers, and the macros
+# answer only through their read data, so both are cut and fed alike to the two copies.
+TAKES = ["cw_take_toggle", "cw_take_index", "cw_take_word", "ccw_take_toggle", "ccw_take_index",
+         "ccw_take_word"]
+PINS = ["bank_enable", "bank_write", "bank_read", "bank_address", "bank_write_data"]
+RESULTS = ["res_valid", "res_data"]
+
+# Outside the snapshot's own clocking, the snapshot registers are cut as well, together
+# with the gated clock, and the lanes' requests to the writer are compared instead. Until
+# the first step at which the copies differ, both writers have seen the same inputs.
+SNAPSHOT = ["snapshot_position", "snapshot_count"]
+REQUESTS = ["bank_request", "bank_request_address"]
+EDGE_MODELLED = {"9_snapshot_clock"}
+
+# With --registers every flip-flop of the two copies is compared as well, so that
+# k-induction can close the proof. A register named here may differ while its condition,
+# taken from the original, is low.
+LANE = "g_lane[0].u_lane."
+MAY_DIFFER = {
+    "98_start_issue_index": {
+        LANE + "issue_index": LANE + "issue_valid",
+        LANE + "granted_index": LANE + "granted_valid",
+        LANE + "granted_bank": LANE + "granted_valid",
+        LANE + "returned_index": LANE + "returned_valid",
+        LANE + "returned_bank": LANE + "returned_valid",
+    },
+}
+
+# outputs whose cones hold neither the history writer nor the lanes
+UNRELATED = ["cw_tx_*", "ccw_tx_*", "stat_*", "cmd_ready", "scan_out"]
+
+
+def prepare(name, rtl, out, cut, exposed, registers):
+    files = " ".join(str(rtl / f) for f in FILES)
+    unrelated = " ".join(f"ring_conc/o:{w}" for w in UNRELATED)
+    cone = unrelated + " %u" * (len(UNRELATED) - 1) + " %ci*"
+    renames = "\n".join(f"rename {w}.i shared_{w}" for w in cut)
+    return f"""
+design -reset
+read_slang --ignore-assertions --top ring_conc {files} {HERE / 'cells.sv'}
+hierarchy -top ring_conc
+proc
+flatten
+select -assert-none {cone} ring_conc/w:u_writer.* ring_conc/w:g_lane* %u %i
+expose -cut {" ".join(f"ring_conc/{w}" for w in cut)}
+expose {" ".join(f"ring_conc/{w}" for w in exposed)}
+delete ring_conc/t:RM_IHPSG13_1P_512x32_c2_bm_bist
+delete -output {" ".join(f"ring_conc/o:{w}" for w in cut)} {unrelated}
+cd ring_conc
+{renames}
+cd ..
+opt_clean -purge
+{"expose -dff ring_conc/w:*" if registers else ""}
+rename ring_conc {name}
+write_rtlil {out / (name + '.il')}
+write_json {out / (name + '.json')}
+"""
+
+
+def escaped(name):
+    return name if name.replace("_", "a").isalnum() else "\\" + name + " "
+
+
+def wrapper(ports, edges, compared, may_differ):
+    inputs = [(n, p) for n, p in ports.items() if p["direction"] == "input"]
+    outputs = [(n, p) for n, p in ports.items() if p["direction"] == "output"]
+    free = [(n, p) for n, p in inputs if not (edges and n == "clk_core")]
+    lines = ["module proof_top ("]
+    lines.append(",\n".join(f"  input [{len(p['bits']) - 1}:0] {n}" for n, p in free))
+    lines.append(");")
+    takes = [n for n, _ in inputs if n.startswith("shared_") and "take" in n]
+    width = sum(len(ports[n]["bits"]) for n in takes)
+    lines.append(f"  wire [{width - 1}:0] take_now = {{{', '.join(takes)}}};")
+    lines.append(f"  reg [{width - 1}:0] take_last = '0;")
+    lines.append("  reg [1:0] ring_count = 2'd0;")
+    lines.append("  always @($global_clock) take_last <= take_now;")
+    if edges:
+        # every step is one edge of clk_core, and the take registers change only at every
+        # fourth rising edge
+        lines.append("  reg clk_core = 1'b0;")
+        lines.append("  reg clk_last = 1'b0;")
+        lines.append("  always @($global_clock) clk_core <= !clk_core;")
+        lines.append("  always @($global_clock) clk_last <= clk_core;")
+        lines.append("  always @($global_clock) if (clk_core && !clk_last) ring_count <= ring_count + 2'd1;")
+        lines.append("  wire ring_edge = clk_core && !clk_last && ring_count == 2'd0;")
+    else:
+        # every step is one clk_core cycle
+        lines.append("  always @($global_clock) ring_count <= ring_count + 2'd1;")
+        lines.append("  wire ring_edge = ring_count == 2'd0;")
+    lines.append("  always @* if (!ring_edge) assume (take_now == take_last);")
+    lines.append("  always @* assume (scan_en == 1'b0 && scan_mode == 1'b0);")
+    wires = {n: f"o{index}" for index, (n, _) in enumerate(outputs)}
+    for n, p in outputs:
+        lines.append(f"  wire [{len(p['bits']) - 1}:0] gold_{wires[n]}, gate_{wires[n]};")
+    for side in ("gold", "gate"):
+        connections = [f".{n}({n})" for n, _ in inputs]
+        connections += [f".{escaped(n)}({side}_{wires[n]})" for n, _ in outputs]
+        lines.append(f"  {side} u_{side} (" + ", ".join(connections) + ");")
+    lines.append("  always @* begin")
+    for n, _ in outputs:
+        if n in may_differ:
+            lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]} || !gold_{wires[may_differ[n]]});")
+        else:
+            lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]});")
+    lines.append("  end")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    args = sys.argv[1:]
+    if len(args) < 2:
+        print(__doc__)
+        return 2
+    mutant, out = args[0], pathlib.Path(args[1]).resolve()
+    engine = "abc pdr"
+    timeout = 1800
+    if "--engine" in args:
+        engine = args[args.index("--engine") + 1]
+    if "--timeout" in args:
+        timeout = int(args[args.index("--timeout") + 1])
+    registers = "--registers" in args
+    patches = sorted((HERE / "patches").glob(mutant + "_*.patch")) or sorted((HERE / "patches").glob(mutant + ".patch"))
+    if len(patches) != 1:
+        print(f"no single patch for {mutant}")
+        return 2
+    patch = patches[0]
+    edges = patch.stem in EDGE_MODELLED
+    cut = TAKES + ["bank_read_data"] + ([] if edges else SNAPSHOT)
+    exposed = PINS + ([] if edges else REQUESTS)
+
+    work = out / patch.stem
+    if work.exists():
+        shutil.rmtree(work)
+    (work / "gate" / "rtl").mkdir(parents=True)
+    for f in FILES:
+        shutil.copy(ROOT / "rtl" / f, work / "gate" / "rtl" / f)
+    subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(patch)], check=True)
+
+    script = (prepare("gold", ROOT / "rtl", work, cut, exposed, registers)
+              + prepare("gate", work / "gate" / "rtl", work, cut, exposed, registers))
+    (work / "prepare.ys").write_text(script)
+    result = subprocess.run(["yosys", "-q", "-l", str(work / "prepare.log"), str(work / "prepare.ys")],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print(f"{patch.stem}: FAIL, the copies could not be prepared (see {work / 'prepare.log'})")
+        return 1
+    gold = json.loads((work / "gold.json").read_text())["modules"]["gold"]["ports"]
+    gate = json.loads((work / "gate.json").read_text())["modules"]["gate"]["ports"]
+    if {n: (p["direction"], len(p["bits"])) for n, p in gold.items()} != {n: (p["direction"], len(p["bits"])) for n, p in gate.items()}:
+        print(f"{patch.stem}: FAIL, the two copies have different ports")
+        return 1
+    compared = sorted(n for n, p in gold.items() if p["direction"] == "output")
+    if not set(RESULTS + exposed) <= set(compared) or (not registers and compared != sorted(RESULTS + exposed)):
+        print(f"{patch.stem}: FAIL, compared outputs {compared}")
+        return 1
+    may_differ = MAY_DIFFER.get(patch.stem, {}) if registers else {}
+    if not all(n in compared and c in compared for n, c in may_differ.items()):
+        print(f"{patch.stem}: FAIL, a register that may differ is not among the outputs")
+        return 1
+    (work / "proof_top.sv").write_text(wrapper(gold, edges, compared, may_differ))
+
+    (work / "proof.sby").write_text(f"""[options]
+mode prove
+multiclock {"on" if edges else "off"}
+timeout {timeout}
+{"depth 2" if registers else ""}
+
+[engines]
+{engine}
+
+[script]
+read_rtlil gold.il
+read_rtlil gate.il
+read_verilog -sv -formal proof_top.sv
+hierarchy -top proof_top
+proc
+flatten
+setundef -undriven -zero
+setundef -init -zero
+
+[files]
+{work / 'gold.il'}
+{work / 'gate.il'}
+{work / 'proof_top.sv'}
+""")
+    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (work / "sby.log").write_text(result.stdout)
+    status_file = work / "proof" / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    print(f"{patch.stem}: {status} ({engine}, multiclock {'on' if edges else 'off'})")
+    return 0 if status == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
