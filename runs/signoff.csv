@@ -5,26 +5,26 @@ ring_conc,cell_area_um2,500424
 ring_conc,core_area_um2,1.16167e+06
 ring_conc,die_area_um2,1.20436e+06
 ring_conc,excepted_endpoints,0
-ring_conc,exceptions,2
-ring_conc,hold_slack_ns,0.125898
+ring_conc,exceptions,3
+ring_conc,hold_slack_ns,0.090824
 ring_conc,period_ns,8.333
-ring_conc,power_mw,21.1406
-ring_conc,setup_slack_ns,0.355458
+ring_conc,power_mw,21.313
+ring_conc,setup_slack_ns,0.284818
 ring_conc,synth_cells,21612
-ring_conc,timed_endpoints,28324
+ring_conc,timed_endpoints,42486
 ring_conc,wire_length_um,1.39333e+06
 vbc_hub,bench_interp_cycles,275
 vbc_hub,bench_slot_latency_ring_cycles,4
 vbc_hub,cell_area_um2,482828
 vbc_hub,core_area_um2,6.42987e+06
 vbc_hub,die_area_um2,6.53029e+06
-vbc_hub,excepted_endpoints,8798
-vbc_hub,exceptions,8
-vbc_hub,hold_slack_ns,0.064621
+vbc_hub,excepted_endpoints,17582
+vbc_hub,exceptions,12
+vbc_hub,hold_slack_ns,0.039919
 vbc_hub,max_delays_ns,48.333
 vbc_hub,period_ns,8.333
-vbc_hub,power_mw,113.939
-vbc_hub,setup_slack_ns,0.706555
+vbc_hub,power_mw,114.326
+vbc_hub,setup_slack_ns,0.462778
 vbc_hub,synth_cells,21857
-vbc_hub,timed_endpoints,28601
+vbc_hub,timed_endpoints,42901
 vbc_hub,wire_length_um,1.7258e+06
