@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, and again for
    * - 12
      - With two lanes and rings 1 to 3 in reset, ring 0's lanes read both history banks for 128 cycles, so a slot completing just after the strobe waits 32 ring cycles for a write.
      - high
-     - A write that has waited two cycles takes its bank, and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time, and the record window still holds because the top's two writes a cycle bind.
+     - A write that has waited two cycles takes its bank, and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time. Where writes come every second cycle for long, the window does not hold (row 16).
      - Run ``latency`` with rings 1 to 3 in soft reset, and the assertion in ``hist_writer``.
    * - 13
      - A phase output timed only to its divided clock arrives before the next clk_core edge at the fast corner and after it at the slow corner, so outside logic reads opposite phases at the two corners.
@@ -88,3 +88,8 @@ The plan was reviewed against the requirements before design work, and again for
      - medium
      - ``vc_cmd_ready`` stays high out of reset. A registered ``vc_cmd_space`` flag per ring tells the valve controller where there is room, and a command for a full queue is dropped and counted.
      - Run ``commands`` (one queue filled while the other rings' commands go out).
+   * - 16
+     - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), a write takes the bank every second cycle and the lane gives way, so each partition misses 22 or 23 of its 128 results inside the 300-cycle window. In one trial run of an earlier version of that test, with the records taken while the break location was still moving, a record's trailer counted 393 present submodules against 371 present result words. The committed testbench did not repeat it, and its cause is not known.
+     - high
+     - None in this release, since the RTL is frozen. The specification states the missed results, and the trailer mismatch stays open.
+     - Run ``resets`` (every ring must miss some results under the contention, and each record's trailer is checked against its words).

@@ -318,7 +318,7 @@ A missing submodule's word holds only its number. The order in which a partition
 Records
 =======
 
-Each strobe opens a record of all 512 submodules in one of two record buffers. The record is closed when all 512 result words have been written, or 300 clk_core cycles after the strobe, whichever is first. Submodules that have no result then (a partition in reset) read as missing. A strobe finds a buffer only when ``vc_port`` has released it. Otherwise the record is dropped and counted.
+Each strobe opens a record of all 512 submodules in one of two record buffers. The record is closed when all 512 result words have been written, or 300 clk_core cycles after the strobe, whichever is first. Submodules that have no result then (a partition in reset, or a lane held back by history writes under the access order below) read as missing. A strobe finds a buffer only when ``vc_port`` has released it. Otherwise the record is dropped and counted.
 
 The valve-controller port sends each closed record, oldest first, as 259 beats of 64 bits on clk_half with valid/ready:
 
