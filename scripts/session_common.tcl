@@ -65,14 +65,14 @@ proc check_annotation {} {
   foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] == 0} {
+    # OpenSTA takes no port in get_nets -of_objects, so a port's net is found by its name.
+    if {[llength [get_pins -quiet $name]] == 1} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
       fail "unparsed line in the annotation report: $line"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0} continue
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       puts "unannotated driver with loads: $name"
