@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``; later commits change only the testbench's cases, the flow, the checks and the documents. Timing is at the slow corner (1.08 V, 125 C) with the specification's uncertainties and 5% derates. Placed figures use ideal clocks and placement parasitics.
+Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``; later commits change only the testbench's cases, the flow, the checks and the documents. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with the specification's uncertainties and 5% derates. Up to R06 sign-off timed the cells with the flow platform's copy of their Liberty (revision 0.1.3), and from R07 with the kit's own (revision 0.1.4), which the flow reads. Placed figures use ideal clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,26 @@ Each run that decided something has a record beside this table. The RTL was froz
      - +0.355 / +0.707
      - 0
      - +0.126 / +0.065
+     - none
+     - 0
+     - 500,424 / 482,828
+   * - R07
+     - ``5ddb05b``
+     - both
+     - per-corner flat checks, capture mode, sign-off on the kit's Liberty
+     - +0.285 / +0.463
+     - 0
+     - +0.091 / +0.040
+     - none
+     - 0
+     - 500,424 / 482,828
+   * - R08
+     - ``4286a18``
+     - both
+     - release 1.0: clean checkout, whole sign-off of both levels with the release bars, own checks
+     - +0.285 / +0.463
+     - 0
+     - +0.091 / +0.040
      - none
      - 0
      - 500,424 / 482,828
