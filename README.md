@@ -2,37 +2,48 @@
 
 Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One hub serves one converter arm of up to 512 submodules over four fiber rings. It deframes and checks every submodule's sample, keeps an eight-sample history of each, moves all samples to the arm's common instant and hands the aligned record, with the arm's voltage sum and extremes, to the valve controller. It carries the valve controller's firing commands back out over the rings. The block is built in IHP SG13G2 at a 120 MHz core clock, with divide-by-2 and divide-by-4 clocks made on the block, as a top level `vbc_hub` holding four copies of the hardened partition `ring_conc`.
 
-![vbc_hub layout](runs/images/vbc_hub_final.png)
+![vbc_hub layout, rendered from its GDS](runs/images/vbc_hub_layout.png)
+
+The top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from commit `4286a18`. Later commits add that run's record and generated documents, and mend one step of the hand-off check (commit `86fed65`), which changes no layout or sign-off input. One `make signoff` from a clean checkout at `4286a18`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R08). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+
+This release closes the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It adds the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
 
 ## Targets and results
 
-Figures come from the sign-off runs and the project's own checks recorded in [runs/](runs/runs.rst), on the layouts that `make signoff` rebuilds at commit `b3719e1`. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with extracted parasitics, 5% on-chip variation and the specification's uncertainties.
+Figures come from run R08 at commit `4286a18`. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
-| Setup slack, both modes | >= 0 | +0.355 ns | +0.707 ns | R06 |
-| Hold slack, both modes | >= 0 | +0.126 ns | +0.065 ns | R06 |
-| Flat setup / hold across the hierarchy | >= 0 | | +0.462 / +0.066 ns | R05 |
-| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.875 ns | R05 |
-| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.010 ns | | R05 |
-| Skew within a domain at each level | <= 0.6 ns | 0.168 ns | 0.213 ns | R05 |
-| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.204 ns | R05 |
-| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.197 ns | R05 |
+| Setup slack, every mode | >= 0 | +0.285 ns | +0.463 ns | R08 |
+| Hold slack, every mode | >= 0 | +0.091 ns | +0.040 ns | R08 |
+| Hold slack in capture mode, fast | >= 0 | +0.091 ns | +0.040 ns | R08 |
+| Flat setup / hold across the hierarchy | >= 0 | | +0.469 / +0.039 ns | R08 |
+| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.894 ns | R08 |
+| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.106 ns | | R08 |
+| Skew within a domain at each level | <= 0.6 ns | 0.163 ns | 0.206 ns | R08 |
+| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.254 ns | R08 |
+| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.264 ns | R08 |
+| Divided-clock edges from the clk_core sinks, routed delays | <= 0.6 ns | 0.397 ns | 0.214 ns | R08 |
 | Slot to history latency | <= 5 clk_ring cycles | 4 | | testbench, `latency` |
 | Strobe to last record write | <= 300 clk_core cycles | 275 | | testbench, `workload` |
+| Die area | <= 1,205,000 / 6,531,000 um2 | 1,204,362 um2 | 6,530,309 um2 | R08 |
 | Partition starting utilization | 53% | 53.0% | | R03 |
 | Channels between partitions | <= 40 um | | 37.8 um | R04 |
-| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.09% | R06 |
-| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R05 |
+| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.10% | R08 |
+| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R08 |
+| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 28 of 30 / 18 of 20 | R08 |
 | Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,612 | 21,857 | R01, R03, R04 |
 
-Both levels are signed off. One `make signoff` from a clean build at commit `b3719e1` rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `ring_conc` (29 checks) and for `vbc_hub` (31 checks, the partition's run included), and every one of the project's own checks passed (run R06). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+Known weaknesses and open items:
 
-The crossing report of every register pair between clk_core and a divided clock, with launch and capture insertion and slack at both corners, is written by `make report-crossings` to `build/reports/crossings_vbc_hub.rst`; its summary is in R05.
-
-Known weaknesses of the tests: at one lane no run has a slot write take a history bank from a lane read, so that rule of the access order is specified but not exercised. The mutants that survive change nothing that a port shows in these runs: in the partition the snapshot gate's clock inverted, the write position without reset, one wait bound of the writer and one lane start condition (each planted by hand and compared cycle by cycle), and at the top a sent-command counter bit that needs 16,384 commands, the soft-reset stretch length (bounded only from below) and the lane read grant, which one lane never needs.
-
-Not checked: metal density and fill (the kit's density rules run only on request, and TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs. Sign-off's figures rest on the kit's full SRAM timing views.
+- Under bank contention (both directions of a ring writing one history bank in the same ring cycles) each partition misses 22 or 23 of its 128 results inside the record window, so the window does not hold there. One trial run of an earlier test gave a record whose trailer counted 393 present submodules against 371 present words. The committed testbench did not repeat it and its cause is not known (design review, row 16).
+- The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the flat design's worst is +0.039 ns between clk_core and clk_ring in the partitions (+0.036 ns in plain OpenSTA, R07 and R08).
+- Mutants that no test shows: in the partition the snapshot gate's clock inverted (proof timed out), the write position without reset (no proof) and one lane start condition (proofs timed out); at the top the lane read grant (the proof finds a strobe while a lane still runs, which only the contention case gives) and the order of even record writes. The long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation, but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
+- Not checked: metal density and fill (TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs.
 
 ## Building and checking
 
@@ -41,9 +52,14 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, design, testbench, coverage and mutants at both levels, the partition's flow through placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan targets |
-| `make` | both levels from RTL to GDS with their netlists, parasitics, LEF and per-corner Liberty views, the hand-off set (about 2 minutes on eight threads) |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, then the project's own checks |
-| `make project-checks` | the project's own checks on the final layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level, and equivalence |
+| `make` | both levels from RTL to GDS with their netlists, LEF and per-corner Liberty views (about 2 minutes on eight threads) |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, the project's own checks, then the generated documents under `runs/` |
+| `make project-checks` | the project's own checks on the final layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, and equivalence |
+| `make checks-broken` | every own check against its damaged input, each of which must fail |
+| `make parasitics` | each level's final layout extracted at maximum, nominal and minimum RC |
+| `make handoff` | the hand-off set of each level under `build/handoff/` with its manifest ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff-check` | the hand-off constraints timed in plain OpenSTA sessions against sign-off's slack |
+| `make reports` | the crossing report, the worst paths and the layout pictures under `runs/` |
 | `make cases` | regenerates the testbench's cases from the reference model |
 
 Stages rerun only when their inputs' contents change. `THREADS` pins the thread count (default 8).
@@ -56,3 +72,6 @@ Stages rerun only when their inputs' contents change. `THREADS` pins the thread 
 - [doc/integration.rst](doc/integration.rst): what the chip provides and receives
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and the tests that cover them
 - [runs/](runs/runs.rst): the runs table and the record of each run that decided something
+- [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the released layouts
+- [runs/paths.rst](runs/paths.rst): the worst paths of each level, mode and corner, generated from the released layouts
+- [tests/mutants/README.rst](tests/mutants/README.rst): what shows each mutant that the benches once missed
