@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Equivalence proof of a mutated partition against the frozen RTL.
 
-usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers]
+usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers [--depth STEPS]]
 
 MUTANT names a patch in tests/mutants/patches, by its leading number or its whole name.
 """
@@ -30,11 +30,21 @@ SNAPSHOT = ["snapshot_position", "snapshot_count"]
 REQUESTS = ["bank_request", "bank_request_address"]
 EDGE_MODELLED = {"9_snapshot_clock"}
 
-# With --registers every flip-flop of the two copies is compared as well, so that
-# k-induction can close the proof. A register named here may differ while its condition,
-# taken from the original, is low.
+# With --registers every register of the two copies is compared as well. The mutant's
+# logic reads the original's value of each register that must agree, so that both copies
+# share their logic and k-induction can close the proof. This is sound because each such
+# register is compared at every step. A register named here keeps its own value and may
+# differ while its condition is low. The condition is a register of the original or the
+# modelled clk_core, and a register without one is not compared.
 LANE = "g_lane[0].u_lane."
 MAY_DIFFER = {
+    "9_snapshot_clock": {
+        # the writer's snapshot registers, which take the lane's port names
+        LANE + "snapshot_position": "clk_core",
+        LANE + "snapshot_count": "clk_core",
+        # the mutant's latch is open in the other half cycle
+        "u_writer.u_snapshot_gate.u_cell.enable": None,
+    },
     "98_start_issue_index": {
         LANE + "issue_index": LANE + "issue_valid",
         LANE + "granted_index": LANE + "granted_valid",
@@ -48,7 +58,11 @@ MAY_DIFFER = {
 UNRELATED = ["cw_tx_*", "ccw_tx_*", "stat_*", "cmd_ready", "scan_out"]
 
 
-def prepare(name, rtl, out, cut, exposed, registers):
+def pattern(wire):
+    return "ring_conc/w:" + wire.replace("[", "\\[").replace("]", "\\]")
+
+
+def prepare(name, rtl, out, cut, exposed, registers, kept):
     files = " ".join(str(rtl / f) for f in FILES)
     unrelated = " ".join(f"ring_conc/o:{w}" for w in UNRELATED)
     cone = unrelated + " %u" * (len(UNRELATED) - 1) + " %ci*"
@@ -68,18 +82,28 @@ cd ring_conc
 {renames}
 cd ..
 opt_clean -purge
-{"expose -dff ring_conc/w:*" if registers else ""}
+{shared(name, kept) if registers else ""}
 rename ring_conc {name}
 write_rtlil {out / (name + '.il')}
 write_json {out / (name + '.json')}
 """
 
 
+def shared(name, kept):
+    registers = "ring_conc/t:$*dff* ring_conc/t:$dlatch* %u %co:+[Q] ring_conc/w:* %i ring_conc/x:* %d"
+    if name == "gold":
+        return f"select -set registers {registers}\nexpose @registers"
+    if not kept:
+        return f"select -set registers {registers}\nexpose -cut @registers"
+    own = " ".join(pattern(w) for w in kept) + " %u" * (len(kept) - 1)
+    return f"select -set registers {registers} {own} %d\nexpose -cut @registers\nexpose {own}"
+
+
 def escaped(name):
     return name if name.replace("_", "a").isalnum() else "\\" + name + " "
 
 
-def wrapper(ports, edges, compared, may_differ):
+def wrapper(ports, edges, merged, may_differ):
     inputs = [(n, p) for n, p in ports.items() if p["direction"] == "input"]
     outputs = [(n, p) for n, p in ports.items() if p["direction"] == "output"]
     free = [(n, p) for n, p in inputs if not (edges and n == "clk_core")]
@@ -113,11 +137,16 @@ def wrapper(ports, edges, compared, may_differ):
     for side in ("gold", "gate"):
         connections = [f".{n}({n})" for n, _ in inputs]
         connections += [f".{escaped(n)}({side}_{wires[n]})" for n, _ in outputs]
+        if side == "gate":
+            connections += [f".{escaped(n + '.i')}(gold_{wires[n]})" for n in merged]
         lines.append(f"  {side} u_{side} (" + ", ".join(connections) + ");")
     lines.append("  always @* begin")
     for n, _ in outputs:
+        if n in may_differ and may_differ[n] is None:
+            continue
         if n in may_differ:
-            lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]} || !gold_{wires[may_differ[n]]});")
+            condition = f"gold_{wires[may_differ[n]]}" if may_differ[n] in wires else may_differ[n]
+            lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]} || !{condition});")
         else:
             lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]});")
     lines.append("  end")
@@ -138,6 +167,7 @@ def main():
     if "--timeout" in args:
         timeout = int(args[args.index("--timeout") + 1])
     registers = "--registers" in args
+    depth = int(args[args.index("--depth") + 1]) if "--depth" in args else 2
     patches = sorted((HERE / "patches").glob(mutant + "_*.patch")) or sorted((HERE / "patches").glob(mutant + ".patch"))
     if len(patches) != 1:
         print(f"no single patch for {mutant}")
@@ -155,8 +185,9 @@ def main():
         shutil.copy(ROOT / "rtl" / f, work / "gate" / "rtl" / f)
     subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(patch)], check=True)
 
-    script = (prepare("gold", ROOT / "rtl", work, cut, exposed, registers)
-              + prepare("gate", work / "gate" / "rtl", work, cut, exposed, registers))
+    may_differ = MAY_DIFFER.get(patch.stem, {}) if registers else {}
+    script = (prepare("gold", ROOT / "rtl", work, cut, exposed, registers, may_differ)
+              + prepare("gate", work / "gate" / "rtl", work, cut, exposed, registers, may_differ))
     (work / "prepare.ys").write_text(script)
     result = subprocess.run(["yosys", "-q", "-l", str(work / "prepare.log"), str(work / "prepare.ys")],
                             stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -165,24 +196,32 @@ def main():
         return 1
     gold = json.loads((work / "gold.json").read_text())["modules"]["gold"]["ports"]
     gate = json.loads((work / "gate.json").read_text())["modules"]["gate"]["ports"]
-    if {n: (p["direction"], len(p["bits"])) for n, p in gold.items()} != {n: (p["direction"], len(p["bits"])) for n, p in gate.items()}:
+    merged = sorted(n[:-2] for n in gate if n.endswith(".i") and n not in gold)
+    own = {n: p for n, p in gate.items() if not (n.endswith(".i") and n[:-2] in merged)}
+    if {n: (p["direction"], len(p["bits"])) for n, p in gold.items()} != {n: (p["direction"], len(p["bits"])) for n, p in own.items()}:
         print(f"{patch.stem}: FAIL, the two copies have different ports")
+        return 1
+    if not all(n in gold and len(gate[n + ".i"]["bits"]) == len(gold[n]["bits"]) for n in merged):
+        print(f"{patch.stem}: FAIL, a shared register has no counterpart in the original")
+        return 1
+    if any(n in merged for n in may_differ):
+        print(f"{patch.stem}: FAIL, a register that may differ is shared")
         return 1
     compared = sorted(n for n, p in gold.items() if p["direction"] == "output")
     if not set(RESULTS + exposed) <= set(compared) or (not registers and compared != sorted(RESULTS + exposed)):
         print(f"{patch.stem}: FAIL, compared outputs {compared}")
         return 1
-    may_differ = MAY_DIFFER.get(patch.stem, {}) if registers else {}
-    if not all(n in compared and c in compared for n, c in may_differ.items()):
+    if not all(n in compared and (c in compared or c is None or (edges and c == "clk_core"))
+               for n, c in may_differ.items()):
         print(f"{patch.stem}: FAIL, a register that may differ is not among the outputs")
         return 1
-    (work / "proof_top.sv").write_text(wrapper(gold, edges, compared, may_differ))
+    (work / "proof_top.sv").write_text(wrapper(gold, edges, merged, may_differ))
 
     (work / "proof.sby").write_text(f"""[options]
 mode prove
 multiclock {"on" if edges else "off"}
 timeout {timeout}
-{"depth 2" if registers else ""}
+{f"depth {depth}" if registers else ""}
 
 [engines]
 {engine}
