@@ -31,7 +31,7 @@ A fresh clone of commit ``4286a18``, with an empty build folder, ran ``make sign
 
 Every layout and every flat figure equals R07's. Both levels meet the outline goals (1,204,362 and 6,530,309 um2). The static drop is 0.03% of the supply in the partition and 0.10% in the top.
 
-Mutants at the release count the bench alone: the partition's catch 28 of 30 and 19 of 20, the top's 28 of 30 and 18 of 20. The extra bench of the top, whose ``command_count`` and ``drop_count`` runs also catch the sent-command counter bit (12) and the record-drop saturation (94), is left out at a release. The survivors are 9, 29 and 98 in the partition and 12, 24 and 94 at the top; ``tests/mutants/README.rst`` gives what shows each and the proofs' results.
+Mutants at the release count the bench alone: the partition's catch 28 of 30 and 19 of 20, the top's 28 of 30 and 18 of 20. The extra bench of the top, whose ``command_count`` and ``drop_count`` runs also catch the sent-command counter bit (12) and the record-drop saturation (94), is left out at a release. The survivors are 9, 29 and 98 in the partition and 12, 24 and 94 at the top. Of these, 9 and 98 were since proved equivalent to the RTL by induction (commit ``db6f4d0``), and ``tests/mutants/README.rst`` gives what shows each of the others and the proofs' results.
 
 Clock alignment with the routed delays, worst gap of each domain from the clk_core sinks that it is timed against:
 

@@ -42,7 +42,7 @@ Known weaknesses and open items:
 
 - Under bank contention (both directions of a ring writing one history bank in the same ring cycles) each partition misses 22 or 23 of its 128 results inside the record window, so the window does not hold there. One trial run of an earlier test gave a record whose trailer counted 393 present submodules against 371 present words. The committed testbench did not repeat it and its cause is not known (design review, row 16).
 - The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the flat design's worst is +0.039 ns between clk_core and clk_ring in the partitions (+0.036 ns in plain OpenSTA, R07 and R08).
-- Mutants that no test shows: in the partition the snapshot gate's clock inverted (proof timed out), the write position without reset (no proof) and one lane start condition (proofs timed out); at the top the lane read grant (the proof finds a strobe while a lane still runs, which only the contention case gives) and the order of even record writes. The long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation, but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
+- Mutants that no test shows: in the partition the write position without reset (no proof), and at the top the lane read grant (its proof fails on a strobe while a lane still runs, which only the contention case gives) and the order of even record writes. The partition's snapshot-clock and lane-start mutants (9 and 98) are proved equivalent by induction, but sign-off, whose own analysis gives up after about a minute, still counts them as survivors. The long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation, but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
 - Not checked: metal density and fill (TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs.
 
 ## Building and checking
