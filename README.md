@@ -8,7 +8,7 @@ The top level as built, with the four partitions along the west edge, the four r
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from commit `4286a18`. Later commits add that run's record and generated documents, and mend one step of the hand-off check (commit `86fed65`), which changes no layout or sign-off input. One `make signoff` from a clean checkout at `4286a18`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R08). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+Release 1.0 is tagged `v1.0`. Its figures come from commit `4286a18`. Later commits add that run's record and generated documents, mend one step of the hand-off check (commit `86fed65`) and extend the mutant proofs under `tests/mutants/`, none of which is a layout or sign-off input. One `make signoff` from a clean checkout at `4286a18`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R08). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
 
 This release closes the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It adds the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
 
