@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,12 @@ The plan was reviewed against the requirements before design work, and again for
      - ``vc_cmd_ready`` stays high out of reset. A registered ``vc_cmd_space`` flag per ring tells the valve controller where there is room, and a command for a full queue is dropped and counted.
      - Run ``commands`` (one queue filled while the other rings' commands go out).
    * - 16
-     - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), a write takes the bank every second cycle and the lane gives way, so each partition misses 22 or 23 of its 128 results inside the 300-cycle window. In one trial run of an earlier version of that test, with the records taken while the break location was still moving, a record's trailer counted 393 present submodules against 371 present result words. The committed testbench did not repeat it, and its cause is not known.
+     - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), a write takes the bank every second cycle and the lane gives way, so each partition misses 22 or 23 of its 128 results inside the 300-cycle window. A trailer that counted 393 present submodules against 371 present result words, seen once in a trial run of an earlier version of that test, is explained by row 17.
      - high
-     - None in this release, since the RTL is frozen. The specification states the missed results, and the trailer mismatch stays open.
+     - None in this release, since the RTL is frozen. The specification states the missed results.
      - Run ``resets`` (every ring must miss some results under the contention, and each record's trailer is checked against its words).
+   * - 17
+     - Under the contention of row 16 a lane runs longer than the 304 clk_core cycles between the closest strobes, so a strobe 77 to 80 ring cycles after the previous one finds it running and restarts it. The results still in its pipeline then enter the new record as well and are counted twice in the trailer's sum and count (494 against 470 present words in the first such record of the run below). A submodule whose first history read was granted before the restart never delivers its result, so its result-queue credit (``queue_owed``) is never returned, and the lane issues more slowly after each such restart until the partition is reset. After four restarts each partition misses 43 or 44 results of a record whose strobe finds the lane idle, against at most 23 before them.
+     - high
+     - None in this release, since the RTL is frozen. The specification states the case. A mend would clear the lane's pipeline and return its credits at a restart, or hold the strobe until the lane is idle.
+     - Run ``resets`` with ``+strict_restarts`` (``make bench-misses``), which fails on the frozen RTL and is a listed miss. Run ``resets`` itself holds the words of such records to their results or the missing word, and leaves their trailer's sum and count unchecked.

@@ -443,7 +443,7 @@ The AXI4-Lite register file decodes bits 11:2 of the address. Writes take effect
 Strobes
 -------
 
-The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles.
+The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles. Under the history-bank contention described in the specification, strobes must be at least 89 ring cycles apart, because in this release a strobe that finds a lane still running corrupts the trailer and slows the partition until its reset (design review row 17).
 
 Access order
 ============

@@ -251,7 +251,7 @@ Each lane issues one submodule every two clk_core cycles. Its pipeline has a fix
    * - 11
      - sum, clamp and result word
 
-The result then passes the partition's output queue and port register, two more cycles. With one lane a partition delivers its 128 results between 15 and 271 clk_core cycles after the strobe at its port, as long as slot writes leave the lane its bank. When both directions of a ring deliver slots of one bank in the same ring cycles, a write takes the bank every second cycle and the lane gives way. In the testbench's ``resets`` run this leaves 22 or 23 of each partition's results outside the record window, and those submodules read as missing in that record.
+The result then passes the partition's output queue and port register, two more cycles. With one lane a partition delivers its 128 results between 15 and 271 clk_core cycles after the strobe at its port, as long as slot writes leave the lane its bank. When both directions of a ring deliver slots of one bank in the same ring cycles, a write takes the bank every second cycle and the lane gives way. In the testbench's ``resets`` run this leaves 22 or 23 of each partition's results outside the record window, and those submodules read as missing in that record. Slot writes take at most two of every eight clk_core cycles from the lane, one for each direction, so its 256 reads end within 342 cycles and its last result comes within about 356 cycles of the strobe, which is 89 ring cycles. A strobe that comes before then restarts the lane, and in this release the restart lets the results still in the lane's pipeline into the new record as well, where the trailer counts them twice, and leaves the credit of an abandoned submodule in the result queue, so the lane issues more slowly until the partition is reset (design review row 17). Strobes at least 89 ring cycles apart avoid the case.
 
 Record window
 -------------

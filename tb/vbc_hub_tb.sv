@@ -404,6 +404,35 @@ module vbc_hub_tb;
     return 1'b0;
   endfunction
 
+  // records whose strobe restarted a running lane
+  bit restart_loose = 1'b0;
+  bit restart_strict = 1'b0;
+  int contention_worst = 0;
+
+  // round robin at the window's end
+  // The four rings carry the same traffic here, so their results reach the record buffers in
+  // the same cycles, and a round robin serves them in cyclic order from where it points. For
+  // each parity the rings that lose one result more at the window's end are then neighbours.
+  task automatic round_robin_check(input string name);
+    for (int parity = 0; parity < 2; parity++) begin
+      int missing [4] = '{0, 0, 0, 0};
+      int low = 128;
+      int high = 0;
+      int ends = 0;
+      for (int n = parity; n < 512; n += 2)
+        if (words[n] === result_word(n, 1'b0)) missing[n / 128]++;
+      for (int r = 0; r < 4; r++) begin
+        if (missing[r] < low) low = missing[r];
+        if (missing[r] > high) high = missing[r];
+      end
+      for (int r = 0; r < 4; r++)
+        if (missing[r] == high && missing[(r + 1) % 4] != high) ends++;
+      if (high > low + 1 || (high != low && ends != 1))
+        fail($sformatf("%s: %s results missing %0d %0d %0d %0d on rings 0 to 3, not in round-robin order", name,
+                       parity == 0 ? "even" : "odd", missing[0], missing[1], missing[2], missing[3]));
+    end
+  endtask
+
   task automatic record_done();
     logic [31:0] total = 0;
     int count = 0;
@@ -422,8 +451,14 @@ module vbc_hub_tb;
         any = 1'b1;
       end else if (words[n][22:0] != 0) fail($sformatf("missing submodule %0d word %08x", n, words[n]));
     end
-    if (trailer[0][31:0] !== total || trailer[0][41:32] !== 10'(count) || trailer[0][47:42] !== 0)
+    if (trailer[0][47:42] !== 0 || (!restart_loose && (trailer[0][31:0] !== total || trailer[0][41:32] !== 10'(count))))
       fail($sformatf("trailer beat 256 %016x against sum %08x count %0d", trailer[0], total, count));
+    if (restart_loose || restart_strict) begin
+      for (int n = 0; n < 512; n++)
+        if (words[n] !== result_word(n, 1'b0) && words[n] !== result_word(n, 1'b1))
+          fail($sformatf("restart record: submodule %0d word %08x, expected %08x or missing", n, words[n], result_word(n, 1'b1)));
+      round_robin_check("restart record");
+    end
     if (trailer[1] !== {7'h0, 9'(high_number), 16'(high), 7'h0, 9'(low_number), 16'(low)})
       fail($sformatf("trailer beat 257 %016x against high %0d at %0d, low %0d at %0d", trailer[1], high, high_number, low, low_number));
     if (trailer[2][63:32] !== 0) fail("trailer beat 258 bits 63:32 not zero");
@@ -1134,10 +1169,62 @@ module vbc_hub_tb;
         else if (words[n] !== result_word(n, 1'b1))
           fail($sformatf("contention: frame %0d, submodule %0d word %08x, expected %08x", frame, n, words[n], result_word(n, 1'b1)));
       end
-      for (int r = 0; r < 4; r++)
+      for (int r = 0; r < 4; r++) begin
         if (missing[r] == 0) fail($sformatf("contention: ring %0d delivered every result of frame %0d inside the window", r, frame));
+        if (missing[r] > contention_worst) contention_worst = missing[r];
+      end
+      round_robin_check($sformatf("contention frame %0d", frame));
       if (debug) $display("contention frame %0d: missing %0d %0d %0d %0d, fill %0d", frame, missing[0], missing[1], missing[2], missing[3], trailer[2][15:0]);
     end
+  endtask
+
+  // strobes that restart a running lane
+  // Under the contention above a lane takes about 345 cycles over its submodules, so a strobe
+  // 77 to 80 ring cycles after the previous one finds it running and restarts it. The results
+  // still in its pipeline then enter the new record too and are counted twice in the trailer,
+  // and the result-queue credits that they hold are never returned, so each restart slows the
+  // lane for good. The words are held to their results or the missing word. The trailer's sum
+  // and count, and a later record with the lane idle at its strobe, are held only with
+  // +strict_restarts, which the frozen RTL fails.
+  task automatic restart_records();
+    logic [1:0] response;
+    int first;
+    int received;
+    int quiet = 0;
+    first = ring_cycle() + 4;
+    for (int p = 0; p < 8; p++) generate_frames(p, first + (p % 2) * 128, 64);
+    restart_strict = $test$plusargs("strict_restarts");
+    restart_loose = !restart_strict;
+    received = records_received;
+    for (int pair = 0; pair < 4; pair++) begin
+      int strobe_at = first + 280 * (pair + 3) + 150;
+      while (ring_cycle() < strobe_at - 8) ring_tick();
+      axi_write(12'h00C, strobe_at, 4'hF, response);
+      while (ring_cycle() < strobe_at + 2) ring_tick();
+      axi_write(12'h00C, strobe_at + 77 + pair, 4'hF, response);
+    end
+    while (quiet < 2000) begin
+      @(negedge clk_core);
+      quiet = vc_rec_valid === 1'b1 ? 0 : quiet + 1;
+    end
+    if (records_received - received != 8) fail($sformatf("restarts: %0d records for 8 strobes", records_received - received));
+    restart_loose = 1'b0;
+
+    if (restart_strict) begin
+      int strobe_at = first + 280 * 10 + 150;
+      int missing [4] = '{0, 0, 0, 0};
+      bit arrived;
+      while (ring_cycle() < strobe_at - 8) ring_tick();
+      axi_write(12'h00C, strobe_at, 4'hF, response);
+      wait_record(arrived);
+      if (!arrived) fail("restarts: no record after the restarts");
+      for (int n = 0; n < 512; n++)
+        if (words[n] === result_word(n, 1'b0)) missing[n / 128]++;
+      for (int r = 0; r < 4; r++)
+        if (missing[r] > contention_worst)
+          fail($sformatf("restarts: ring %0d misses %0d results after the restarts, against %0d before them", r, missing[r], contention_worst));
+    end
+    restart_strict = 1'b0;
   endtask
 
   // after the case script of the resets run
@@ -1155,7 +1242,8 @@ module vbc_hub_tb;
     stretch_check();
     single_partition_records();
     contention_records();
-    $display("resets tail: stretch, single-partition and contention records checked");
+    restart_records();
+    $display("resets tail: stretch, single-partition, contention and restart records checked");
   endtask
 
   // long runs for the 16-bit counters
