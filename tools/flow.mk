@@ -123,6 +123,25 @@ clock-alignment-delays-broken:
 	$(clock_delay_command) --work $(CHECK_DIR)/clock_alignment_delays_broken --corner slow --delay-gate ring=1.0; \
 	  test $$? -eq 3
 
+# the bench's runs that the frozen RTL fails, each a listed miss, in the simulator with the
+# kit's own cell and SRAM models
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_PERIOD = +period_ns=8.333
+BENCH_SIMULATOR = $(SIMULATOR) sim -f $(BENCH_DIR)/files.f --top vbc_hub_tb --threads $(CHECK_THREADS)
+
+.PHONY: bench-misses
+bench-misses:
+	@mkdir -p $(BENCH_DIR)
+	@{ ls rtl/*.sv; \
+	  for macro in 256x32 512x32; do echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$${macro}_c2_bm_bist.v; done; \
+	  echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo tb/vbc_hub_tb.sv; } > $(BENCH_DIR)/files.f
+	python3 scripts/bench_run.py --simulator "$(BENCH_SIMULATOR)" --log $(BENCH_DIR)/strict_restarts.log \
+	  +test=resets +strict_restarts $(BENCH_PERIOD)
+
 .DEFAULT_GOAL := $(saved_default_goal)
 
 # $(1) level
