@@ -117,3 +117,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 500,424 / 482,828
+   * - R09
+     - ``e338649``
+     - both
+     - restart records in the testbench, clean checkout, whole sign-off of both levels with the release bars, own checks
+     - +0.285 / +0.463
+     - 0
+     - +0.091 / +0.040
+     - none
+     - 0
+     - 500,424 / 482,828

@@ -6,15 +6,15 @@ Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One 
 
 The top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its figures come from commit `4286a18`. Later commits add that run's record and generated documents, mend one step of the hand-off check (commit `86fed65`) and extend the mutant proofs under `tests/mutants/`, none of which is a layout or sign-off input. One `make signoff` from a clean checkout at `4286a18`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R08). The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+Release 1.1 is tagged `v1.1`. It has the layouts of release 1.0 (`v1.0`) and a stronger testbench. The testbench's `resets` run now ends with records whose strobe restarts a running lane and with a check of the round-robin order at the window's end, which show the top's last two surviving mutants of the bench, and which found the restart defect listed below. One `make signoff` from a clean checkout at commit `e338649`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R09). Every layout, view and figure equals release 1.0's (run R08 at commit `4286a18`). Later commits add that run's record and the documents, none of which is a layout or sign-off input. The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
 
-This release closes the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It adds the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
+Release 1.0 closed the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It added the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
 
 ## Targets and results
 
-Figures come from run R08 at commit `4286a18`. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+Figures come from run R08 at commit `4286a18`, and run R09 at commit `e338649` rebuilt the same layouts and gave the same figures. The mutant row is R09's. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
@@ -35,14 +35,15 @@ Figures come from run R08 at commit `4286a18`. Timing is at the slow corner (1.0
 | Channels between partitions | <= 40 um | | 37.8 um | R04 |
 | Static IR drop per rail | <= 1.5% a level | 0.03% | 0.10% | R08 |
 | TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R08 |
-| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 28 of 30 / 18 of 20 | R08 |
+| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | R09 |
 | Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,612 | 21,857 | R01, R03, R04 |
 
 Known weaknesses and open items:
 
-- Under bank contention (both directions of a ring writing one history bank in the same ring cycles) each partition misses 22 or 23 of its 128 results inside the record window, so the window does not hold there. One trial run of an earlier test gave a record whose trailer counted 393 present submodules against 371 present words. The committed testbench did not repeat it and its cause is not known (design review, row 16).
+- Under bank contention (both directions of a ring writing one history bank in the same ring cycles) each partition misses 22 or 23 of its 128 results inside the record window, so the window does not hold there (design review, row 16).
+- Under that contention a lane runs past the next strobe when strobes are closer than 89 ring cycles, and a strobe that finds it running restarts it. The frozen RTL then lets the results still in the lane's pipeline into the new record, whose trailer counts them twice (494 against 470 present words), and never returns the result-queue credit of a submodule abandoned after its first read, so the lane slows with each restart until the partition's reset: after four restarts each partition misses 43 or 44 results of a normal record, against at most 23 before (design review, row 17). `make bench-misses` runs the testbench's check of this case and fails. It is a listed miss, and the bench's `resets` run checks only the words of such records.
 - The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the flat design's worst is +0.039 ns between clk_core and clk_ring in the partitions (+0.036 ns in plain OpenSTA, R07 and R08).
-- Mutants that no test shows: in the partition the write position without reset (no proof), and at the top the lane read grant (its proof fails on a strobe while a lane still runs, which only the contention case gives) and the order of even record writes. The partition's snapshot-clock and lane-start mutants (9 and 98) are proved equivalent by induction, but sign-off, whose own analysis gives up after about a minute, still counts them as survivors. The long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation, but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
+- Mutants at a release: the partition's snapshot-clock, write-position and lane-start mutants (9, 29 and 98) are proved equivalent to the RTL, but sign-off, whose own analysis gives up after about a minute, still counts them as survivors. The proof of 29 rests on two steps argued rather than checked by a tool, and models the clocks rather than proving them. At the top the long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation (12 and 94), but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
 - Not checked: metal density and fill (TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs.
 
 ## Building and checking
@@ -61,6 +62,7 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 | `make handoff-check` | the hand-off constraints timed in plain OpenSTA sessions against sign-off's slack |
 | `make reports` | the crossing report, the worst paths and the layout pictures under `runs/` |
 | `make cases` | regenerates the testbench's cases from the reference model |
+| `make bench-misses` | the testbench's runs that the frozen RTL fails (listed misses), in the simulator; it fails while they do |
 
 Stages rerun only when their inputs' contents change. `THREADS` pins the thread count (default 8).
 
