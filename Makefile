@@ -203,6 +203,21 @@ report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_vbc_hub) --report $(REPORTS)/tm2_spacing.txt
 
+# layer densities of both final GDS against the kit's density rules, a generated document under runs/
+DENSITY_DIR = $(MEASURE)/density
+.PHONY: report-density report-density-broken
+report-density:
+	python3 scripts/density_report.py --level ring_conc=$(BUILD)/ring_conc/final.gds --level vbc_hub=$(GDS_vbc_hub) \
+	  --work $(DENSITY_DIR) --threads $(THREADS) --output runs/density.rst
+
+# passes only when a density line that cannot be read stops the report
+report-density-broken:
+	rm -rf $(MEASURE)/broken/density && mkdir -p $(MEASURE)/broken/density
+	cp -r $(DENSITY_DIR)/ring_conc $(MEASURE)/broken/density/
+	sed -e '0,/Density %/s/Density % = \([0-9]*\)\./Density % = \1,/' $(DENSITY_DIR)/ring_conc.log > $(MEASURE)/broken/density/ring_conc.log
+	! python3 scripts/density_report.py --level ring_conc=unused --work $(MEASURE)/broken/density --reuse \
+	  --output $(MEASURE)/broken/density/density.rst
+
 # each check must fail on its damaged input
 measure-checks-broken: check-clocks-broken check-slew-broken check-tm2-broken
 
@@ -256,12 +271,12 @@ project-checks: gds-ring_conc gds-vbc_hub
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
-	  clock-alignment-delays-broken equivalence-ring_conc-broken
+	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 .PHONY: reports pictures
 reports: pictures
-	$(MAKE) --no-print-directory report-crossings report-paths
+	$(MAKE) --no-print-directory report-crossings report-paths report-density
 
 # the README's pictures, rendered from each level's final GDS
 pictures: runs/images/ring_conc_layout.png runs/images/vbc_hub_layout.png
