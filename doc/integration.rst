@@ -61,7 +61,7 @@ The block is 2,938.08 x 2,222.64 um. Its ring ports and ``ring_phase`` are on th
 
 The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 um, y from 0 to 300 um) is reserved for the chip's process monitor. The block has no cells, wires or supply straps there, and the LEF abstract's obstructions stop at its edges. The outline in the LEF is still the whole rectangle, so the chip must allow the monitor to stand inside the block's outline, and may route to it from the south or east.
 
-``VDD`` and ``VSS`` are pins on the block's TopMetal2 straps, 4.8 um wide, which run east to west across the block in pairs every 60 um (VSS 10 um south of VDD). They reach from 7.68 um inside the west edge to 7.68 um inside the east edge, and those south of y = 300 um stop 2 um short of the keep-out. TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 itself. A TopMetal2 line of the chip that is wider than 5 um must stay 5 um from the straps wherever it runs beside them for over 50 um (TM2.bR). The static drop from the supply pins into the block is held to 1.5% of each rail in the top's grid and 1.5% in each partition's. The drop in the chip's grid up to the straps comes on top of these. The block carries no metal fill, and the chip's fill must bring every layer over it to the kit's density rules.
+``VDD`` and ``VSS`` are pins on the block's TopMetal2 straps, 4.8 um wide, which run east to west across the block in pairs every 60 um (VSS 10 um south of VDD). They reach from 7.68 um inside the west edge to 7.68 um inside the east edge, and those south of y = 300 um stop 2 um short of the keep-out. TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 itself. A TopMetal2 line of the chip that is wider than 5 um must stay 5 um from the straps wherever it runs beside them for over 50 um (TM2.bR). The static drop from the supply pins into the block is held to 1.5% of each rail in the top's grid and 1.5% in each partition's. The drop in the chip's grid up to the straps comes on top of these. The block carries no metal fill, and the chip's fill must bring every layer over it to the kit's density rules. ``runs/density.rst`` gives each layer's density as delivered, from Activ at 31.7% to Metal5 at 8.2% over the top.
 
 Clocks and phase
 ================

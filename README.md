@@ -44,7 +44,8 @@ Known weaknesses and open items:
 - Under that contention a lane runs past the next strobe when strobes are closer than 89 ring cycles, and a strobe that finds it running restarts it. The frozen RTL then lets the results still in the lane's pipeline into the new record, whose trailer counts them twice (494 against 470 present words), and never returns the result-queue credit of a submodule abandoned after its first read, so the lane slows with each restart until the partition's reset: after four restarts each partition misses 43 or 44 results of a normal record, against at most 23 before (design review, row 17). `make bench-misses` runs the testbench's check of this case and fails. It is a listed miss, and the bench's `resets` run checks only the words of such records.
 - The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the flat design's worst is +0.039 ns between clk_core and clk_ring in the partitions (+0.036 ns in plain OpenSTA, R07 and R08).
 - Mutants at a release: the partition's snapshot-clock, write-position and lane-start mutants (9, 29 and 98) are proved equivalent to the RTL, but sign-off, whose own analysis gives up after about a minute, still counts them as survivors. The proof of 29 rests on two steps argued rather than checked by a tool, and models the clocks rather than proving them. At the top the long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation (12 and 94), but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
-- Not checked: metal density and fill (TopMetal2 covers 16% of the top against the kit's 25% minimum, so fill is left to the chip), and glitches on clocks and resets in the equivalence proofs.
+- No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels (Metal2 to Metal5 at 8 to 14% against 35%, TopMetal2 at 16% of the top against 25%), and at the top Metal1 to Metal5 under 25% in 10 to 35 windows of 800 x 800 um ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
+- Not checked: glitches on clocks and resets in the equivalence proofs.
 
 ## Building and checking
 
@@ -60,7 +61,7 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 | `make parasitics` | each level's final layout extracted at maximum, nominal and minimum RC |
 | `make handoff` | the hand-off set of each level under `build/handoff/` with its manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | the hand-off constraints timed in plain OpenSTA sessions against sign-off's slack |
-| `make reports` | the crossing report, the worst paths and the layout pictures under `runs/` |
+| `make reports` | the crossing report, the worst paths, the layer densities and the layout pictures under `runs/` |
 | `make cases` | regenerates the testbench's cases from the reference model |
 | `make bench-misses` | the testbench's runs that the frozen RTL fails (listed misses), in the simulator; it fails while they do |
 
@@ -76,4 +77,5 @@ Stages rerun only when their inputs' contents change. `THREADS` pins the thread 
 - [runs/](runs/runs.rst): the runs table and the record of each run that decided something
 - [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the released layouts
 - [runs/paths.rst](runs/paths.rst): the worst paths of each level, mode and corner, generated from the released layouts
+- [runs/density.rst](runs/density.rst): each layer's density against the kit's density rules, generated from the released layouts
 - [tests/mutants/README.rst](tests/mutants/README.rst): what shows each mutant that the benches once missed
