@@ -127,3 +127,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 500,424 / 482,828
+   * - R10
+     - ``b88bdb9``
+     - both
+     - release 1.1: clean checkout, whole sign-off of both levels with the release bars, own checks, density report
+     - +0.285 / +0.463
+     - 0
+     - +0.091 / +0.040
+     - none
+     - 0
+     - 500,424 / 482,828

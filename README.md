@@ -8,13 +8,13 @@ The top level as built, with the four partitions along the west edge, the four r
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. It has the layouts of release 1.0 (`v1.0`) and a stronger testbench. The testbench's `resets` run now ends with records whose strobe restarts a running lane and with a check of the round-robin order at the window's end, which show the top's last two surviving mutants of the bench, and which found the restart defect listed below. One `make signoff` from a clean checkout at commit `e338649`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, and every one of the project's own checks passed (run R09). Every layout, view and figure equals release 1.0's (run R08 at commit `4286a18`). Later commits add that run's record and the documents, none of which is a layout or sign-off input. The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+Release 1.1 is tagged `v1.1`. It has the layouts of release 1.0 (`v1.0`) and a stronger testbench. The testbench's `resets` run now ends with records whose strobe restarts a running lane and with a check of the round-robin order at the window's end, which show the top's last two surviving mutants of the bench, and which found the restart defect listed below. The partition's write-position mutant is proved equivalent, and a generated report gives each layer's density. One `make signoff` from a clean checkout at commit `b88bdb9`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, every one of the project's own checks passed, and `make checks-broken` saw each of them fail on its damaged input (run R10). Every layout, view and figure equals release 1.0's (run R08 at commit `4286a18`). The later commit adds that run's record. The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
 
 Release 1.0 closed the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It added the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
 
 ## Targets and results
 
-Figures come from run R08 at commit `4286a18`, and run R09 at commit `e338649` rebuilt the same layouts and gave the same figures. The mutant row is R09's. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+Figures come from run R08 at commit `4286a18`, and runs R09 and R10 (commits `e338649` and `b88bdb9`) rebuilt the same layouts and gave the same figures. The mutant row is R09's and R10's. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from run R08 at commit `4286a18`, and run R09 at commit `e338649` r
 | Channels between partitions | <= 40 um | | 37.8 um | R04 |
 | Static IR drop per rail | <= 1.5% a level | 0.03% | 0.10% | R08 |
 | TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R08 |
-| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | R09 |
+| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | R10 |
 | Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,612 | 21,857 | R01, R03, R04 |
 
 Known weaknesses and open items:
