@@ -91,7 +91,21 @@ $(BUILD)/vbc_hub/vbc_hub_%.lib: $(BUILD)/vbc_hub/abstract.md5
 	$(call run_layout,vbc_hub,abstract,abstract_$*,VIEW=$*)
 
 clean:
-	rm -rf $(BUILD)/ring_conc $(BUILD)/vbc_hub
+	rm -rf $(BUILD)/ring_conc $(BUILD)/vbc_hub $(BUILD)/eco $(BUILD)/ring_conc_eco $(BUILD)/vbc_hub_eco
+
+# release 1.2 sources: the frozen RTL and testbench with the patches in eco/ applied to copies
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_DIR := $(ECO_SRC)/rtl
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+$(eval $(call content_stamp,eco,sources,$(RTL) tb/vbc_hub_tb.sv $(ECO_PATCHES)))
+$(ECO_SRC)/applied: $(BUILD)/eco/sources.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
 
 # equivalence of the last netlist with the RTL
 include tools/equivalence.mk
