@@ -13,6 +13,18 @@ define run_synthesis
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/run_times.txt
 endef
 
+# the same for a level built from other sources into another folder
+# $(1) level, $(2) folder, $(3) RTL folder
+define run_synthesis_in
+	@mkdir -p $(2)
+	@echo "synthesis $(1) in $(2)"
+	@start=$$(date +%s); \
+	RTL_DIR=$(3) SDC=$(SDC_$(1)) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  $(SYNTH) tools/synth.tcl $(1) $(2)/synth.v > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(2)/run_times.txt
+endef
+
 # $(1) level, $(2) script in flow/, $(3) log name, $(4) more environment
 define run_layout
 	@echo "$(3) $(1)"
@@ -21,6 +33,16 @@ define run_layout
 	  $(PNR) -threads $(THREADS) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
 	  || { grep -E "FLOW FAIL|ERROR" $(BUILD)/$(1)/$(3).log | head -20; tail -15 $(BUILD)/$(1)/$(3).log; exit 1; }; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/run_times.txt
+endef
+
+# $(1) level, $(2) folder, $(3) script in flow/, $(4) log name, $(5) more environment
+define run_layout_in
+	@echo "$(4) $(1) in $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(2) BUILD_ROOT=$(BUILD) SDC=$(SDC_$(1)) $(5) \
+	  $(PNR) -threads $(THREADS) -exit flow/$(3).tcl > $(2)/$(4).log 2>&1 \
+	  || { grep -E "FLOW FAIL|ERROR" $(2)/$(4).log | head -20; tail -15 $(2)/$(4).log; exit 1; }; \
+	echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/run_times.txt
 endef
 
 # $(1) level, $(2) stage
@@ -144,11 +166,11 @@ bench-misses:
 
 .DEFAULT_GOAL := $(saved_default_goal)
 
-# $(1) level
+# $(1) level, $(2) folder (the level's own by default)
 define run_gds
 	@echo "gds $(1)"
-	@$(VIEWER) flow/gds.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.lefs $(BUILD)/$(1)/final.layouts \
-	  $(LAYER_MAP) $(1) $(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@$(VIEWER) flow/gds.py $(or $(2),$(BUILD)/$(1))/final.def $(or $(2),$(BUILD)/$(1))/final.lefs $(or $(2),$(BUILD)/$(1))/final.layouts \
+	  $(LAYER_MAP) $(1) $(or $(2),$(BUILD)/$(1))/final.gds > $(or $(2),$(BUILD)/$(1))/gds.log 2>&1 || { tail -20 $(or $(2),$(BUILD)/$(1))/gds.log; exit 1; }
 endef
 
 # clock and layout measurements
