@@ -107,6 +107,92 @@ $(ECO_SRC)/applied: $(BUILD)/eco/sources.md5
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
+# the partition's functional ECO on a copy of its released final database
+# The changed compare points of the released netlist and the resynthesized one get new
+# cones in the database. The edited netlist must be proved equal to the patched RTL before
+# the changed nets are routed.
+ECO_DIR := $(BUILD)/ring_conc_eco
+ECO_RTL = $(sort $(wildcard $(ECO_RTL_DIR)/*.sv))
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: eco eco-edit eco-proof views-ring_conc_eco
+eco: $(ECO_DIR)/final.gds views-ring_conc_eco
+eco-edit: $(ECO_DIR)/eco_edit.odb
+eco-proof: $(ECO_DIR)/eco_edit.proved
+
+$(ECO_DIR)/synth.md5: $(ECO_SRC)/applied $(SDC_ring_conc) tools/synth.tcl flow/settings.tcl flow/ring_conc.tcl FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO_RTL) $(SDC_ring_conc) tools/synth.tcl flow/settings.tcl flow/ring_conc.tcl | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.md5
+	$(call run_synthesis_in,ring_conc,$(ECO_DIR),$(ECO_RTL_DIR))
+
+$(ECO_DIR)/start.odb: $(BUILD)/ring_conc/finish.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/patch.tcl: $(BUILD)/ring_conc/final.v $(ECO_DIR)/synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --routed $(BUILD)/ring_conc/final.v --new $(ECO_DIR)/synth.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --constant scan_en=0 --constant scan_mode=0 --ignore-port scan_out \
+	  --tcl $@ --report $(ECO_DIR)/patch.rpt
+
+$(eval $(call content_stamp,ring_conc_eco,eco_edit,$(ECO_DIR)/start.odb $(ECO_DIR)/patch.tcl $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/eco_edit.tcl flow/summary.tcl))
+$(ECO_DIR)/eco_edit.odb: $(ECO_DIR)/eco_edit.md5
+	$(call run_layout_in,ring_conc,$(ECO_DIR),eco_edit,eco_edit,ECO_PATCH=$(ECO_DIR)/patch.tcl)
+
+$(ECO_DIR)/eco_edit.proved: $(ECO_DIR)/eco_edit.odb
+	@rm -f $@
+	$(call run_equivalence,ring_conc,$(ECO_DIR)/eco_edit.v,equiv_eco_edit,equal,$(ECO_RTL),$(ECO_DIR))
+	touch $@
+
+$(eval $(call content_stamp,ring_conc_eco,route,$(ECO_DIR)/eco_edit.odb $(ECO_DIR)/eco_edit.proved $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/eco_route.tcl flow/summary.tcl))
+$(ECO_DIR)/route.odb: $(ECO_DIR)/route.md5
+	$(call run_layout_in,ring_conc,$(ECO_DIR),eco_route,route)
+
+$(eval $(call content_stamp,ring_conc_eco,finish,$(ECO_DIR)/route.odb $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/finish.tcl))
+$(ECO_DIR)/finish.odb: $(ECO_DIR)/finish.md5
+	$(call run_layout_in,ring_conc,$(ECO_DIR),finish,finish)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/finish.odb flow/gds.py
+	$(call run_gds,ring_conc,$(ECO_DIR))
+
+ECO_VIEWS := $(ECO_DIR)/ring_conc.lef $(ECO_DIR)/ring_conc_slow.lib $(ECO_DIR)/ring_conc_typ.lib $(ECO_DIR)/ring_conc_fast.lib
+views-ring_conc_eco: $(ECO_VIEWS)
+$(eval $(call content_stamp,ring_conc_eco,abstract,$(ECO_DIR)/finish.odb $(SDC_ring_conc) $(FLOW_COMMON) flow/ring_conc.tcl flow/abstract.tcl))
+$(ECO_DIR)/ring_conc.lef: $(ECO_DIR)/abstract.md5
+	$(call run_layout_in,ring_conc,$(ECO_DIR),abstract,abstract_lef,VIEW=lef)
+$(ECO_DIR)/ring_conc_%.lib: $(ECO_DIR)/abstract.md5
+	$(call run_layout_in,ring_conc,$(ECO_DIR),abstract,abstract_$*,VIEW=$*)
+
+# the released top, merged with the ECO partition's layout and given new views
+TOP_ECO_DIR := $(BUILD)/vbc_hub_eco
+SDC_vbc_hub_eco := $(SDC_vbc_hub)
+.PHONY: eco-top views-vbc_hub_eco
+eco-top: $(TOP_ECO_DIR)/final.gds views-vbc_hub_eco
+
+$(TOP_ECO_DIR)/finish.odb $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.v: $(TOP_ECO_DIR)/%: $(BUILD)/vbc_hub/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_ECO_DIR)/final.lefs: $(BUILD)/vbc_hub/final.lefs
+	@mkdir -p $(@D)
+	sed 's#/ring_conc/ring_conc\.lef$$#/ring_conc_eco/ring_conc.lef#' $< > $@
+	grep -q "/ring_conc_eco/ring_conc.lef$$" $@
+$(TOP_ECO_DIR)/final.layouts: $(BUILD)/vbc_hub/final.layouts
+	@mkdir -p $(@D)
+	sed 's#/ring_conc/final\.gds$$#/ring_conc_eco/final.gds#' $< > $@
+	grep -q "/ring_conc_eco/final.gds$$" $@
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.lefs $(TOP_ECO_DIR)/final.layouts $(ECO_DIR)/final.gds \
+    $(ECO_DIR)/ring_conc.lef flow/gds.py
+	$(call run_gds,vbc_hub,$(TOP_ECO_DIR))
+
+TOP_ECO_VIEWS := $(TOP_ECO_DIR)/vbc_hub.lef $(TOP_ECO_DIR)/vbc_hub_slow.lib $(TOP_ECO_DIR)/vbc_hub_typ.lib $(TOP_ECO_DIR)/vbc_hub_fast.lib
+views-vbc_hub_eco: $(TOP_ECO_VIEWS)
+$(eval $(call content_stamp,vbc_hub_eco,abstract,$(TOP_ECO_DIR)/finish.odb $(SDC_vbc_hub) $(FLOW_COMMON) flow/vbc_hub.tcl flow/vbc_hub_eco.tcl flow/abstract.tcl $(ECO_VIEWS)))
+$(TOP_ECO_DIR)/vbc_hub.lef: $(TOP_ECO_DIR)/abstract.md5
+	$(call run_layout_in,vbc_hub_eco,$(TOP_ECO_DIR),abstract,abstract_lef,VIEW=lef)
+$(TOP_ECO_DIR)/vbc_hub_%.lib: $(TOP_ECO_DIR)/abstract.md5
+	$(call run_layout_in,vbc_hub_eco,$(TOP_ECO_DIR),abstract,abstract_$*,VIEW=$*)
+
 # equivalence of the last netlist with the RTL
 include tools/equivalence.mk
 

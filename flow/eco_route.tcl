@@ -1,0 +1,134 @@
+set stage route
+set stage_input eco_edit
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/summary.tcl
+set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set block [ord::get_db_block]
+set eco_setup_margin 0.1
+
+# incremental global route
+# The edit was made in the session before the proof, so the router is shown each net
+# that it touched by reconnecting one pin, and the net's old wires are removed.
+set_global_routing_layer_adjustment $signal_bottom-$signal_top $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set handle [open $build_dir/eco_nets.txt]
+set touched [split [string trim [read $handle]] \n]
+close $handle
+
+set start [clock seconds]
+global_route -start_incremental
+set rerouted 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "touched net $name is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
+puts "incremental global route of $rerouted nets: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+stage_summary eco_global_route
+
+# repair of the new logic
+# The cells of the start are held as they are, so repair sizes and buffers only the
+# new cells and the nets they drive or load, and the legalizer moves only new cells.
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} {
+    lappend start_cells $inst
+  }
+}
+foreach inst $start_cells {
+  $inst setDoNotTouch 1
+}
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+proc legalize_new_cells {start_cells} {
+  set unlock {}
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlock $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unlock {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize_new_cells $start_cells
+global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
+puts "repair on global routes: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+stage_summary eco_repair
+
+# antennas and detailed route
+set start [clock seconds]
+repair_antennas $diode_cell
+detailed_route -output_drc $build_dir/route.drc.rpt
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+stage_summary eco_detailed_route
+
+# repair on the extracted wires
+# The global routes read the new nets' delays short, so setup and hold are repaired
+# again on the extracted layout and the changed nets routed anew, for a few rounds.
+# Setup is aimed 0.1 ns past zero, since sign-off's extraction and derates differ a
+# little from the router's.
+proc worst_over_corners {side} {
+  set worst ""
+  foreach corner [corner_names] {
+    set slack [worst_slack_at $side $corner]
+    if {$slack ne "none" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [worst_over_corners max]
+  set hold_slack [worst_over_corners min]
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin} {
+    break
+  }
+  puts "round $round of repair on extracted wires: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+  set start [clock seconds]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  legalize_new_cells $start_cells
+  global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
+  repair_antennas $diode_cell
+  detailed_route -output_drc $build_dir/route.drc.rpt
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  puts "round $round: [expr {[clock seconds] - $start}] s"
+  stage_summary eco_round_$round
+}
+foreach inst $start_cells {
+  $inst setDoNotTouch 0
+}
+
+# Extraction drops the router's patches, so the last detailed route puts them back
+# before the database and DEF are written.
+detailed_route -output_drc $build_dir/route.drc.rpt
+check_antennas -report_file $build_dir/route.antenna.rpt
+save_stage
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+stage_summary
