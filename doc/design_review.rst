@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ The plan was reviewed against the requirements before design work, and again for
      - A latency figure that subtracts the lane's read time lets a history writer six times too slow still read 5 or less.
      - high
      - A strobe uses exactly the samples written before it (sample counts snapshotted at the strobe). The bench sweeps the strobe one ring cycle at a time against every slot in both directions with a break, and an assertion in ``hist_writer`` bounds the same latency.
-     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``, 4 against the limit of 5) and the planted fault ``tests/faults/slow_history_write.patch``, which takes every slot two ring cycles late and must fail the bench. A delay of one ring cycle brings the figure to 5, still within the limit, and passes.
+     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``, 5 against the limit of 5, the sweep run with and without the bank contention of row 16) and the planted fault ``tests/faults/slow_history_write.patch``, which takes every slot two ring cycles late and must fail the bench. In release 1.1 the figure was 4, and a delay of one ring cycle brought it to 5 and passed.
    * - 6
      - In an up-counter divider clk_ring rises 8.333 ns after clk_half, while the timing analysis assumes both on edge 1.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, and again for
    * - 7
      - With slot writes given priority, one lane loses about 37 cycles to bank conflicts and the record takes 308 cycles.
      - medium
-     - Lane reads go first and a write waits at most two cycles.
+     - Lane reads go first. A write takes its bank in a cycle that no lane requests, or once it has waited three cycles (two in release 1.1).
      - Run ``workload`` (``FIGURE interp_cycles``) at the chosen ``LANES``, and the trial-synthesis record.
    * - 8
      - One set of statistics is overwritten by the next record before the trailer goes out, and the sum and extremes need 75 bits.
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, and again for
    * - 12
      - With two lanes and rings 1 to 3 in reset, ring 0's lanes read both history banks for 128 cycles, so a slot completing just after the strobe waits 32 ring cycles for a write.
      - high
-     - A write that has waited two cycles takes its bank, and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time. Where writes come every second cycle for long, the window does not hold (row 16).
+     - A write that has waited three cycles takes its bank (two in release 1.1), and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time. With one lane every write finds its bank free within three cycles, so the lane is never held (row 16).
      - Run ``latency`` with rings 1 to 3 in soft reset, and the assertion in ``hist_writer``.
    * - 13
      - A phase output timed only to its divided clock arrives before the next clk_core edge at the fast corner and after it at the slow corner, so outside logic reads opposite phases at the two corners.
@@ -89,12 +89,27 @@ The plan was reviewed against the requirements before design work, and again for
      - ``vc_cmd_ready`` stays high out of reset. A registered ``vc_cmd_space`` flag per ring tells the valve controller where there is room, and a command for a full queue is dropped and counted.
      - Run ``commands`` (one queue filled while the other rings' commands go out).
    * - 16
-     - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), a write takes the bank every second cycle and the lane gives way, so each partition misses 22 or 23 of its 128 results inside the 300-cycle window. A trailer that counted 393 present submodules against 371 present result words, seen once in a trial run of an earlier version of that test, is explained by row 17.
+     - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), the release 1.1 writer lets a write that has waited one cycle take the bank whenever both directions wait on it. A write then takes the bank every second cycle, each stolen cycle shifts the lane's bank pattern against the next writes, and each partition misses 22 or 23 of its 128 results inside the 300-cycle window. A trailer that counted 393 present submodules against 371 present result words, seen once in a trial run of an earlier version of that test, is explained by row 17.
      - high
-     - None in this release, since the RTL is frozen. The specification states the missed results.
-     - Run ``resets`` (every ring must miss some results under the contention, and each record's trailer is checked against its words).
+     - Release 1.2, an ECO of the routed partition. A slot write takes its bank in a cycle in which no lane requests it, or once it has waited three cycles. With one lane each bank is free in two of every four cycles, so the lane is never refused a read. The assertion in ``hist_writer`` allows five clk_core edges from a flip to its write.
+     - Run ``resets``, whose contention records are checked word by word, trailers included, and enter ``FIGURE interp_cycles``. ``FIGURE missed_results`` (results of present submodules missing from the run's records) is held to 0 by a sign-off goal. Run ``latency`` under the contention (``FIGURE slot_latency_ring_cycles``, 5 against the limit of 5).
    * - 17
-     - Under the contention of row 16 a lane runs longer than the 304 clk_core cycles between the closest strobes, so a strobe 77 to 80 ring cycles after the previous one finds it running and restarts it. The results still in its pipeline then enter the new record as well and are counted twice in the trailer's sum and count (494 against 470 present words in the first such record of the run below). A submodule whose first history read was granted before the restart never delivers its result, so its result-queue credit (``queue_owed``) is never returned, and the lane issues more slowly after each such restart until the partition is reset. After four restarts each partition misses 43 or 44 results of a record whose strobe finds the lane idle, against at most 23 before them.
+     - Under the contention of row 16 a release 1.1 lane runs longer than the 304 clk_core cycles between the closest strobes, so a strobe 77 to 80 ring cycles after the previous one finds it running and restarts it. The results still in its pipeline then enter the new record as well and are counted twice in the trailer's sum and count (494 against 470 present words in the first such record of the run below). A submodule whose first history read was granted before the restart never delivers its result, so its result-queue credit (``queue_owed``) is never returned, and the lane issues more slowly after each such restart until the partition is reset. After four restarts each partition misses 43 or 44 results of a record whose strobe finds the lane idle, against at most 23 before them.
      - high
-     - None in this release, since the RTL is frozen. The specification states the case. A mend would clear the lane's pipeline and return its credits at a restart, or hold the strobe until the lane is idle.
-     - Run ``resets`` with ``+strict_restarts`` (``make bench-misses``), which fails on the frozen RTL and is a listed miss. Run ``resets`` itself holds the words of such records to their results or the missing word, and leaves their trailer's sum and count unchecked.
+     - Release 1.2 removes the cause and leaves the restart as it was. With the arbitration of row 16 the lane's last read comes about 258 cycles and its last result leaves the port about 273 cycles after the strobe, so no strobe of the released top finds the lane running. The specification states this as the partition's condition of use (rows 18 and 20).
+     - Run ``resets`` with the close strobe pairs under the contention, whose records and the normal record after them are checked word by word with their trailers and enter ``FIGURE missed_results``. The start assertions in ``interp_lane`` and ``ring_conc`` in every run, seen to fail on the release 1.1 RTL in that run (``make bench-released-restart``).
+   * - 18
+     - A restart that clears only the lane. With the lane held by result-queue credit at a strobe, the partition's queue and port register still hold results of the earlier strobe (submodules 99 to 107 in the worked case), and the top takes them into the new record, because it takes a word before it sees the strobe. The restarted lane then delivers them again, the trailer counts them twice, the 512th write closes the record nine writes early and the last results go missing. Clearing the lane alone cannot mend this while the top stays as released.
+     - high
+     - The restart is not changed. With the arbitration of row 16 the lane's reads end about 258 cycles and its last result leaves the port about 273 cycles after the strobe, against the minimum spacing of 304, and the top takes results at the four lanes' combined rate, so a strobe never finds the lane or the queue busy. Assertions at every start hold this, and the specification states it as the partition's condition of use, together with the fuller restart that a different top would need.
+     - The start assertions in every run of the release 1.2 testbench, seen to fail on the release 1.1 RTL in run ``resets`` with the close strobe pairs under contention (``make bench-released-restart``).
+   * - 19
+     - An ECO made register by register misses the SRAM pins. The history SRAMs' enable, write enable and address are driven from the arbitration without a register, so a compare of registers alone leaves their cones as released. Under contention the SRAM then writes in a cycle in which the patched registers grant the lane's read, a result is interpolated from a wrong sample and the slot word is written twice.
+     - high
+     - The changed logic is found at every compare point of the two netlists (register inputs, macro input pins and output ports), and the edited netlist is proved equal to the patched RTL before routing.
+     - That proof as a step of the ECO, and sign-off's equivalence check of the final netlist against the patched RTL synthesized afresh.
+   * - 20
+     - After the arbitration change no top-level case reaches a restart, because the second strobe of each close pair finds the lane idle. New restart logic would have no coverage and its mutants would survive.
+     - medium
+     - As row 18, no restart logic is added, and the start assertions take its place.
+     - The start assertions, as in row 18.

@@ -318,7 +318,7 @@ A missing submodule's word holds only its number. The order in which a partition
 Records
 =======
 
-Each strobe opens a record of all 512 submodules in one of two record buffers. The record is closed when all 512 result words have been written, or 300 clk_core cycles after the strobe, whichever is first. Submodules that have no result then (a partition in reset, or a lane held back by history writes under the access order below) read as missing. A strobe finds a buffer only when ``vc_port`` has released it. Otherwise the record is dropped and counted.
+Each strobe opens a record of all 512 submodules in one of two record buffers. The record is closed when all 512 result words have been written, or 300 clk_core cycles after the strobe, whichever is first. Submodules that have no result then (those of a partition in reset) read as missing. Every present submodule of a partition out of reset has its result in the record, whatever the slot traffic. This includes history-bank contention, in which both directions of a ring deliver slots for one history bank in the same ring cycles. A strobe finds a buffer only when ``vc_port`` has released it. Otherwise the record is dropped and counted.
 
 The valve-controller port sends each closed record, oldest first, as 259 beats of 64 bits on clk_half with valid/ready:
 
@@ -443,7 +443,7 @@ The AXI4-Lite register file decodes bits 11:2 of the address. Writes take effect
 Strobes
 -------
 
-The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles. Under the history-bank contention described in the specification, strobes must be at least 89 ring cycles apart, because in this release a strobe that finds a lane still running corrupts the trailer and slows the partition until its reset (design review row 17).
+The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles. Under any slot traffic a partition's last result leaves it well before the next strobe, and the top takes results as fast as the partitions deliver them, so every strobe finds the partitions idle. The partition relies on both, because it restarts a running lane without clearing the results already on their way. The specification states this condition of use and the fuller restart that a top with slower result intake or closer strobes would need. Release 1.1 required strobes at least 89 ring cycles apart under history-bank contention, because there a strobe could find a lane still running, and the restart counted results twice in the trailer and slowed the partition until its reset (design review row 17).
 
 Access order
 ============
@@ -460,7 +460,7 @@ Access order
    * - AXI read and write channels
      - independent; one read is open at a time
    * - a slot write and a lane read on one history bank
-     - the lane reads first; a write that has waited two cycles takes the bank and that cycle's read waits, so no write waits more than two cycles
+     - the write takes the bank in a cycle in which no lane requests it, and a write that has waited three cycles takes it in any case, delaying that cycle's read. With one lane every write finds its bank free within three cycles, so the lane's reads never wait.
    * - two partitions' results for one record SRAM
      - one write a cycle for each SRAM, round robin over the partitions; the others wait
    * - a partition's soft reset and a command queued for it

@@ -1,6 +1,6 @@
-=========================
+==========================
 Othrys-VBC hub: the design
-=========================
+==========================
 
 The hub collects the samples of up to 512 submodules of one converter arm over four fiber rings, moves every sample to the arm's common instant and hands the aligned record to the valve controller. It also carries the valve controller's firing commands out over the rings. The top level ``vbc_hub`` holds four copies of the hardened partition ``ring_conc``, one per ring, and the top logic. What is seen at the ports and registers is specified in the interface chapter.
 
@@ -222,9 +222,18 @@ Pipelines
 Slot to history
 ---------------
 
-A slot's last ring word is sampled by the input register of ``ring_rx`` at clk_ring edge E. The slot's fields, CRC verdict and sample time are registered at E+1, and ``break_locator`` flips the take toggle of the selected direction at E+2, eight clk_core cycles after E. ``hist_writer`` sees the flip at the next clk_core edge and writes the bank at most three edges later: a write waits for at most two lane reads, and two writes for one bank in one ring cycle are taken one after the other. The longest path from E to the bank write is therefore 12 clk_core cycles, three ring cycles, against the limit of five. An assertion in ``hist_writer`` holds every write to three clk_core edges after its flip is seen.
+A slot's last ring word is sampled by the input register of ``ring_rx`` at clk_ring edge E. The slot's fields, CRC verdict and sample time are registered at E+1, and ``break_locator`` flips the take toggle of the selected direction at E+2, eight clk_core cycles after E. ``hist_writer`` sees the flip at the next clk_core edge. With one lane it writes the bank at most four edges later, which happens when two writes for one bank arrive together and the second waits three cycles (see bank arbitration below). The longest path from E to the bank write is therefore 13 clk_core cycles. Counted from the ring cycle in which the last ring word arrives to the first strobe that uses the sample, the slot latency is 5 ring cycles, which is the limit. An assertion in ``hist_writer`` holds every write to five clk_core edges after its flip is seen. The fifth edge is needed only with two or three lanes, where both directions can wait three cycles on one bank.
 
 The strobe reaches ``hist_writer`` one clk_core cycle after the partition's port register, and the snapshot of every submodule's write position and count is taken at that edge. The sample count of a write is updated two cycles after the write, so a write in the strobe's own clk_core cycle is never counted.
+
+Bank arbitration
+----------------
+
+Each history bank takes one access a cycle, either a lane read or a slot write. ``hist_writer`` holds one pending write for each direction. A pending write takes its bank in a cycle in which no lane requests that bank. When both directions wait on one bank, the write that has waited longer goes first, and the clockwise one on equal waits. A write that has waited three cycles takes its bank even when a lane requests it, and that lane repeats its read in a later cycle.
+
+A lane reads the newest and the previous sample of a submodule in consecutive cycles from the submodule's own bank, and it walks its submodules in order. At full rate it therefore holds one bank for two cycles and then the other bank for two. With one lane each bank is free in at least two of every four cycles, and two writes for one bank go in successive free cycles. A write that has waited three cycles then always finds its bank free, so the lane is never refused a read, whatever the slot traffic. The hardest traffic is bank contention, in which both directions of a ring deliver slots of one bank in the same ring cycles, for example with the break at slot 64 and the counterclockwise frames 128 ring cycles behind the clockwise ones.
+
+Three cycles is the least forced wait that leaves the lane's reads alone. When two writes for one bank arrive together in the last free cycle before the lane's two reads of that bank, the second write can go only in the cycle after those reads, after waiting three cycles. With two or three lanes, which can hold both banks at once, the forced take bounds the wait. A direction takes a slot at most once in eight clk_core cycles, so one pending write for each direction is enough.
 
 Interpolation lane
 ------------------
@@ -251,12 +260,21 @@ Each lane issues one submodule every two clk_core cycles. Its pipeline has a fix
    * - 11
      - sum, clamp and result word
 
-The result then passes the partition's output queue and port register, two more cycles. With one lane a partition delivers its 128 results between 15 and 271 clk_core cycles after the strobe at its port, as long as slot writes leave the lane its bank. When both directions of a ring deliver slots of one bank in the same ring cycles, a write takes the bank every second cycle and the lane gives way. In the testbench's ``resets`` run this leaves 22 or 23 of each partition's results outside the record window, and those submodules read as missing in that record. Slot writes take at most two of every eight clk_core cycles from the lane, one for each direction, so its 256 reads end within 342 cycles and its last result comes within about 356 cycles of the strobe, which is 89 ring cycles. A strobe that comes before then restarts the lane, and in this release the restart lets the results still in the lane's pipeline into the new record as well, where the trailer counts them twice, and leaves the credit of an abandoned submodule in the result queue, so the lane issues more slowly until the partition is reset (design review row 17). Strobes at least 89 ring cycles apart avoid the case.
+The result then passes the partition's output queue and port register, two more cycles. With one lane a partition delivers its 128 results between 15 and 271 clk_core cycles after the strobe at its port, and slot writes never delay it. The lane's last read comes about 258 clk_core cycles after the strobe, and its last result leaves the partition's port register about 273 cycles after it.
+
+Lane start
+----------
+
+Every strobe starts the lane afresh. Strobes are at least 304 clk_core cycles apart (interface chapter), and the top takes one result of each parity every clk_core cycle, whether a record is open or not, which is the rate at which the four lanes together deliver them. A strobe therefore finds the lane idle, its pipeline, the result queue and the port register empty, and no result-queue credit (``queue_owed``) outstanding. Assertions in ``interp_lane`` and ``ring_conc`` check this at every start.
+
+The partition must only be used where this holds. A strobe that finds the lane running restarts its issue logic alone. The results still in its read-return and arithmetic pipeline then enter the new record as well, and the credit of a submodule whose first read was granted is never returned, so the lane issues more slowly until the partition is reset. A top that can hold the result port back, or that strobes more closely, needs a fuller restart. Such a restart must also discard the partition's result queue and port register and return their credits, and the partition must stop delivering the results of a strobe before that strobe's record window closes, because the top takes a result word before it sees the next strobe.
+
+Release 1.1 let a waiting write take its bank from the lane after two cycles, or after one when both directions waited on one bank. Under bank contention each partition then missed 22 or 23 of its 128 results in the record window, and the lane's reads could last 342 cycles, past the closest strobe. The restart by that strobe counted results twice in the new record's trailer and slowed the lane until the partition's reset. That release therefore required strobes at least 89 ring cycles apart under bank contention (design review rows 16 and 17).
 
 Record window
 -------------
 
-The strobe's clk_core cycle is cycle 0 of a record. ``rec_buffer`` takes results in cycles 1 to 299 and writes each to its SRAM two cycles after it is taken, one even and one odd write a cycle. A record is closed by its 512th write, or at the end of cycle 299, when its fill cycles read 300. Four partitions at one lane each offer two results a cycle together, which matches the two writes a cycle, so the window is set by the lane: the testbench's workload measures 275 cycles.
+The strobe's clk_core cycle is cycle 0 of a record. ``rec_buffer`` takes results in cycles 1 to 299 and writes each to its SRAM two cycles after it is taken, one even and one odd write a cycle. A record is closed by its 512th write, or at the end of cycle 299, when its fill cycles read 300. Four partitions at one lane each offer two results a cycle together, which matches the two writes a cycle, so the window is set by the lane. The testbench's workload measures 275 cycles from the strobe to the record's last result write (``FIGURE interp_cycles``). The close at the end of cycle 299 caps this figure at 300, so a record that lost results still passes on it. The testbench therefore also counts the results of present submodules that are missing from the records of a run (``FIGURE missed_results``), which must be 0, under bank contention and with the closest strobes as well.
 
 Floorplan
 =========
