@@ -61,30 +61,35 @@ CHECK_THREADS ?= 3
 .PHONY: scan-checks scan-shift-ring_conc scan-shift-vbc_hub reset-known floorplan-check-ring_conc floorplan-check-vbc_hub
 .PHONY: scan-checks-broken scan-shift-broken reset-known-broken floorplan-check-broken
 
-# layouts and netlists the checks read: the placed ones in CI, the final ones at sign-off
+# layouts and netlists the checks read: the placed ones in CI, the final ones at sign-off,
+# each from its level's folder (the ECO's at a release)
 CHECK_STAGE ?= place
 CHECK_NETLIST ?= synth
+CHECK_LEVEL_ring_conc ?= $(BUILD)/ring_conc
+CHECK_LEVEL_vbc_hub ?= $(BUILD)/vbc_hub
 
 scan-checks: floorplan-check-ring_conc floorplan-check-vbc_hub scan-shift-ring_conc scan-shift-vbc_hub reset-known
 
 scan-shift-ring_conc:
-	python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/$(CHECK_STAGE).def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def --chains $(BUILD)/ring_conc/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift_ring_conc --jobs $(CHECK_THREADS)
 
 scan-shift-vbc_hub:
-	python3 scripts/scan_shift.py --def $(BUILD)/vbc_hub/$(CHECK_STAGE).def --chains $(BUILD)/vbc_hub/scan_chains.txt \
-	  --block ring_conc=$(BUILD)/ring_conc/$(CHECK_STAGE).def:$(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_vbc_hub)/$(CHECK_STAGE).def --chains $(BUILD)/vbc_hub/scan_chains.txt \
+	  --block ring_conc=$(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def:$(BUILD)/ring_conc/scan_chains.txt \
 	  --work $(CHECK_DIR)/scan_shift_vbc_hub --jobs $(CHECK_THREADS)
 
 reset-known:
-	python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/$(CHECK_NETLIST).v --netlist $(BUILD)/ring_conc/$(CHECK_NETLIST).v \
+	python3 scripts/reset_known.py --netlist $(CHECK_LEVEL_vbc_hub)/$(CHECK_NETLIST).v --netlist $(CHECK_LEVEL_ring_conc)/$(CHECK_NETLIST).v \
 	  --work $(CHECK_DIR)/reset_known --simulator "$(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)"
 
 floorplan-check-ring_conc:
-	python3 scripts/check_floorplan.py ring_conc $(BUILD)/ring_conc/$(CHECK_STAGE).def
+	python3 scripts/check_floorplan.py ring_conc $(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def \
+	  --floorplan $(BUILD)/ring_conc/floorplan.def --chains $(BUILD)/ring_conc/scan_chains.txt
 
 floorplan-check-vbc_hub:
-	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub/$(CHECK_STAGE).def
+	python3 scripts/check_floorplan.py vbc_hub $(CHECK_LEVEL_vbc_hub)/$(CHECK_STAGE).def \
+	  --floorplan $(BUILD)/vbc_hub/floorplan.def --chains $(BUILD)/vbc_hub/scan_chains.txt
 
 scan-checks-broken: scan-shift-broken reset-known-broken floorplan-check-broken
 
@@ -106,8 +111,8 @@ floorplan-check-broken:
 	done
 
 # clock alignment at the gate level, on the final netlists once they exist
-CLOCK_NETLIST_vbc_hub ?= $(firstword $(wildcard $(BUILD)/vbc_hub/final.v) $(BUILD)/vbc_hub/synth.v)
-CLOCK_NETLIST_ring_conc ?= $(firstword $(wildcard $(BUILD)/ring_conc/final.v) $(BUILD)/ring_conc/synth.v)
+CLOCK_NETLIST_vbc_hub ?= $(firstword $(wildcard $(CHECK_LEVEL_vbc_hub)/final.v) $(BUILD)/vbc_hub/synth.v)
+CLOCK_NETLIST_ring_conc ?= $(firstword $(wildcard $(CHECK_LEVEL_ring_conc)/final.v) $(BUILD)/ring_conc/synth.v)
 CLOCK_SIMULATOR = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)
 
 .PHONY: clock-alignment clock-alignment-broken
