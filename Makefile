@@ -168,7 +168,7 @@ $(ECO_DIR)/ring_conc_%.lib: $(ECO_DIR)/abstract.md5
 TOP_ECO_DIR := $(BUILD)/vbc_hub_eco
 SDC_vbc_hub_eco := $(SDC_vbc_hub)
 .PHONY: eco-top views-vbc_hub_eco
-eco-top: $(TOP_ECO_DIR)/final.gds views-vbc_hub_eco
+eco-top: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/final.v views-vbc_hub_eco
 
 $(TOP_ECO_DIR)/finish.odb $(TOP_ECO_DIR)/final.def $(TOP_ECO_DIR)/final.v: $(TOP_ECO_DIR)/%: $(BUILD)/vbc_hub/%
 	@mkdir -p $(@D)
@@ -225,11 +225,13 @@ equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
 # from the final layouts. Further measurements go in this block.
 MEASURE ?= $(BUILD)/measure
 REPORTS ?= $(BUILD)/reports
-FINAL_NETLIST_ring_conc ?= $(BUILD)/ring_conc/final.v
-FINAL_NETLIST_vbc_hub ?= $(BUILD)/vbc_hub/final.v
-LAYOUT_ring_conc ?= $(BUILD)/ring_conc/final.def
-LAYOUT_vbc_hub ?= $(BUILD)/vbc_hub/final.def
-GDS_vbc_hub ?= $(BUILD)/vbc_hub/final.gds
+# They read the layouts that ship, the ECO partition and the top merged with it.
+FINAL_NETLIST_ring_conc ?= $(ECO_DIR)/final.v
+FINAL_NETLIST_vbc_hub ?= $(TOP_ECO_DIR)/final.v
+LAYOUT_ring_conc ?= $(ECO_DIR)/final.def
+LAYOUT_vbc_hub ?= $(TOP_ECO_DIR)/final.def
+GDS_ring_conc ?= $(ECO_DIR)/final.gds
+GDS_vbc_hub ?= $(TOP_ECO_DIR)/final.gds
 MEASURE_MODES := func shift capture
 MEASURE_CORNERS := slow fast
 
@@ -296,7 +298,7 @@ check-slew-ring_conc: $(ring_conc_clock_slew_sessions)
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: report-paths
 report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
-	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/ring_conc --signoff vbc_hub=$(SIGNOFF_OUT)/vbc_hub \
+	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/ring_conc_eco --signoff vbc_hub=$(SIGNOFF_OUT)/vbc_hub_eco \
 	  --session "ring_conc alone, own sessions=$(MEASURE)/path_report/ring_conc_*.tsv" \
 	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" runs/paths.rst
 
@@ -307,7 +309,7 @@ check-tm2:
 DENSITY_DIR = $(MEASURE)/density
 .PHONY: report-density report-density-broken
 report-density:
-	python3 scripts/density_report.py --level ring_conc=$(BUILD)/ring_conc/final.gds --level vbc_hub=$(GDS_vbc_hub) \
+	python3 scripts/density_report.py --level ring_conc=$(GDS_ring_conc) --level vbc_hub=$(GDS_vbc_hub) \
 	  --work $(DENSITY_DIR) --threads $(THREADS) --output runs/density.rst
 
 # passes only when a density line that cannot be read stops the report
@@ -356,22 +358,49 @@ check-cases:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, then sign-off and the project's own checks
+# every level from a clean checkout to GDS, the frozen release 1.1 layouts and the release
+# 1.2 ECO, then the four sign-offs and the project's own checks on the layouts that ship
+.PHONY: signoff-ring_conc_eco signoff-vbc_hub_eco equivalence-ring_conc_eco
 signoff-ring_conc: gds-ring_conc views-ring_conc
 	signoff run signoff/ring_conc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-vbc_hub: gds-vbc_hub views-vbc_hub signoff-ring_conc
 	signoff run signoff/vbc_hub.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-project-checks: gds-ring_conc gds-vbc_hub
-	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final
-	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays equivalence-ring_conc equivalence-vbc_hub
+signoff-ring_conc_eco: eco eco-sources signoff-vbc_hub
+	signoff run signoff/ring_conc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-vbc_hub_eco: eco-top signoff-ring_conc_eco
+	signoff run signoff/vbc_hub_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+RELEASE_LEVELS := CHECK_LEVEL_ring_conc=$(ECO_DIR) CHECK_LEVEL_vbc_hub=$(TOP_ECO_DIR)
+project-checks: eco eco-top
+	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final $(RELEASE_LEVELS)
+	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays equivalence-ring_conc equivalence-vbc_hub \
+	  equivalence-ring_conc_eco eco-frozen-list $(RELEASE_LEVELS)
+
+# the frozen exceptions of the ECO's sign-off against the cells that its patch removes
+.PHONY: eco-frozen-list eco-frozen-list-broken
+eco-frozen-list: $(ECO_DIR)/patch.tcl
+	python3 scripts/eco_frozen_list.py $< signoff/ring_conc_eco.toml
+
+# passes only when a list that lacks one removed cell is refused
+eco-frozen-list-broken: $(ECO_DIR)/patch.tcl
+	@mkdir -p $(MEASURE)/broken
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  open(sys.argv[2], 'w').write(re.sub(r'(except = \[\s*)\"[^\"]*\", ', r'\1', text, count=1))" \
+	  signoff/ring_conc_eco.toml $(MEASURE)/broken/ring_conc_eco.toml
+	! python3 scripts/eco_frozen_list.py $< $(MEASURE)/broken/ring_conc_eco.toml
+
+# the final ECO netlist against the patched RTL
+equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
+	$(call run_equivalence,ring_conc,$(ECO_DIR)/final.v,equiv_final,equal,$(ECO_RTL),$(ECO_DIR))
 
 # every own check against its damaged input
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
-	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken
+	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken eco-frozen-list-broken
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 .PHONY: reports pictures
@@ -380,11 +409,11 @@ reports: pictures
 
 # the README's pictures, rendered from each level's final GDS
 pictures: runs/images/ring_conc_layout.png runs/images/vbc_hub_layout.png
-runs/images/ring_conc_layout.png: $(BUILD)/ring_conc/final.gds scripts/layout_picture.py
+runs/images/ring_conc_layout.png: $(GDS_ring_conc) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@
-runs/images/vbc_hub_layout.png: $(BUILD)/vbc_hub/final.gds scripts/layout_picture.py
+runs/images/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out
 
-signoff: signoff-vbc_hub project-checks reports
+signoff: signoff-vbc_hub_eco project-checks reports
 
 include handoff.mk

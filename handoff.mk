@@ -14,6 +14,10 @@ HANDOFF_SPEF := $(foreach level,ring_conc vbc_hub,$(foreach corner,$(HANDOFF_COR
 HANDOFF_SDC_FLAGS := --netlist ring_conc=$(FINAL_NETLIST_ring_conc) --netlist vbc_hub=$(FINAL_NETLIST_vbc_hub) \
   $(foreach level,ring_conc vbc_hub,$(foreach corner,$(HANDOFF_CORNERS),--spef $(level):$(corner)=$(SPEF_$(level)_$(corner))))
 
+# the layouts that ship: the ECO partition and the top merged with it
+HANDOFF_LEVEL_ring_conc := $(ECO_DIR)
+HANDOFF_LEVEL_vbc_hub := $(TOP_ECO_DIR)
+
 # $(1) level
 define handoff_rules
 HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).logic.v \
@@ -22,27 +26,27 @@ HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)
 
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LEVEL_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # final.v is written with the finished layout, which the GDS follows.
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_LEVEL_$(1))/final.gds
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(HANDOFF_LEVEL_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).logic.v: $(BUILD)/$(1)/final.gds scripts/handoff_netlist.tcl $(if $(filter vbc_hub,$(1)),$(BUILD)/ring_conc/ring_conc_typ.lib)
+$(HANDOFF)/$(1)/$(1).logic.v: $(HANDOFF_LEVEL_$(1))/final.gds scripts/handoff_netlist.tcl $(if $(filter vbc_hub,$(1)),$(ECO_DIR)/ring_conc_typ.lib)
 	@mkdir -p $$(@D) $(HANDOFF)/work/$(1)
-	LEVEL=$(1) NETLIST=$(BUILD)/$(1)/final.v OUTPUT=$$@ PARTITION_LIBERTY=$(BUILD)/ring_conc/ring_conc_typ.lib \
+	LEVEL=$(1) NETLIST=$(HANDOFF_LEVEL_$(1))/final.v OUTPUT=$$@ PARTITION_LIBERTY=$(ECO_DIR)/ring_conc_typ.lib \
 	  sta -no_init -no_splash -exit scripts/handoff_netlist.tcl > $(HANDOFF)/work/$(1)/netlist.log 2>&1 \
 	  || { tail -5 $(HANDOFF)/work/$(1)/netlist.log; rm -f $$@; exit 1; }
 	@grep "^handoff_netlist: wrote" $(HANDOFF)/work/$(1)/netlist.log || { rm -f $$@; exit 1; }
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LEVEL_$(1))/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_LEVEL_$(1))/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -53,7 +57,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(MEASURE)/$(1)/%.spef
 # Every mode in the sign-off configuration gets its SDC, written afresh each time so that the
 # first line names the current commit.
 $(HANDOFF)/work/$(1)/sdc.list: FORCE signoff/$(1).toml $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.py \
-    scripts/handoff_sdc.tcl scripts/session_common.tcl $(BUILD)/ring_conc/final.gds $(BUILD)/$(1)/final.gds $(HANDOFF_SPEF)
+    scripts/handoff_sdc.tcl scripts/session_common.tcl $(ECO_DIR)/final.gds $(HANDOFF_LEVEL_$(1))/final.gds $(HANDOFF_SPEF)
 	python3 scripts/handoff_sdc.py $(1) $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) --jobs $(HANDOFF_JOBS) $(HANDOFF_SDC_FLAGS)
 
 $(HANDOFF)/$(1)/manifest.txt: FORCE $$(HANDOFF_FILES_$(1)) $(HANDOFF)/work/$(1)/sdc.list scripts/handoff_manifest.py
@@ -74,4 +78,6 @@ $(HANDOFF)/vbc_hub/crossings_vbc_hub.%: $(CROSSING_REPORT).% $(HANDOFF_SPEF)
 # hand-off SDC against sign-off's figures, in plain OpenSTA sessions
 handoff-check: $(HANDOFF)/work/ring_conc/sdc.list $(HANDOFF)/work/vbc_hub/sdc.list
 	python3 scripts/handoff_check.py ring_conc vbc_hub --handoff $(HANDOFF) --build $(BUILD) --measure $(MEASURE) \
+	  --netlist ring_conc=$(FINAL_NETLIST_ring_conc) --netlist vbc_hub=$(FINAL_NETLIST_vbc_hub) \
+	  --report ring_conc=$(SIGNOFF_OUT)/ring_conc_eco/report.json --report vbc_hub=$(SIGNOFF_OUT)/vbc_hub_eco/report.json \
 	  --corners $(HANDOFF_CHECK_CORNERS) --work $(HANDOFF)/work/check --jobs $(HANDOFF_JOBS) $(HANDOFF_CHECK_FLAGS)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/summary.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
 set block [ord::get_db_block]
-set eco_setup_margin 0.1
+set eco_setup_margin 0.25
 
 # incremental global route
 # The edit was made in the session before the proof, so the router is shown each net
@@ -43,35 +43,41 @@ estimate_parasitics -global_routing
 stage_summary eco_global_route
 
 # repair of the new logic
-# The cells of the start are held as they are, so repair sizes and buffers only the
-# new cells and the nets they drive or load, and the legalizer moves only new cells.
+# The cells of the start are held as they are and locked in place for the rest of the
+# stage, so repair sizes and buffers only the new cells and the nets they drive or load,
+# and the legalizer and antenna repair move only new cells.
 set start_cells {}
+set start_places [dict create]
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]]} {
     lappend start_cells $inst
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
+
+proc moved_start_cells {step} {
+  set moved {}
+  foreach inst $::start_cells {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $::start_places [$inst getName]]} {
+      lappend moved [$inst getName]
+    }
+  }
+  puts "start cells moved after $step: [llength $moved] [lrange $moved 0 4]"
+  return $moved
+}
+set unlock {}
 foreach inst $start_cells {
   $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlock $inst
+  }
 }
 set start [clock seconds]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-proc legalize_new_cells {start_cells} {
-  set unlock {}
-  foreach inst $start_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unlock $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unlock {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize_new_cells $start_cells
+detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
 puts "repair on global routes: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
@@ -88,8 +94,8 @@ stage_summary eco_detailed_route
 # repair on the extracted wires
 # The global routes read the new nets' delays short, so setup and hold are repaired
 # again on the extracted layout and the changed nets routed anew, for a few rounds.
-# Setup is aimed 0.1 ns past zero, since sign-off's extraction and derates differ a
-# little from the router's.
+# Setup is aimed 0.25 ns past zero, since sign-off read the first ECO layout 0.1 ns
+# worse than the router's extraction did.
 proc worst_over_corners {side} {
   set worst ""
   foreach corner [corner_names] {
@@ -113,7 +119,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
-  legalize_new_cells $start_cells
+  detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
   repair_antennas $diode_cell
   detailed_route -output_drc $build_dir/route.drc.rpt
@@ -123,6 +129,12 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $unlock {
+  $inst setPlacementStatus PLACED
+}
+if {[llength [moved_start_cells repair]] > 0} {
+  fail "cells of the start moved in the ECO"
 }
 
 # Extraction drops the router's patches, so the last detailed route puts them back

@@ -43,9 +43,9 @@ def session(case, arguments):
     level, mode, corner, sdc = case
     stem = Path(arguments.work) / f"{level}_{mode}_{corner}"
     environment = dict(os.environ, LEVEL=level, CORNER=corner, HANDOFF_SDC=str(sdc), REPORT=str(stem),
-                       PARTITION_NETLIST=f"{arguments.build}/ring_conc/final.v",
+                       PARTITION_NETLIST=str(arguments.netlists.get("ring_conc", f"{arguments.build}/ring_conc/final.v")),
                        PARTITION_SPEF=f"{arguments.measure}/ring_conc/{corner}.spef",
-                       TOP_NETLIST=f"{arguments.build}/vbc_hub/final.v",
+                       TOP_NETLIST=str(arguments.netlists.get("vbc_hub", f"{arguments.build}/vbc_hub/final.v")),
                        TOP_SPEF=f"{arguments.measure}/vbc_hub/{corner}.spef")
     try:
         with open(f"{stem}.log", "w") as handle:
@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--measure", default="build/measure")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", default="build/handoff/work/check")
     parser.add_argument("--jobs", type=int, default=3)
@@ -82,6 +83,7 @@ def main():
         setattr(arguments, name, Path(getattr(arguments, name)).resolve())
     arguments.work.mkdir(parents=True, exist_ok=True)
     report_paths = dict(item.split("=", 1) for item in arguments.report)
+    arguments.netlists = {level: Path(path).resolve() for level, path in (item.split("=", 1) for item in arguments.netlist)}
 
     failures = []
     sources = []

@@ -11,7 +11,35 @@ gds = "build/ring_conc_eco/final.gds"
 [frozen]
 start = "build/ring_conc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO changes the history writer's bank arbitration only, so the partition keeps its ports, pins, outline, clock tree and every placed cell that the change leaves"
+# the cells whose logic the ECO replaces, as its patch removes them (make eco-frozen-list)
+except = [
+  "_17131_", "_17142_", "_17143_", "_17144_", "_17145_", "_17146_", "_17147_", "_17149_",
+  "_17150_", "_17151_", "_17155_", "_17156_", "_17158_", "_17159_", "_17160_", "_17161_",
+  "_17163_", "_17164_", "_17166_", "_17167_", "_17169_", "_17170_", "_17172_", "_17173_",
+  "_17175_", "_17176_", "_17368_", "_17369_", "_17371_", "_17372_", "_17373_", "_17374_",
+  "_17375_", "_17376_", "_17378_", "_17379_", "_17380_", "_17381_", "_17382_", "_17383_",
+  "_17384_", "_17385_", "_17386_", "_17387_", "_17388_", "_17389_", "_17390_", "_17391_",
+  "_17392_", "_17393_", "_17394_", "_17395_", "_17465_", "_17466_", "_17467_", "_17470_",
+  "_17525_", "_17540_", "_17641_", "_17651_", "_17652_", "_17750_", "_17771_", "_17792_",
+  "_17793_", "_17794_", "_17880_", "_17881_", "_23698_", "_23872_", "_23959_", "_24047_",
+  "_24050_", "_24051_", "_24053_", "_24054_", "_24056_", "_24058_", "_24059_", "_24060_",
+  "_24061_", "_24062_", "_24212_", "_24213_", "_25142_", "_25143_", "_25144_", "_25145_",
+  "_25419_", "_25420_", "_25421_", "_25423_", "_25424_", "_25425_", "_25426_", "_25427_",
+  "_25428_", "_25430_", "_25441_", "_25442_", "_25443_", "_25444_", "_25445_", "_25446_",
+  "_25447_", "_25448_", "_25449_", "_25450_", "_25451_", "_25452_", "_25453_", "_25454_",
+  "_25455_", "_25456_", "_25457_", "_25458_", "_25459_", "_25460_", "_25461_", "_25462_",
+  "_25463_", "_25464_", "_25465_", "_25466_", "_25467_", "_25468_", "_33278_", "_33280_",
+  "_33281_", "_33283_", "_33284_", "_33285_", "_33286_", "_33287_", "_33288_", "_33289_",
+  "_33290_", "_33556_", "_33557_", "_33558_", "_33880_", "_33881_", "_33882_", "_33883_",
+  "_33884_", "_33966_", "_33967_", "_33968_", "_33969_", "_33972_", "_34060_", "hold4637",
+  "hold4638", "hold4647", "hold4654", "hold4656", "hold4657", "hold4662", "hold4668", "hold4669",
+  "hold4680", "hold4685", "hold4710", "hold4806", "hold5101", "hold5392", "hold5393", "rebuffer1160",
+  "rebuffer1204", "rebuffer1226", "rebuffer1279", "rebuffer1280", "rebuffer1281", "rebuffer1282", "rebuffer1317", "rebuffer1346",
+  "rebuffer1347", "rebuffer1348", "rebuffer1349", "rebuffer1350", "rebuffer1351", "rebuffer1352", "rebuffer1353", "rebuffer1354",
+  "rebuffer1356", "rebuffer1357", "rebuffer2637", "rebuffer2638", "rebuffer2639", "rebuffer2640", "rebuffer2641", "rebuffer2642",
+  "rebuffer2643", "rebuffer2960", "rebuffer4200", "remap4307",
+]
+reason = "the ECO changes the history writer's bank arbitration and the logic that reads it, so the partition keeps its ports, pins, pin order, outline and clock tree, and every placed cell stays where it was but those listed, which the ECO removes because new cells take over their logic"
 
 # results of present submodules missing from the records of the worst run
 [[goal]]
