@@ -169,6 +169,30 @@ bench-misses:
 	python3 scripts/bench_run.py --simulator "$(BENCH_SIMULATOR)" --log $(BENCH_DIR)/strict_restarts.log \
 	  +test=resets +strict_restarts $(BENCH_PERIOD)
 
+# start assertion on the released RTL
+# The resets run of the 1.2 testbench must stop on the lane's or the partition's start
+# assertion at the first close strobe under the contention. The assertions come with the
+# 1.2 copies of interp_lane and ring_conc, whose patch adds nothing else, and every other
+# unit is the released one. The simulator carries on past a failed assertion unless told
+# otherwise, so the first error ends the run.
+RELEASED_RESTART_RTL = $(filter-out rtl/interp_lane.sv rtl/ring_conc.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(BUILD)/eco/src/rtl/interp_lane.sv $(BUILD)/eco/src/rtl/ring_conc.sv
+RELEASED_RESTART_SIMULATOR = $(SIMULATOR) sim -f $(BENCH_DIR)/released_restart.f --top vbc_hub_tb \
+  --threads $(CHECK_THREADS) --stop-after-errors 1
+
+.PHONY: bench-released-restart
+bench-released-restart: eco-sources
+	@mkdir -p $(BENCH_DIR)
+	@{ for file in $(RELEASED_RESTART_RTL); do echo $$file; done; \
+	  for macro in 256x32 512x32; do echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$${macro}_c2_bm_bist.v; done; \
+	  echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo $(BUILD)/eco/src/tb/vbc_hub_tb.sv; } > $(BENCH_DIR)/released_restart.f
+	! python3 scripts/bench_run.py --simulator "$(RELEASED_RESTART_SIMULATOR)" --log $(BENCH_DIR)/released_restart.log \
+	  +test=resets $(BENCH_PERIOD)
+	grep -E -A1 "(interp_lane|ring_conc)\.sv:[0-9]+: \[ProcAssertFail\]" $(BENCH_DIR)/released_restart.log
+
 .DEFAULT_GOAL := $(saved_default_goal)
 
 # $(1) level, $(2) folder (the level's own by default)
