@@ -400,7 +400,8 @@ equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
-	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken eco-frozen-list-broken
+	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken eco-frozen-list-broken \
+	  bench-released-restart
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 .PHONY: reports pictures

@@ -96,13 +96,15 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# planted in the frozen RTL, which the patched copies are made from again
 [[fault]]
 patch = "tests/faults/slow_history_write.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # the RING_CMD sent counts and REC_DROPS reach their top bits only after 16,400 commands
 # and 65,600 strobes, far beyond the bench's time budget
 [[extra_bench]]
 top = "vbc_hub_tb"
-files = ["tb/vbc_hub_tb.sv"]
+files = ["build/eco/src/tb/vbc_hub_tb.sv"]
 plusargs = ["+test=command_count", "+test=drop_count"]
