@@ -37,7 +37,7 @@ The plan was reviewed against the requirements before design work, and again for
      - A latency figure that subtracts the lane's read time lets a history writer six times too slow still read 5 or less.
      - high
      - A strobe uses exactly the samples written before it (sample counts snapshotted at the strobe). The bench sweeps the strobe one ring cycle at a time against every slot in both directions with a break, and an assertion in ``hist_writer`` bounds the same latency.
-     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``, 5 against the limit of 5, the sweep run with and without the bank contention of row 16) and the planted fault ``tests/faults/slow_history_write.patch``, which takes every slot two ring cycles late and must fail the bench. In release 1.1 the figure was 4, and a delay of one ring cycle brought it to 5 and passed.
+     - Run ``latency`` (``FIGURE slot_latency_ring_cycles``, 4 against the limit of 5, swept with and without the bank contention of row 16) and the planted fault ``tests/faults/slow_history_write.patch``, which takes every slot two ring cycles late (6) and must fail the bench. In release 1.1 a delay of one ring cycle brought the figure to 5 and passed. That delay was not run on release 1.2.
    * - 6
      - In an up-counter divider clk_ring rises 8.333 ns after clk_half, while the timing analysis assumes both on edge 1.
      - medium
@@ -92,7 +92,7 @@ The plan was reviewed against the requirements before design work, and again for
      - When both directions of a ring deliver slots of one history bank in the same ring cycles (counterclockwise frames 128 ring cycles behind the clockwise ones, with the break at slot 64), the release 1.1 writer lets a write that has waited one cycle take the bank whenever both directions wait on it. A write then takes the bank every second cycle, each stolen cycle shifts the lane's bank pattern against the next writes, and each partition misses 22 or 23 of its 128 results inside the 300-cycle window. A trailer that counted 393 present submodules against 371 present result words, seen once in a trial run of an earlier version of that test, is explained by row 17.
      - high
      - Release 1.2, an ECO of the routed partition. A slot write takes its bank in a cycle in which no lane requests it, or once it has waited three cycles. With one lane each bank is free in two of every four cycles, so the lane is never refused a read. The assertion in ``hist_writer`` allows five clk_core edges from a flip to its write.
-     - Run ``resets``, whose contention records are checked word by word, trailers included, and enter ``FIGURE interp_cycles``. ``FIGURE missed_results`` (results of present submodules missing from the run's records) is held to 0 by a sign-off goal. Run ``latency`` under the contention (``FIGURE slot_latency_ring_cycles``, 5 against the limit of 5).
+     - Run ``resets``, whose contention records are checked word by word, trailers included, and enter ``FIGURE interp_cycles``. ``FIGURE missed_results`` (results of present submodules missing from the run's records) is held to 0 by a sign-off goal. Run ``latency`` under the contention (``FIGURE slot_latency_ring_cycles``, 4 against the limit of 5, as without it).
    * - 17
      - Under the contention of row 16 a release 1.1 lane runs longer than the 304 clk_core cycles between the closest strobes, so a strobe 77 to 80 ring cycles after the previous one finds it running and restarts it. The results still in its pipeline then enter the new record as well and are counted twice in the trailer's sum and count (494 against 470 present words in the first such record of the run below). A submodule whose first history read was granted before the restart never delivers its result, so its result-queue credit (``queue_owed``) is never returned, and the lane issues more slowly after each such restart until the partition is reset. After four restarts each partition misses 43 or 44 results of a record whose strobe finds the lane idle, against at most 23 before them.
      - high

@@ -222,7 +222,7 @@ Pipelines
 Slot to history
 ---------------
 
-A slot's last ring word is sampled by the input register of ``ring_rx`` at clk_ring edge E. The slot's fields, CRC verdict and sample time are registered at E+1, and ``break_locator`` flips the take toggle of the selected direction at E+2, eight clk_core cycles after E. ``hist_writer`` sees the flip at the next clk_core edge. With one lane it writes the bank at most four edges later, which happens when two writes for one bank arrive together and the second waits three cycles (see bank arbitration below). The longest path from E to the bank write is therefore 13 clk_core cycles. Counted from the ring cycle in which the last ring word arrives to the first strobe that uses the sample, the slot latency is 5 ring cycles, which is the limit. An assertion in ``hist_writer`` holds every write to five clk_core edges after its flip is seen. The fifth edge is needed only with two or three lanes, where both directions can wait three cycles on one bank.
+A slot's last ring word is sampled by the input register of ``ring_rx`` at clk_ring edge E. The slot's fields, CRC verdict and sample time are registered at E+1, and ``break_locator`` flips the take toggle of the selected direction at E+2, eight clk_core cycles after E. ``hist_writer`` sees the flip at the next clk_core edge. With one lane it writes the bank at most four edges later, which happens when two writes for one bank arrive together and the second waits three cycles (see bank arbitration below). The longest path from E to the bank write is therefore 13 clk_core cycles. A write waits for the lane only while the lane runs, and the lane ends its reads about 258 cycles after its strobe, at least 46 cycles before the next one, so no strobe ever finds a write held back by the lane. Counted from the ring cycle in which the last ring word arrives to the first strobe that uses the sample, the slot latency is therefore 4 ring cycles with and without bank contention, against the limit of 5. An assertion in ``hist_writer`` holds every write to five clk_core edges after its flip is seen. The fifth edge is needed only with two or three lanes, where both directions can wait three cycles on one bank.
 
 The strobe reaches ``hist_writer`` one clk_core cycle after the partition's port register, and the snapshot of every submodule's write position and count is taken at that edge. The sample count of a write is updated two cycles after the write, so a write in the strobe's own clk_core cycle is never counted.
 
