@@ -7,6 +7,7 @@ source $flow_dir/summary.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
 set block [ord::get_db_block]
 set eco_setup_margin 0.25
+set eco_hold_margin 0.05
 
 # incremental global route
 # The edit was made in the session before the proof, so the router is shown each net
@@ -73,6 +74,21 @@ foreach inst $start_cells {
     lappend unlock $inst
   }
 }
+
+# Nets that the edit left alone are held too, or repair buffers released nets whose
+# global routes only estimate their routed wires.
+set held_nets {}
+set touched_names [dict create]
+foreach name $touched {
+  dict set touched_names $name 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "nets held: [llength $held_nets], touched by the edit: [llength $touched]"
 set start [clock seconds]
 global_route -start_incremental
 repair_design
@@ -95,7 +111,9 @@ stage_summary eco_detailed_route
 # The global routes read the new nets' delays short, so setup and hold are repaired
 # again on the extracted layout and the changed nets routed anew, for a few rounds.
 # Setup is aimed 0.25 ns past zero, since sign-off read the first ECO layout 0.1 ns
-# worse than the router's extraction did.
+# worse than the router's extraction did. Hold is aimed 0.05 ns past zero rather than the
+# flow's 0.1 ns, which padded 365 paths that the ECO does not touch and that sign-off had
+# passed at +0.091 ns.
 proc worst_over_corners {side} {
   set worst ""
   foreach corner [corner_names] {
@@ -110,7 +128,7 @@ proc worst_over_corners {side} {
 for {set round 1} {$round <= 3} {incr round} {
   set setup_slack [worst_over_corners max]
   set hold_slack [worst_over_corners min]
-  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin} {
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     break
   }
   puts "round $round of repair on extracted wires: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
@@ -118,7 +136,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
   repair_antennas $diode_cell
@@ -129,6 +147,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach inst $unlock {
   $inst setPlacementStatus PLACED

@@ -24,6 +24,27 @@ reason = "the top's netlist, placement and wiring stay as released, and only the
 figure = "bench_max_missed_results"
 max = 0
 
+# the ECO's size against its start, recorded
+[[goal]]
+figure = "eco_cells_added"
+value = "cells_added"
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
+
 # The cells are timed with the kit's own Liberty, which synthesis, the layout flow, the
 # partition's views and the project's sessions read, in place of the flow platform's copy of
 # an earlier revision whose delays are shorter.
