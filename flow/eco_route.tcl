@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/summary.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
 set block [ord::get_db_block]
-set eco_setup_margin 0.25
+set eco_setup_margin 0.5
 set eco_hold_margin 0.05
+set eco_slew_margin 30
 
 # incremental global route
 # The edit was made in the session before the proof, so the router is shown each net
@@ -108,12 +109,13 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 stage_summary eco_detailed_route
 
 # repair on the extracted wires
-# The global routes read the new nets' delays short, so setup and hold are repaired
-# again on the extracted layout and the changed nets routed anew, for a few rounds.
-# Setup is aimed 0.25 ns past zero, since sign-off read the first ECO layout 0.1 ns
-# worse than the router's extraction did. Hold is aimed 0.05 ns past zero rather than the
-# flow's 0.1 ns, which padded 365 paths that the ECO does not touch and that sign-off had
-# passed at +0.091 ns.
+# The global routes read the new nets' delays short, so setup, hold, slew and load are
+# repaired again on the extracted layout, at least once, and the changed nets routed anew.
+# Setup is aimed 0.5 ns and slew and load 30% inside their limits, since sign-off, with
+# maximum RC and its derates, read a new cell's long net 0.42 ns slower and over the slew
+# limit where the router's extraction had +0.30 ns. Hold is aimed 0.05 ns past zero rather
+# than the flow's 0.1 ns, which padded 365 paths that the ECO does not touch and that
+# sign-off had passed at +0.091 ns.
 proc worst_over_corners {side} {
   set worst ""
   foreach corner [corner_names] {
@@ -128,13 +130,13 @@ proc worst_over_corners {side} {
 for {set round 1} {$round <= 3} {incr round} {
   set setup_slack [worst_over_corners max]
   set hold_slack [worst_over_corners min]
-  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+  if {$round > 1 && $setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
     break
   }
   puts "round $round of repair on extracted wires: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
   set start [clock seconds]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

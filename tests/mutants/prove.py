@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Equivalence proof of a mutated partition against the frozen RTL.
 
-usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers [--depth STEPS]]
+usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers [--depth STEPS]] [--rtl DIR]
 
 MUTANT names a patch in tests/mutants/patches, by its leading number or its whole name.
+--rtl takes the partition's RTL from DIR in place of rtl/, such as the patched copies of a
+release built from eco/.
 """
 import json
 import pathlib
@@ -13,6 +15,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "mutants"
+RTL = ROOT / "rtl"
 FILES = ["break_locator.sv", "clock_gate.sv", "cmd_queue.sv", "hist_writer.sv", "hop_tracker.sv",
          "interp_lane.sv", "ring_conc.sv", "ring_rx.sv", "ring_tx.sv", "sram_512x32.sv"]
 
@@ -166,6 +169,9 @@ def main():
         engine = args[args.index("--engine") + 1]
     if "--timeout" in args:
         timeout = int(args[args.index("--timeout") + 1])
+    global RTL
+    if "--rtl" in args:
+        RTL = pathlib.Path(args[args.index("--rtl") + 1]).resolve()
     registers = "--registers" in args
     depth = int(args[args.index("--depth") + 1]) if "--depth" in args else 2
     patches = sorted((HERE / "patches").glob(mutant + "_*.patch")) or sorted((HERE / "patches").glob(mutant + ".patch"))
@@ -182,11 +188,11 @@ def main():
         shutil.rmtree(work)
     (work / "gate" / "rtl").mkdir(parents=True)
     for f in FILES:
-        shutil.copy(ROOT / "rtl" / f, work / "gate" / "rtl" / f)
+        shutil.copy(RTL / f, work / "gate" / "rtl" / f)
     subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(patch)], check=True)
 
     may_differ = MAY_DIFFER.get(patch.stem, {}) if registers else {}
-    script = (prepare("gold", ROOT / "rtl", work, cut, exposed, registers, may_differ)
+    script = (prepare("gold", RTL, work, cut, exposed, registers, may_differ)
               + prepare("gate", work / "gate" / "rtl", work, cut, exposed, registers, may_differ))
     (work / "prepare.ys").write_text(script)
     result = subprocess.run(["yosys", "-q", "-l", str(work / "prepare.log"), str(work / "prepare.ys")],

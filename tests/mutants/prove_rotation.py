@@ -3,7 +3,7 @@
 
 usage: prove_rotation.py OUTDIR [--only takes|lane|rotation] [--star any|all|SUBMODULE]
                          [--jobs JOBS] [--control slot|spacing|diverge|symmetry|data]
-                         [--engine ENGINE] [--depth STEPS] [--timeout SECONDS]
+                         [--engine ENGINE] [--depth STEPS] [--timeout SECONDS] [--rtl DIR]
 
 Without --only the three proofs run in turn. --control runs a deliberately wrong variant
 from the zero start, which must FAIL.
@@ -395,7 +395,7 @@ def run_sby(work, name, options, engine, files, script):
 
 
 def takes(work, engine, depth, timeout):
-    files = " ".join(str(prove.ROOT / "rtl" / f) for f in prove.FILES)
+    files = " ".join(str(prove.RTL / f) for f in prove.FILES)
     takes = " ".join(f"ring_conc/w:u_break.{w}" for w in prove.TAKES)
     (work / "takes.ys").write_text(f"""
 read_slang --ignore-assertions --top ring_conc {files} {prove.HERE / 'cells.sv'}
@@ -484,7 +484,7 @@ def slice_of(name):
 
 
 def lane(work, engine, depth, timeout, control):
-    rtl = prove.ROOT / "rtl" / "interp_lane.sv"
+    rtl = prove.RTL / "interp_lane.sv"
     registers = "t:$*dff* %co:+[Q] w:* %i x:* %d"
     (work / "lane.ys").write_text(f"""
 read_slang --ignore-assertions --top interp_lane {rtl}
@@ -637,12 +637,12 @@ def sources_checked(work, rtl):
 def rotation(work, engine, depth, timeout, control, stars, jobs):
     (work / "gate" / "rtl").mkdir(parents=True)
     for f in prove.FILES:
-        shutil.copy(prove.ROOT / "rtl" / f, work / "gate" / "rtl" / f)
+        shutil.copy(prove.RTL / f, work / "gate" / "rtl" / f)
     subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(PATCH)], check=True)
 
     cut = prove.TAKES + ["bank_read_data"] + prove.SNAPSHOT
     exposed = prove.PINS + ["u_writer.count"]
-    script = (prove.prepare("gold", prove.ROOT / "rtl", work, cut, exposed, True, KEPT)
+    script = (prove.prepare("gold", prove.RTL, work, cut, exposed, True, KEPT)
               + prove.prepare("gate", work / "gate" / "rtl", work, cut, exposed, True, KEPT))
     (work / "prepare.ys").write_text(script)
     result = subprocess.run(["yosys", "-q", "-l", str(work / "prepare.log"), str(work / "prepare.ys")],
@@ -689,6 +689,8 @@ def main():
     def option(name, default):
         return args[args.index(name) + 1] if name in args else default
 
+    if "--rtl" in args:
+        prove.RTL = pathlib.Path(option("--rtl", "")).resolve()
     engine = option("--engine", "smtbmc yices")
     timeout = int(option("--timeout", "1800"))
     jobs = min(int(option("--jobs", "4")), 4)
