@@ -13,6 +13,26 @@ ring_conc,setup_slack_ns,0.284818
 ring_conc,synth_cells,21612
 ring_conc,timed_endpoints,42486
 ring_conc,wire_length_um,1.39333e+06
+ring_conc_eco,bench_interp_cycles,275
+ring_conc_eco,bench_missed_results,0
+ring_conc_eco,bench_slot_latency_ring_cycles,4
+ring_conc_eco,cell_area_um2,501516
+ring_conc_eco,core_area_um2,1.16167e+06
+ring_conc_eco,die_area_um2,1.20436e+06
+ring_conc_eco,eco_cells_added,322
+ring_conc_eco,eco_cells_moved,0
+ring_conc_eco,eco_cells_removed,196
+ring_conc_eco,eco_cells_resized,0
+ring_conc_eco,eco_nets_rerouted,740
+ring_conc_eco,excepted_endpoints,0
+ring_conc_eco,exceptions,3
+ring_conc_eco,hold_slack_ns,0.088764
+ring_conc_eco,period_ns,8.333
+ring_conc_eco,power_mw,21.3775
+ring_conc_eco,setup_slack_ns,0.262692
+ring_conc_eco,synth_cells,21798
+ring_conc_eco,timed_endpoints,42486
+ring_conc_eco,wire_length_um,1.43573e+06
 vbc_hub,bench_interp_cycles,275
 vbc_hub,bench_slot_latency_ring_cycles,4
 vbc_hub,cell_area_um2,482828
