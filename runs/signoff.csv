@@ -48,3 +48,22 @@ vbc_hub,setup_slack_ns,0.462778
 vbc_hub,synth_cells,21857
 vbc_hub,timed_endpoints,42901
 vbc_hub,wire_length_um,1.7258e+06
+vbc_hub_eco,bench_interp_cycles,275
+vbc_hub_eco,bench_missed_results,0
+vbc_hub_eco,bench_slot_latency_ring_cycles,4
+vbc_hub_eco,cell_area_um2,482828
+vbc_hub_eco,core_area_um2,6.42987e+06
+vbc_hub_eco,die_area_um2,6.53029e+06
+vbc_hub_eco,eco_cells_added,0
+vbc_hub_eco,eco_cells_removed,0
+vbc_hub_eco,eco_cells_resized,0
+vbc_hub_eco,excepted_endpoints,17582
+vbc_hub_eco,exceptions,12
+vbc_hub_eco,hold_slack_ns,0.039919
+vbc_hub_eco,max_delays_ns,48.333
+vbc_hub_eco,period_ns,8.333
+vbc_hub_eco,power_mw,115.274
+vbc_hub_eco,setup_slack_ns,0.462778
+vbc_hub_eco,synth_cells,21857
+vbc_hub_eco,timed_endpoints,42901
+vbc_hub_eco,wire_length_um,1.7258e+06

@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# the landing checks: lock, design and bench with mutants at both levels, the
-# partition's flow through placement, equivalence, early sign-off and floorplan
+# the landing checks: lock, design and bench of the frozen release, design, bench and
+# coverage of the patched release at both levels with the top's mutants, the partition's
+# flow through placement, equivalence, early sign-off, floorplan and the ECO's proof
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-threads=${THREADS:-8}
+threads=${THREADS:-2}
+eco_threads=${ECO_THREADS:-11}
+partition_threads=${PARTITION_THREADS:-2}
 passed=0
 failed=0
 failures=()
@@ -29,10 +32,27 @@ step() {
 # generated cases match their generator
 step cases make --no-print-directory check-cases
 
-# lock, design, bench and mutants
+# the locked limits
 step lock signoff lock
+
+# the patched RTL and testbench that ship, with coverage at both levels and the mutants of
+# the whole design at the top, as for the frozen release before
+# The top's mutant run takes most of the time, with the long runs of its extra bench, so
+# the two run side by side with the flow steps below, on threads of their own.
+step eco-sources make --no-print-directory eco-sources
+background() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > "build/ci/$name.step" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+background function-ring_conc_eco signoff run signoff/ring_conc_eco.toml --only lock,design,bench,coverage \
+  -j "$partition_threads" --out build/signoff/ci-ring_conc_eco
+background function-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only lock,design,bench,coverage,mutants \
+  -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco
+
+# the frozen release's design and bench
 step function-ring_conc signoff run signoff/ring_conc.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-ring_conc
-step function-vbc_hub signoff run signoff/vbc_hub.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-vbc_hub
+step function-vbc_hub signoff run signoff/vbc_hub.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-vbc_hub
 
 # partition flow through placement, and its netlist against the RTL
 step place-ring_conc make --no-print-directory place-ring_conc THREADS="$threads"
@@ -45,6 +65,21 @@ step early-vbc_hub signoff run signoff/vbc_hub.toml --early build/vbc_hub/synth.
 
 # floorplan and scan targets of the placed partition
 step floorplan-ring_conc make --no-print-directory floorplan-check-ring_conc
+
+# the partition's ECO through its edit, and the edited netlist against the patched RTL
+step eco-proof make --no-print-directory eco-proof THREADS="$threads"
+
+# the background steps
+wait
+for name in function-ring_conc_eco function-vbc_hub_eco; do
+  cat "build/ci/$name.step"
+  if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ] && grep -q "^ok $name" "build/ci/$name.step"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -24,7 +24,8 @@ reason = "the top's netlist, placement and wiring stay as released, and only the
 figure = "bench_max_missed_results"
 max = 0
 
-# the ECO's size against its start, recorded
+# the ECO's size against its start, recorded. Moved cells and rerouted nets need a
+# layout as the start, and the top's DEF is the released one in any case.
 [[goal]]
 figure = "eco_cells_added"
 value = "cells_added"
@@ -36,14 +37,6 @@ value = "cells_removed"
 [[goal]]
 figure = "eco_cells_resized"
 value = "cells_resized"
-
-[[goal]]
-figure = "eco_cells_moved"
-value = "cells_moved"
-
-[[goal]]
-figure = "eco_nets_rerouted"
-value = "nets_rerouted"
 
 # The cells are timed with the kit's own Liberty, which synthesis, the layout flow, the
 # partition's views and the project's sessions read, in place of the flow platform's copy of
