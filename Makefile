@@ -68,6 +68,9 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/finish.odb flow/picture.py
 	$$(call run_picture,$(1),final)
 endef
 
+# files that the finish stage writes beside its database
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.lefs $(BUILD)/%/final.layouts: $(BUILD)/%/finish.odb ;
+
 EXTRA_vbc_hub := $(PARTITION_VIEWS)
 LAYOUTS_vbc_hub := $(BUILD)/ring_conc/final.gds
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
