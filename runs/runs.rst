@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``; later commits change only the testbench's cases, the flow, the checks and the documents. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with the specification's uncertainties and 5% derates. Up to R06 sign-off timed the cells with the flow platform's copy of their Liberty (revision 0.1.3), and from R07 with the kit's own (revision 0.1.4), which the flow reads. Placed figures use ideal clocks and placement parasitics.
+Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``, and later commits change only the testbench's cases, the flow, the checks and the documents. Release 1.2 (R11 on) changes the partition's RTL and the testbench by the patches in ``eco/``, applied to copies, and its layout by an ECO on the released partition database. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with the specification's uncertainties and 5% derates. Up to R06 sign-off timed the cells with the flow platform's copy of their Liberty (revision 0.1.3), and from R07 with the kit's own (revision 0.1.4), which the flow reads. Placed figures use ideal clocks and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 500,424 / 482,828
+   * - R11
+     - ``fefef16``
+     - both, release 1.2 ECO
+     - functional ECO of the partition, incremental route, whole sign-off of both ECO configurations with ``--record``
+     - +0.263 / +0.463
+     - 0
+     - +0.089 / +0.040
+     - none
+     - 0
+     - 501,520 / 482,828
