@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 threads=${THREADS:-2}
-eco_threads=${ECO_THREADS:-11}
+eco_threads=${ECO_THREADS:-10}
 partition_threads=${PARTITION_THREADS:-2}
 passed=0
 failed=0
@@ -38,17 +38,20 @@ step lock signoff lock
 # the patched RTL and testbench that ship, with coverage at both levels and the mutants of
 # the whole design at the top, as for the frozen release before
 # The top's mutant run takes most of the time, with the long runs of its extra bench, so
-# the two run side by side with the flow steps below, on threads of their own.
+# it starts first and runs beside the other checks and the flow steps below, on threads
+# of its own.
 step eco-sources make --no-print-directory eco-sources
 background() {
   local name=$1
   shift
   ( step "$name" "$@" > "build/ci/$name.step" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
+background mutants-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only mutants \
+  -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco.mutants
 background function-ring_conc_eco signoff run signoff/ring_conc_eco.toml --only lock,design,bench,coverage \
   -j "$partition_threads" --out build/signoff/ci-ring_conc_eco
-background function-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only lock,design,bench,coverage,mutants \
-  -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco
+background function-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only lock,design,bench,coverage \
+  -j "$partition_threads" --out build/signoff/ci-vbc_hub_eco
 
 # the frozen release's design and bench
 step function-ring_conc signoff run signoff/ring_conc.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-ring_conc
@@ -71,7 +74,7 @@ step eco-proof make --no-print-directory eco-proof THREADS="$threads"
 
 # the background steps
 wait
-for name in function-ring_conc_eco function-vbc_hub_eco; do
+for name in function-ring_conc_eco function-vbc_hub_eco mutants-vbc_hub_eco; do
   cat "build/ci/$name.step"
   if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ] && grep -q "^ok $name" "build/ci/$name.step"; then
     passed=$((passed + 1))
