@@ -7,7 +7,7 @@ The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies 
 Hand-off set
 ============
 
-``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 1.2: the partition's ECO layout and the released top merged with it. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make report-crossings`` generated from the released layouts.
+``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 1.2: the partition's ECO layout and the released top merged with it. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make report-crossings`` generated from the release 1.2 layouts.
 
 .. list-table::
    :header-rows: 1

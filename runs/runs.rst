@@ -147,3 +147,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 501,520 / 482,828
+   * - R12
+     - ``c5f44a5``
+     - all four
+     - release 1.2: clean checkout, release 1.1's levels and the ECO, four whole sign-offs with the release bars, own checks, hand-off
+     - +0.263 / +0.463
+     - 0
+     - +0.089 / +0.040
+     - none
+     - 0
+     - 501,516 / 482,828

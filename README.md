@@ -6,46 +6,63 @@ Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One 
 
 The top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`. It has the layouts of release 1.0 (`v1.0`) and a stronger testbench. The testbench's `resets` run now ends with records whose strobe restarts a running lane and with a check of the round-robin order at the window's end, which show the top's last two surviving mutants of the bench, and which found the restart defect listed below. The partition's write-position mutant is proved equivalent, and a generated report gives each layer's density. One `make signoff` from a clean checkout at commit `b88bdb9`, with the release bars, gave SIGNOFF PASS for `ring_conc` and `vbc_hub`, every one of the project's own checks passed, and `make checks-broken` saw each of them fail on its damaged input (run R10). Every layout, view and figure equals release 1.0's (run R08 at commit `4286a18`). The later commit adds that run's record. The RTL was frozen at commit `3766b99`. Nothing stands in a pending list.
+Release 1.2 fixes two functional defects of release 1.1 in the partition (design review rows 16 and 17) as a functional ECO on the released routed partition. Under bank contention, where both directions of a ring write one history bank in the same ring cycles, release 1.1 missed 22 or 23 of each partition's 128 results in the record window, and strobes closer than 89 ring cycles restarted a running lane, which counted results twice and slowed the lane. The history writer now lets a slot write take a bank only in a cycle that no lane requests, or once it has waited three cycles, and assertions at every lane start hold the lane, its pipeline and the result queue idle. Every present submodule's result is now in its record, under contention and with the closest strobes. The ports, clocks, memories, outline, pins and macro places of both levels are as released, and so are the top's netlist, placement and wiring.
 
-Release 1.0 closed the timing evidence of both levels: the project's flat sessions read each corner's own extraction, scan capture is timed as a third mode, sign-off times the cells with the same Liberty revision as the flow, and the worst paths and every clock crossing are listed in generated documents ([runs/paths.rst](runs/paths.rst), [runs/crossings.rst](runs/crossings.rst)). It added the hand-off set (`make handoff`) with constraints that read without the sign-off install, clock alignment simulated with the routed delays, and tests or proofs for the mutants that survived.
+The frozen RTL, testbench and scripts of release 1.1 are unchanged, so `make` still rebuilds its layouts. The RTL and testbench changes are patches in `eco/`, applied to copies under `build/eco/src`. `make eco` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL and then reroutes the touched nets ([runs/r11-partition-eco.rst](runs/r11-partition-eco.rst)). The released top is merged again with the ECO partition's GDS and timed with its new views. Each level has an ECO sign-off configuration with the same locked limits and a `[frozen]` table against its released database (`signoff/ring_conc_eco.toml`, `signoff/vbc_hub_eco.toml`). The project's own checks, the generated documents and the hand-off set come from the ECO layouts, which are the ones that ship.
+
+One `make signoff` from a clean checkout at commit `c5f44a5`, with the release bars, gave SIGNOFF PASS for all four configurations, release 1.1's `ring_conc` and `vbc_hub` and release 1.2's `ring_conc_eco` and `vbc_hub_eco`, and every one of the project's own checks passed on the release 1.2 layouts ([run R12](runs/r12-release-1.2.rst)). Release 1.1's layouts came out byte for byte as in R10. Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record now holds every present result and a correct trailer (`FIGURE missed_results 0`, 275 fill cycles, against 22 or 23 missing results per partition and 300 fill cycles in release 1.1). The commits after it add the run records, the documents that the run generated, this README and a change to CI, none of which is an input to a layout or a sign-off. Nothing stands in a pending list.
+
+## Releases
+
+Each release is named by the commit that its clean run signed off, and the commit that completed its records and documents.
+
+| Release | Signed off at | Records completed at | Run | What it holds |
+|---|---|---|---|---|
+| 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
+| 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
+| 1.2 | `c5f44a5` | the commit that adds R12's record | R12 | the partition's functional ECO for bank contention and lane restart |
 
 ## Targets and results
 
-Figures come from run R08 at commit `4286a18`, and runs R09 and R10 (commits `e338649` and `b88bdb9`) rebuilt the same layouts and gave the same figures. The mutant row is R09's and R10's. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+Figures of release 1.2 come from run R12, `make signoff` from a clean checkout at commit `c5f44a5`, which gave SIGNOFF PASS at all four configurations with the release bars. Release 1.1's figures (R10) are in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst), and R12 rebuilt its layouts byte for byte. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
-| Setup slack, every mode | >= 0 | +0.285 ns | +0.463 ns | R08 |
-| Hold slack, every mode | >= 0 | +0.091 ns | +0.040 ns | R08 |
-| Hold slack in capture mode, fast | >= 0 | +0.091 ns | +0.040 ns | R08 |
-| Flat setup / hold across the hierarchy | >= 0 | | +0.469 / +0.039 ns | R08 |
-| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.894 ns | R08 |
-| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.106 ns | | R08 |
-| Skew within a domain at each level | <= 0.6 ns | 0.163 ns | 0.206 ns | R08 |
-| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.254 ns | R08 |
-| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.264 ns | R08 |
-| Divided-clock edges from the clk_core sinks, routed delays | <= 0.6 ns | 0.397 ns | 0.214 ns | R08 |
-| Slot to history latency | <= 5 clk_ring cycles | 4 | | testbench, `latency` |
-| Strobe to last record write | <= 300 clk_core cycles | 275 | | testbench, `workload` |
-| Die area | <= 1,205,000 / 6,531,000 um2 | 1,204,362 um2 | 6,530,309 um2 | R08 |
+| Setup slack, every mode | >= 0 | +0.263 ns | +0.463 ns | R12 |
+| Hold slack, every mode | >= 0 | +0.089 ns | +0.040 ns | R12 |
+| Hold slack in capture mode, fast | >= 0 | +0.089 ns | +0.040 ns | R12 |
+| Flat setup / hold across the hierarchy | >= 0 | | +0.469 / +0.040 ns | R12 |
+| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.894 ns | R12 |
+| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.113 ns | | R12 |
+| Spread of one clock at one level, flat, every mode | <= 0.6 ns | 0.153 ns | 0.225 ns | R12 |
+| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.271 ns | R12 |
+| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.264 ns | R12 |
+| Divided-clock edges from the clk_core sinks, routed delays | <= 0.6 ns | 0.398 ns | 0.214 ns | R12 |
+| Slot to history latency, with and without bank contention | <= 5 clk_ring cycles | 4 | | testbench, `latency` |
+| Strobe to last record write, every record | <= 300 clk_core cycles | 275 | | testbench, all runs |
+| Results of present submodules missing from their records | 0 | 0 | | testbench, all runs |
+| Die area | <= 1,205,000 / 6,531,000 um2 | 1,204,362 um2 | 6,530,309 um2 | R12 |
 | Partition starting utilization | 53% | 53.0% | | R03 |
 | Channels between partitions | <= 40 um | | 37.8 um | R04 |
-| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.10% | R08 |
-| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R08 |
-| Mutants caught by the bench, all / control | >= 85% / 70% | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | R10 |
-| Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,612 | 21,857 | R01, R03, R04 |
+| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.10% | R12 |
+| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R12 |
+| Mutants caught by the bench, all / control | >= 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | R12 |
+| ECO size against the released partition | recorded | 322 cells added, 196 removed, none moved, 740 nets rerouted | none | R12 |
+| Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 21,798 | 21,857 | R12 |
 
 Known weaknesses and open items:
 
-- Under bank contention (both directions of a ring writing one history bank in the same ring cycles) each partition misses 22 or 23 of its 128 results inside the record window, so the window does not hold there (design review, row 16).
-- Under that contention a lane runs past the next strobe when strobes are closer than 89 ring cycles, and a strobe that finds it running restarts it. The frozen RTL then lets the results still in the lane's pipeline into the new record, whose trailer counts them twice (494 against 470 present words), and never returns the result-queue credit of a submodule abandoned after its first read, so the lane slows with each restart until the partition's reset: after four restarts each partition misses 43 or 44 results of a normal record, against at most 23 before (design review, row 17). `make bench-misses` runs the testbench's check of this case and fails. It is a listed miss, and the bench's `resets` run checks only the words of such records.
-- The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the flat design's worst is +0.039 ns between clk_core and clk_ring in the partitions (+0.036 ns in plain OpenSTA, R07 and R08).
-- Mutants at a release: the partition's snapshot-clock, write-position and lane-start mutants (9, 29 and 98) are proved equivalent to the RTL, but sign-off, whose own analysis gives up after about a minute, still counts them as survivors. The proof of 29 rests on two steps argued rather than checked by a tool, and models the clocks rather than proving them. At the top the long runs `command_count` and `drop_count` catch the sent-command counter bit and the record-drop saturation (12 and 94), but stand in an extra bench, which does not count at a release, so the release's mutant figures are the bench's alone ([tests/mutants/README.rst](tests/mutants/README.rst)).
-- No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels (Metal2 to Metal5 at 8 to 14% against 35%, TopMetal2 at 16% of the top against 25%), and at the top Metal1 to Metal5 under 25% in 10 to 35 windows of 800 x 800 um ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
+- The partition restarts a running lane without clearing its pipeline, result queue and credits, as release 1.1 did. With the released top no strobe finds the lane running, and assertions at every start hold that in every run, so the partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle ([doc/spec.rst](doc/spec.rst), lane start; design review rows 18 to 20).
+- With one lane a slot write that has waited three cycles always finds its bank free, so the forced take of the new arbitration is never exercised, and the partition's mutant 90, which never forces a write, survives (design review row 12).
+- Mutants of release 1.2 ([tests/mutants/README.rst](tests/mutants/README.rst)): in the partition 9 and 98 are proved equivalent on the patched RTL, 29 was proved on the release 1.1 RTL but its rotation proof ends UNKNOWN on the patched one, and 12 (snapshot positions never reset) is argued, not proved. At the top 31 (an entry of a partition's result queue) and 100 (the record buffer's round robin) survive, because with every result in its record the queues' depth and order no longer show at the ports. Sign-off, whose own analysis gives up after about a minute, counts all of these as survivors. At the top the long runs `command_count` and `drop_count` of the extra bench catch the long-count mutants, but do not count at a release.
+- The ECO plan expected the slot latency to rise to 5 ring cycles. It stays at 4, because a write waits for the lane only while the lane runs, which ends at least 46 cycles before the next strobe.
+- The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the partition's +0.089 ns after the ECO. The flat design's worst hold is the top's path at +0.040 ns, and the worst clk_core to clk_ring crossing +0.050 ns (R12).
+- No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
+- Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as before, since release 1.1's layouts and bench are kept unchanged.
+- `make ci` passed 15 of 15 steps in a fresh clone with an empty HOME at commit `5d80569`, but in 1,856 s, against the aim of 20 minutes (22 to 23 minutes at release 1.1). The top's mutant run took 1,850 s of it, beside every other step: the extra bench's long runs (`drop_count` about five minutes, run twice on the unmutated design and again to confirm each catch) took about 20 minutes of that. A run under the release bars, where the extra bench does not count, was tried and is refused by sign-off with `--only`. The long runs would have to be shorter for CI to meet its aim.
 
 ## Building and checking
 
@@ -53,17 +70,19 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, testbench, coverage and mutants at both levels, the partition's flow through placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan targets |
-| `make` | both levels from RTL to GDS with their netlists, LEF and per-corner Liberty views (about 2 minutes on eight threads) |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-off runs, the project's own checks, then the generated documents under `runs/` |
-| `make project-checks` | the project's own checks on the final layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, and equivalence |
+| `make ci` | the landing checks: lock, design and testbench of release 1.1, design, testbench and coverage of release 1.2 at both levels with the mutants of the whole design at the top, the partition's flow through placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, the floorplan and scan targets, and the partition's ECO edit with its proof |
+| `make` | both levels of release 1.1 from RTL to GDS with their netlists, LEF and per-corner Liberty views (about 2 minutes on eight threads) |
+| `make eco` | the partition's release 1.2 ECO on a copy of its released database, with its proof, GDS and views; `make eco-top` merges the released top with it |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO, the four whole sign-off runs (release 1.1 and 1.2 of each level), the project's own checks on the release 1.2 layouts, then the generated documents under `runs/` |
+| `make project-checks` | the project's own checks on the release 1.2 layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, equivalence, and the ECO's frozen exceptions against its patch |
 | `make checks-broken` | every own check against its damaged input, each of which must fail |
 | `make parasitics` | each level's final layout extracted at maximum, nominal and minimum RC |
 | `make handoff` | the hand-off set of each level under `build/handoff/` with its manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | the hand-off constraints timed in plain OpenSTA sessions against sign-off's slack |
 | `make reports` | the crossing report, the worst paths, the layer densities and the layout pictures under `runs/` |
 | `make cases` | regenerates the testbench's cases from the reference model |
-| `make bench-misses` | the testbench's runs that the frozen RTL fails (listed misses), in the simulator; it fails while they do |
+| `make bench-misses` | the release 1.1 testbench's runs that the frozen RTL fails (its listed misses), in the simulator; it fails while they do |
+| `make bench-released-restart` | the release 1.2 testbench's `resets` run on the release 1.1 RTL with the start assertions, which must stop on one of them |
 
 Stages rerun only when their inputs' contents change. `THREADS` pins the thread count (default 8).
 
@@ -73,9 +92,10 @@ Stages rerun only when their inputs' contents change. `THREADS` pins the thread 
 - [doc/interface.rst](doc/interface.rst): ports, frames, records, commands, registers, access order and resets
 - [doc/constraints.rst](doc/constraints.rst): clocks, modes, port budgets and every timing exception
 - [doc/integration.rst](doc/integration.rst): what the chip provides and receives
-- [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and the tests that cover them
+- [doc/design_review.rst](doc/design_review.rst): faults found in the plan and in the release 1.2 ECO plan, their fixes and the tests that cover them
+- [eco/](eco/): the release 1.2 patches of the partition's RTL and of the testbench
 - [runs/](runs/runs.rst): the runs table and the record of each run that decided something
-- [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the released layouts
-- [runs/paths.rst](runs/paths.rst): the worst paths of each level, mode and corner, generated from the released layouts
-- [runs/density.rst](runs/density.rst): each layer's density against the kit's density rules, generated from the released layouts
+- [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the release 1.2 layouts
+- [runs/paths.rst](runs/paths.rst): the worst paths of each level, mode and corner, generated from the release 1.2 layouts
+- [runs/density.rst](runs/density.rst): each layer's density against the kit's density rules, generated from the release 1.2 layouts
 - [tests/mutants/README.rst](tests/mutants/README.rst): what shows each mutant that the benches once missed
