@@ -61,7 +61,7 @@ Known weaknesses and open items:
 - The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the partition's +0.089 ns after the ECO. The flat design's worst hold is the top's path at +0.040 ns, and the worst clk_core to clk_ring crossing +0.050 ns (R12).
 - No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
-- Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as before, since release 1.1's layouts and bench are kept unchanged.
+- Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as it must, since release 1.1's RTL and bench are kept unchanged (run again at commit `26bc81e`: 43 or 44 results of each partition missing after four restarts, against 23 before them).
 - `make ci` passed 15 of 15 steps in a fresh clone with an empty HOME at commit `5d80569`, but in 1,856 s, against the aim of 20 minutes (22 to 23 minutes at release 1.1). The top's mutant run took 1,850 s of it, beside every other step: the extra bench's long runs (`drop_count` about five minutes, run twice on the unmutated design and again to confirm each catch) took about 20 minutes of that. A run under the release bars, where the extra bench does not count, was tried and is refused by sign-off with `--only`. The long runs would have to be shorter for CI to meet its aim.
 
 ## Building and checking
