@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 threads=${THREADS:-2}
-eco_threads=${ECO_THREADS:-10}
+eco_threads=${ECO_THREADS:-9}
 partition_threads=${PARTITION_THREADS:-2}
 passed=0
 failed=0
@@ -39,7 +39,7 @@ step lock signoff lock
 # the whole design at the top, as for the frozen release before
 # The top's mutant run takes most of the time, with the long runs of its extra bench, so
 # it starts first and runs beside the other checks and the flow steps below, on threads
-# of its own.
+# of its own. Its length is set by long runs that follow one another, not by threads.
 step eco-sources make --no-print-directory eco-sources
 background() {
   local name=$1
