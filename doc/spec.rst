@@ -265,7 +265,7 @@ The result then passes the partition's output queue and port register, two more 
 Lane start
 ----------
 
-Every strobe starts the lane afresh. Strobes are at least 304 clk_core cycles apart (interface chapter), and the top takes one result of each parity every clk_core cycle, whether a record is open or not, which is the rate at which the four lanes together deliver them. A strobe therefore finds the lane idle, its pipeline, the result queue and the port register empty, and no result-queue credit (``queue_owed``) outstanding. Assertions in ``interp_lane`` and ``ring_conc`` check this at every start.
+Every strobe starts the lane afresh. Strobes are at least 304 clk_core cycles apart (interface chapter), and the top takes one result of each parity every clk_core cycle, whether a record is open or not, which is the rate at which the four lanes together deliver them. A strobe therefore finds the lane idle, its pipeline, the result queue and the port register empty, and no result-queue credit (``queue_owed``) outstanding. Assertions in ``interp_lane`` and ``ring_conc`` check this at every start once the partition's reset has acted. A simulator that applies an asynchronous reset only at its falling edge leaves the reset registers at their start values until the first clock edge, so from a random start the hub reset must fall after time zero, as it does in the testbench. Otherwise the assertions can fail at that edge.
 
 The partition must only be used where this holds. A strobe that finds the lane running restarts its issue logic alone. The results still in its read-return and arithmetic pipeline then enter the new record as well, and the credit of a submodule whose first read was granted is never returned, so the lane issues more slowly until the partition is reset. A top that can hold the result port back, or that strobes more closely, needs a fuller restart. Such a restart must also discard the partition's result queue and port register and return their credits, and the partition must stop delivering the results of a strobe before that strobe's record window closes, because the top takes a result word before it sees the next strobe.
 

@@ -1,6 +1,26 @@
 --- a/tb/vbc_hub_tb.sv
 +++ b/tb/vbc_hub_tb.sv
-@@ -395,6 +395,7 @@
+@@ -10,7 +10,7 @@
+   // ports
+   logic        clk_core = 1'b0;
+   logic        clk_scan = 1'b0;
+-  logic        rst_n = 1'b0;
++  logic        rst_n = 1'b1;
+   logic [31:0] rx_data [8];
+   logic        rx_valid [8];
+   logic        rx_frame_drive [8];
+@@ -128,6 +128,10 @@
+   // clk_core stays low in the scan run, whose clock is clk_scan alone
+   localparam real SCAN_PERIOD = 40.0;
+ 
++  // The reset falls just after time zero, so that the asynchronous resets act before the first
++  // clock edge from any start, as they do in silicon.
++  initial #1ps rst_n = 1'b0;
++
+   initial begin
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("period_ns=%f", period_ns));
+@@ -395,6 +399,7 @@
    logic held_last;
    bit held = 1'b0;
    int last_seq = -1;
@@ -8,7 +28,7 @@
  
    // beat 258 releases a buffer, so it is held back from 24 cycles before a strobe to 4 after it
    // and the drop decision of every strobe is known
-@@ -404,10 +405,17 @@
+@@ -404,10 +409,17 @@
      return 1'b0;
    endfunction
  
@@ -30,7 +50,7 @@
  
    // round robin at the window's end
    // The four rings carry the same traffic here, so their results reach the record buffers in
-@@ -451,18 +459,14 @@
+@@ -451,18 +463,14 @@
          any = 1'b1;
        end else if (words[n][22:0] != 0) fail($sformatf("missing submodule %0d word %08x", n, words[n]));
      end
@@ -53,7 +73,7 @@
      if (periodic && queue_head == queue_tail) begin
        periodic_records++;
        if (int'(trailer[2][31:16]) <= last_seq) fail("sequence number did not advance");
-@@ -475,11 +479,13 @@
+@@ -475,11 +483,13 @@
      end
      begin
        int slot = queue_head % 8;
@@ -69,7 +89,7 @@
        queue_head++;
        occupied--;
        if (header[31:24] !== 8'hA5 || header[15:0] !== 16'(t0)) begin
-@@ -487,12 +493,18 @@
+@@ -487,12 +497,18 @@
          return;
        end
        for (int n = 0; n < 512; n++) begin
@@ -93,7 +113,7 @@
  
          // a slot whose last word came 2 to 4 ring cycles before the strobe may be in the record or not
  
-@@ -504,10 +516,18 @@
+@@ -504,10 +520,18 @@
              if (words[n] == stale && offset > latency_old[n]) latency_old[n] = offset;
            end
          end
@@ -115,7 +135,7 @@
        if (determined) begin
          logic [31:0] sum = record_memory[base + 1537];
          logic [31:0] present = record_memory[base + 1538];
-@@ -521,7 +541,11 @@
+@@ -521,7 +545,11 @@
        if (fill_window) begin
          if (fill != 300) fail($sformatf("strobe %0d with a partition in reset closed after %0d cycles", t0, fill));
        end else begin
@@ -128,7 +148,7 @@
          if (fill > worst_fill) worst_fill = fill;
          if (first_valid_edge - 4 * t0 < fill + 1) fail($sformatf("strobe %0d first beat at %0d cycles, before its last write at %0d", t0, first_valid_edge - 4 * t0, fill));
          if (first_valid_edge - 4 * t0 > worst_first_beat) worst_first_beat = first_valid_edge - 4 * t0;
-@@ -866,6 +890,7 @@
+@@ -866,6 +894,7 @@
      beat = 0;
      first_valid_edge = -1;
      last_seq = -1;
@@ -136,7 +156,7 @@
    endtask
  
    // test-mode clocking
-@@ -1032,7 +1057,7 @@
+@@ -1032,7 +1061,7 @@
  
    // frames on one receive port from ring cycle first on; with break_slot at 0 or above,
    // the counterclockwise port carries good slots below it and the clockwise port the rest
@@ -145,7 +165,7 @@
      int ring = port / 2;
      bit ccw = port % 2 == 1;
      for (int n = first; n < 16384; n++) begin
-@@ -1044,7 +1069,7 @@
+@@ -1044,7 +1073,7 @@
          logic [31:0] word_a;
          logic [15:0] word_b;
          bit good;
@@ -154,7 +174,7 @@
          word_b = {7'(slot), 9'd0};
          good = break_slot < 0 || (ccw ? slot < break_slot : slot >= break_slot);
          if (good) data = (j - 17) % 2 == 0 ? word_a : {word_b, crc16({word_a, word_b})};
-@@ -1053,6 +1078,53 @@
+@@ -1053,6 +1082,53 @@
      end
    endtask
  
@@ -208,7 +228,7 @@
    task automatic oneshot_strobe(input int lead);
      logic [1:0] response;
      axi_write(12'h00C, ring_cycle() + lead, 4'hF, response);
-@@ -1123,6 +1195,7 @@
+@@ -1123,6 +1199,7 @@
        int ring = order[index];
        logic [3:0] mask;
        bit arrived;
@@ -216,7 +236,7 @@
        mask = 4'hF & ~(4'b1 << ring);
        control_write({28'd0, mask}, 4'h1, response);
        repeat (3 * 280 + 40) ring_tick();
-@@ -1133,98 +1206,44 @@
+@@ -1133,98 +1210,44 @@
          continue;
        end
        for (int n = 0; n < 512; n++)
@@ -341,7 +361,7 @@
    endtask
  
    // after the case script of the resets run
-@@ -1242,10 +1261,64 @@
+@@ -1242,10 +1265,64 @@
      stretch_check();
      single_partition_records();
      contention_records();
@@ -407,7 +427,7 @@
    // long runs for the 16-bit counters
    // 16,400 commands for every ring carry each RING_CMD sent count past bit 14.
    localparam int LONG_COMMANDS = 16400;
-@@ -1422,38 +1495,16 @@
+@@ -1422,38 +1499,16 @@
        endcase
      end
  
