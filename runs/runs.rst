@@ -157,3 +157,23 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 501,516 / 482,828
+   * - R13
+     - ``16b3e54``
+     - vbc_hub_eco
+     - landing checks from a clean checkout, the top's mutant run timed step by step (no layout)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R14
+     - ``3016e38``
+     - all four
+     - release 1.2 again, with the testbench's reset fixed for random starts: clean checkout, four whole sign-offs with the release bars, own checks, hand-off
+     - +0.263 / +0.463
+     - 0
+     - +0.089 / +0.040
+     - none
+     - 0
+     - 501,516 / 482,828

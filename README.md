@@ -12,7 +12,7 @@ Release 1.2 fixes two functional defects of release 1.1 in the partition (design
 
 The frozen RTL, testbench and scripts of release 1.1 are unchanged, so `make` still rebuilds its layouts. The RTL and testbench changes are patches in `eco/`, applied to copies under `build/eco/src`. `make eco` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL and then reroutes the touched nets ([runs/r11-partition-eco.rst](runs/r11-partition-eco.rst)). The released top is merged again with the ECO partition's GDS and timed with its new views. Each level has an ECO sign-off configuration with the same locked limits and a `[frozen]` table against its released database (`signoff/ring_conc_eco.toml`, `signoff/vbc_hub_eco.toml`). The project's own checks, the generated documents and the hand-off set come from the ECO layouts, which are the ones that ship.
 
-One `make signoff` from a clean checkout at commit `c5f44a5`, with the release bars, gave SIGNOFF PASS for all four configurations, release 1.1's `ring_conc` and `vbc_hub` and release 1.2's `ring_conc_eco` and `vbc_hub_eco`, and every one of the project's own checks passed on the release 1.2 layouts ([run R12](runs/r12-release-1.2.rst)). Release 1.1's layouts came out byte for byte as in R10. Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record now holds every present result and a correct trailer (`FIGURE missed_results 0`, 275 fill cycles, against 22 or 23 missing results per partition and 300 fill cycles in release 1.1). The commits after it add the run records, the documents that the run generated, this README and a change to CI, none of which is an input to a layout or a sign-off. Nothing stands in a pending list.
+One `make signoff` from a clean checkout at commit `3016e38`, with the release bars, gave SIGNOFF PASS for all four configurations, release 1.1's `ring_conc` and `vbc_hub` and release 1.2's `ring_conc_eco` and `vbc_hub_eco`, and every one of the project's own checks passed on the release 1.2 layouts ([run R14](runs/r14-release-1.2-random-start.rst)). Release 1.2 was first signed off at commit `c5f44a5` ([run R12](runs/r12-release-1.2.rst)). Its testbench then stopped on the partition's start assertion at the first clock edge when the simulator started from random values, so at `3016e38` the hub reset falls just after time zero, and R14 signed off the release again with the same layouts and figures. Release 1.1's layouts came out byte for byte as in R10. Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record now holds every present result and a correct trailer (`FIGURE missed_results 0`, 275 fill cycles, against 22 or 23 missing results per partition and 300 fill cycles in release 1.1). The commits after it add run records, generated documents, notes and proofs outside sign-off, none of which is an input to a layout or a sign-off. Nothing stands in a pending list.
 
 ## Releases
 
@@ -22,11 +22,11 @@ Each release is named by the commit that its clean run signed off, and the commi
 |---|---|---|---|---|
 | 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
-| 1.2 | `c5f44a5` | the commit that adds R12's record | R12 | the partition's functional ECO for bank contention and lane restart |
+| 1.2 | `3016e38` | the commit that adds R14's record | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
 
 ## Targets and results
 
-Figures of release 1.2 come from run R12, `make signoff` from a clean checkout at commit `c5f44a5`, which gave SIGNOFF PASS at all four configurations with the release bars. Release 1.1's figures (R10) are in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst), and R12 rebuilt its layouts byte for byte. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+Figures of release 1.2 come from run R12, `make signoff` from a clean checkout at commit `c5f44a5`, which gave SIGNOFF PASS at all four configurations with the release bars. R14, the same at commit `3016e38`, gave the same layouts byte for byte and every figure below again. Release 1.1's figures (R10) are in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst), and R12 and R14 rebuilt its layouts byte for byte. Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
