@@ -231,7 +231,7 @@ Bank arbitration
 
 Each history bank takes one access a cycle, either a lane read or a slot write. ``hist_writer`` holds one pending write for each direction. A pending write takes its bank in a cycle in which no lane requests that bank. When both directions wait on one bank, the write that has waited longer goes first, and the clockwise one on equal waits. A write that has waited three cycles takes its bank even when a lane requests it, and that lane repeats its read in a later cycle.
 
-A lane reads the newest and the previous sample of a submodule in consecutive cycles from the submodule's own bank, and it walks its submodules in order. At full rate it therefore holds one bank for two cycles and then the other bank for two. With one lane each bank is free in at least two of every four cycles, and two writes for one bank go in successive free cycles. A write that has waited three cycles then always finds its bank free, so the lane is never refused a read, whatever the slot traffic. The hardest traffic is bank contention, in which both directions of a ring deliver slots of one bank in the same ring cycles, for example with the break at slot 64 and the counterclockwise frames 128 ring cycles behind the clockwise ones.
+A lane reads the newest and the previous sample of a submodule in consecutive cycles from the submodule's own bank, and it walks its submodules in order. At full rate it therefore holds one bank for two cycles and then the other bank for two. With one lane that started idle, each bank is free in at least two of every four cycles, and two writes for one bank go in successive free cycles. A write that has waited three cycles then always finds its bank free, so the lane is never refused a read, whatever the slot traffic. A strobe that restarts a running lane breaks this, since the lane's new reads of bank 0 can fall between the old ones (lane start, below). The hardest traffic is bank contention, in which both directions of a ring deliver slots of one bank in the same ring cycles, for example with the break at slot 64 and the counterclockwise frames 128 ring cycles behind the clockwise ones.
 
 Three cycles is the least forced wait that leaves the lane's reads alone. When two writes for one bank arrive together in the last free cycle before the lane's two reads of that bank, the second write can go only in the cycle after those reads, after waiting three cycles. With two or three lanes, which can hold both banks at once, the forced take bounds the wait. A direction takes a slot at most once in eight clk_core cycles, so one pending write for each direction is enough.
 

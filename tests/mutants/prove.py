@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Equivalence proof of a mutated partition against the frozen RTL.
 
-usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers [--depth STEPS]] [--rtl DIR]
+usage: prove.py MUTANT OUTDIR [--engine ENGINE] [--timeout SECONDS] [--registers [--idle-start]]
+                [--depth STEPS] [--bmc] [--rtl DIR]
 
 MUTANT names a patch in tests/mutants/patches, by its leading number or its whole name.
 --rtl takes the partition's RTL from DIR in place of rtl/, such as the patched copies of a
-release built from eco/.
+release built from eco/. The patches named eco_* are mutants of release 1.2 and take
+build/eco/src/rtl unless --rtl is given. --bmc searches for a difference from the zero
+start up to --depth steps and never reports a pass.
 """
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -16,6 +20,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "mutants"
 RTL = ROOT / "rtl"
+ECO_RTL = (ROOT / "build" / "eco" / "src" / "rtl").resolve()
 FILES = ["break_locator.sv", "clock_gate.sv", "cmd_queue.sv", "hist_writer.sv", "hop_tracker.sv",
          "interp_lane.sv", "ring_conc.sv", "ring_rx.sv", "ring_tx.sv", "sram_512x32.sv"]
 
@@ -31,7 +36,7 @@ RESULTS = ["res_valid", "res_data"]
 # the first step at which the copies differ, both writers have seen the same inputs.
 SNAPSHOT = ["snapshot_position", "snapshot_count"]
 REQUESTS = ["bank_request", "bank_request_address"]
-EDGE_MODELLED = {"9_snapshot_clock"}
+EDGE_MODELLED = {"9_snapshot_clock", "eco_12_snapshot_position"}
 
 # With --registers every register of the two copies is compared as well. The mutant's
 # logic reads the original's value of each register that must agree, so that both copies
@@ -55,6 +60,47 @@ MAY_DIFFER = {
         LANE + "returned_index": LANE + "returned_valid",
         LANE + "returned_bank": LANE + "returned_valid",
     },
+    # the lane reads the snapshot only while it runs, and every start loads it
+    "eco_12_snapshot_position": {
+        LANE + "snapshot_position": LANE + "running",
+    },
+    # the mutant's waits stay at zero, and the arbitration must agree without them
+    "eco_90_pending_wait": {
+        "u_writer.pending_wait": None,
+    },
+}
+
+# A register that the mutant no longer resets powers up with any value in the mutant, in
+# place of the zero start of every other flip-flop.
+UNRESET = {
+    "eco_12_snapshot_position": [LANE + "snapshot_position"],
+}
+
+# With --idle-start a strobe is taken to find the lane idle, which release 1.2 asserts as a
+# rule of use in interp_lane. This limits the inputs, so a proof with it covers only the
+# partition used that way.
+BUSY = [LANE + n for n in ("running", "issue_valid", "granted_valid", "returned_valid", "sample_valid",
+                           "divide_valid", "product_valid", "correction_valid", "result_valid")]
+
+# Invariants that a proof asserts beside the comparisons, so that its induction closes.
+# They are checked like every other assertion, so they add no assumption. {gold:NAME} and
+# {gate:NAME} name a register of either copy. ring_count counts clk_core cycles from a
+# clk_ring edge at zero, so they suit only a proof that is not edge-modelled, and
+# toggle_last holds the take toggles {ccw, cw} of the last cycle.
+WRITER_INVARIANTS = [
+    # the takes were seen in the last cycle
+    "!rst_n || {gold:u_writer.toggle_seen} == toggle_last",
+    # a write waits at most until the next clk_ring edge, so both waits follow the edge
+    "!{gold:u_writer.pending_valid}[0] || {gold:u_writer.pending_wait}[1:0] == ring_count - 2'd1",
+    "!{gold:u_writer.pending_valid}[1] || {gold:u_writer.pending_wait}[3:2] == ring_count - 2'd1",
+    # the lane walks its submodules in order
+    "!{gold:%sissue_valid} || {gold:%srunning}" % (LANE, LANE),
+    "!{gold:%sissue_phase} || {gold:%sissue_valid}" % (LANE, LANE),
+    "{gold:%slookup_index}[6:0] == {gold:%slookup_step}" % (LANE, LANE),
+    "!{gold:%sissue_valid} || {gold:%slookup_index} == {1'b0, {gold:%sissue_index}} + 8'd1" % (LANE, LANE, LANE),
+]
+INVARIANTS = {
+    "eco_90_pending_wait": WRITER_INVARIANTS + ["{gate:u_writer.pending_wait} == '0"],
 }
 
 # outputs whose cones hold neither the history writer nor the lanes
@@ -106,7 +152,7 @@ def escaped(name):
     return name if name.replace("_", "a").isalnum() else "\\" + name + " "
 
 
-def wrapper(ports, edges, merged, may_differ):
+def wrapper(ports, edges, merged, may_differ, takes_reset, idle_start, invariants):
     inputs = [(n, p) for n, p in ports.items() if p["direction"] == "input"]
     outputs = [(n, p) for n, p in ports.items() if p["direction"] == "output"]
     free = [(n, p) for n, p in inputs if not (edges and n == "clk_core")]
@@ -132,7 +178,11 @@ def wrapper(ports, edges, merged, may_differ):
         # every step is one clk_core cycle
         lines.append("  always @($global_clock) ring_count <= ring_count + 2'd1;")
         lines.append("  wire ring_edge = ring_count == 2'd0;")
-    lines.append("  always @* if (!ring_edge) assume (take_now == take_last);")
+    if takes_reset:
+        # the break locator clears its take registers with the partition
+        lines.append("  always @* if (!rst_n) assume (take_now == '0); else if (!ring_edge) assume (take_now == take_last);")
+    else:
+        lines.append("  always @* if (!ring_edge) assume (take_now == take_last);")
     lines.append("  always @* assume (scan_en == 1'b0 && scan_mode == 1'b0);")
     wires = {n: f"o{index}" for index, (n, _) in enumerate(outputs)}
     for n, p in outputs:
@@ -143,6 +193,12 @@ def wrapper(ports, edges, merged, may_differ):
         if side == "gate":
             connections += [f".{escaped(n + '.i')}(gold_{wires[n]})" for n in merged]
         lines.append(f"  {side} u_{side} (" + ", ".join(connections) + ");")
+    if invariants:
+        lines.append("  reg [1:0] toggle_last = 2'd0;")
+        lines.append("  always @($global_clock) toggle_last <= {shared_ccw_take_toggle, shared_cw_take_toggle};")
+    if idle_start:
+        busy = " || ".join(f"gold_{wires[n]} != '0" for n in BUSY)
+        lines.append(f"  always @* if (rst_n && gold_{wires[LANE + 'start']}) assume (!({busy}));")
     lines.append("  always @* begin")
     for n, _ in outputs:
         if n in may_differ and may_differ[n] is None:
@@ -152,6 +208,9 @@ def wrapper(ports, edges, merged, may_differ):
             lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]} || !{condition});")
         else:
             lines.append(f"    assert (gold_{wires[n]} == gate_{wires[n]});")
+    for invariant in invariants:
+        text = re.sub(r"\{(gold|gate):([^}]+)\}", lambda m: f"{m.group(1)}_{wires[m.group(2)]}", invariant)
+        lines.append(f"    assert ({text});")
     lines.append("  end")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -169,19 +228,33 @@ def main():
         engine = args[args.index("--engine") + 1]
     if "--timeout" in args:
         timeout = int(args[args.index("--timeout") + 1])
-    global RTL
-    if "--rtl" in args:
-        RTL = pathlib.Path(args[args.index("--rtl") + 1]).resolve()
     registers = "--registers" in args
+    idle_start = "--idle-start" in args
+    bounded = "--bmc" in args
+    if idle_start and not registers:
+        print("--idle-start needs --registers")
+        return 2
     depth = int(args[args.index("--depth") + 1]) if "--depth" in args else 2
     patches = sorted((HERE / "patches").glob(mutant + "_*.patch")) or sorted((HERE / "patches").glob(mutant + ".patch"))
     if len(patches) != 1:
         print(f"no single patch for {mutant}")
         return 2
     patch = patches[0]
+    global RTL
+    if "--rtl" in args:
+        RTL = pathlib.Path(args[args.index("--rtl") + 1]).resolve()
+    elif patch.stem.startswith("eco_"):
+        RTL = ECO_RTL
     edges = patch.stem in EDGE_MODELLED
     cut = TAKES + ["bank_read_data"] + ([] if edges else SNAPSHOT)
     exposed = PINS + ([] if edges else REQUESTS)
+
+    # a cut register is fed alike to both copies, so a mutant of its own logic would vanish
+    changed = [line[1:] for line in patch.read_text().splitlines()
+               if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+    if any(re.search(rf"\b{w}\b", line) for w in cut for line in changed):
+        print(f"{patch.stem}: ERROR, the patch changes a register that the proof cuts")
+        return 2
 
     work = out / patch.stem
     if work.exists():
@@ -221,13 +294,22 @@ def main():
                for n, c in may_differ.items()):
         print(f"{patch.stem}: FAIL, a register that may differ is not among the outputs")
         return 1
-    (work / "proof_top.sv").write_text(wrapper(gold, edges, merged, may_differ))
+    eco = patch.stem.startswith("eco_")
+    invariants = INVARIANTS.get(patch.stem, []) if registers else []
+    (work / "proof_top.sv").write_text(wrapper(gold, edges, merged, may_differ, eco, idle_start, invariants))
+    unreset = UNRESET.get(patch.stem, []) if registers else []
+    if not all(n in may_differ for n in unreset):
+        print(f"{patch.stem}: FAIL, a register without reset is shared")
+        return 1
+    free = "".join(f" {pattern(n).replace('ring_conc/w:', 'proof_top/w:u_gate.')} %ci1:+[Q]" for n in unreset)
+    start = f"select -set free{free}{' %u' * (len(unreset) - 1)}\nsetundef -init -zero proof_top/* @free %d" \
+        if unreset else "setundef -init -zero"
 
     (work / "proof.sby").write_text(f"""[options]
-mode prove
+mode {"bmc" if bounded else "prove"}
 multiclock {"on" if edges else "off"}
 timeout {timeout}
-{f"depth {depth}" if registers else ""}
+{f"depth {depth}" if registers or bounded else ""}
 
 [engines]
 {engine}
@@ -240,7 +322,7 @@ hierarchy -top proof_top
 proc
 flatten
 setundef -undriven -zero
-setundef -init -zero
+{start}
 
 [files]
 {work / 'gold.il'}
@@ -252,8 +334,11 @@ setundef -init -zero
     (work / "sby.log").write_text(result.stdout)
     status_file = work / "proof" / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
-    print(f"{patch.stem}: {status} ({engine}, multiclock {'on' if edges else 'off'})")
-    return 0 if status == "PASS" else 1
+    if bounded:
+        status = {"PASS": f"no difference within {depth} steps", "FAIL": "FAIL"}.get(status, status)
+    shown = "build/eco/src/rtl" if RTL == ECO_RTL else RTL.relative_to(ROOT) if RTL.is_relative_to(ROOT) else RTL
+    print(f"{patch.stem}: {status} ({engine}, multiclock {'on' if edges else 'off'}, {shown})")
+    return 0 if status == "PASS" and not bounded else 1
 
 
 if __name__ == "__main__":

@@ -6,7 +6,8 @@ usage: prove_rotation.py OUTDIR [--only takes|lane|rotation] [--star any|all|SUB
                          [--engine ENGINE] [--depth STEPS] [--timeout SECONDS] [--rtl DIR]
 
 Without --only the three proofs run in turn. --control runs a deliberately wrong variant
-from the zero start, which must FAIL.
+from the zero start, which must FAIL. With --rtl build/eco/src/rtl the mutant is rebuilt by
+patches/eco_29_position_reset.patch.
 """
 import concurrent.futures
 import json
@@ -21,6 +22,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import prove  # noqa: E402
 
 PATCH = prove.HERE / "patches" / "29_position_reset.patch"
+ECO_PATCH = prove.HERE / "patches" / "eco_29_position_reset.patch"
 LANE = prove.LANE
 
 # registers of the mutant that keep their own value
@@ -103,13 +105,18 @@ HARNESS = """
   wire [1:0][6:0] took_index = {shared_ccw_take_index, shared_cw_take_index};
   reg  [1:0]      recent_took = 2'd0;
   reg  [1:0][6:0] recent_index = '0;
+  reg  [1:0]      older_took = 2'd0;
+  reg  [1:0][6:0] older_index = '0;
 
   always @($global_clock) begin
     if (!rst_n) begin
       recent_took <= 2'd0;
+      older_took <= 2'd0;
     end else if (ring_edge) begin
       recent_took <= took;
       recent_index <= took_index;
+      older_took <= recent_took;
+      older_index <= recent_index;
     end
   end
 
@@ -268,6 +275,9 @@ HARNESS = """
   wire [2:0] snapshot_newest = snapshot_slot_gold - 3'd1;
   wire [2:0] snapshot_oldest = snapshot_slot_gold - 3'd2;
 
+  // On release 1.2 a write may wait until the next clk_ring edge (LATE), so its count
+  // can follow at the step after that edge, when the takes it came from are the older ones.
+  // Its wait then rests on the lane's reads over four cycles, and the induction takes 4 steps.
   always @* begin
     if (CHECKS) begin
       // pins
@@ -313,15 +323,17 @@ HARNESS = """
       assert (!rst_n || gold_writer_toggle_seen == {take_last[40], take_last[0]});
       for (integer channel = 0; channel < 2; channel = channel + 1) begin
         if (gold_writer_pending_valid[channel])
-          assert (ring_step != 2'd0 && gold_writer_pending_wait[2 * channel +: 2] == ring_step - 2'd1);
+          assert ((ring_step != 2'd0 || LATE) && gold_writer_pending_wait[2 * channel +: 2] == ring_step - 2'd1);
         if (gold_writer_event_valid[channel])
-          assert (ring_step != 2'd1);
+          assert (ring_step != 2'd1 || LATE);
       end
       if (SPACING) begin
         assert (in_flight == 4'd0 || in_flight == 4'd1 || in_flight == 4'd2 || in_flight == 4'd4 || in_flight == 4'd8);
         for (integer channel = 0; channel < 2; channel = channel + 1)
-          if (in_flight[channel] || in_flight[channel + 2])
+          if (in_flight[channel] || (in_flight[channel + 2] && ring_step != 2'd1))
             assert (recent_took[channel] && recent_index[channel] == star);
+          else if (in_flight[channel + 2])
+            assert (LATE && older_took[channel] && older_index[channel] == star);
       end
       for (integer channel = 0; channel < 2; channel = channel + 1) begin
         if (in_flight[channel])
@@ -333,6 +345,10 @@ HARNESS = """
       // lane of the original
       assert (gold_lane_lookup_index[6:0] == gold_lane_lookup_step);
       assert (!gold_lane_issue_valid || gold_lane_running);
+      if (LATE) begin
+        assert (!gold_lane_issue_phase || gold_lane_issue_valid);
+        assert (!gold_lane_issue_valid || gold_lane_lookup_index == {1'b0, gold_lane_issue_index} + 8'd1);
+      end
     end
   end
 
@@ -635,10 +651,11 @@ def sources_checked(work, rtl):
 
 
 def rotation(work, engine, depth, timeout, control, stars, jobs):
+    eco = prove.RTL == prove.ECO_RTL
     (work / "gate" / "rtl").mkdir(parents=True)
     for f in prove.FILES:
         shutil.copy(prove.RTL / f, work / "gate" / "rtl" / f)
-    subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(PATCH)], check=True)
+    subprocess.run(["patch", "-p1", "-s", "-d", str(work / "gate"), "-i", str(ECO_PATCH if eco else PATCH)], check=True)
 
     cut = prove.TAKES + ["bank_read_data"] + prove.SNAPSHOT
     exposed = prove.PINS + ["u_writer.count"]
@@ -661,11 +678,18 @@ def rotation(work, engine, depth, timeout, control, stars, jobs):
         return {None: "ERROR"}
 
     settings = {"SPACING": int(control not in ("spacing", "diverge")), "SYMMETRY": int(control != "symmetry"),
-                "SLOT_ERROR": "3'd" + str(int(control == "slot")), "CHECKS": int(control != "diverge")}
+                "SLOT_ERROR": "3'd" + str(int(control == "slot")), "CHECKS": int(control != "diverge"),
+                "LATE": int(eco)}
     # controls look for a counterexample from the zero start
     options = f"timeout {timeout}\ndepth {depth}"
     if control:
         options = "mode bmc\n" + options
+
+    # on release 1.2 the mutant's write positions power up with any value
+    start = "setundef -init -zero"
+    if eco:
+        start = ("select -set free proof_top/w:u_gate.u_writer.position %ci1:+[Q]\n"
+                 "setundef -init -zero proof_top/* @free %d")
 
     def one(star):
         name = "rotation" if star is None else f"star_{star}"
@@ -673,7 +697,7 @@ def rotation(work, engine, depth, timeout, control, stars, jobs):
         (work / top).write_text(wrapper(gold, merged, settings, star))
         return run_sby(work, name, options, engine, [work / "gold.il", work / "gate.il", work / top],
                        f"read_rtlil gold.il\nread_rtlil gate.il\nread_verilog -sv -formal {top}\n"
-                       "hierarchy -top proof_top\nproc\nflatten\nsetundef -undriven -zero\nsetundef -init -zero")
+                       f"hierarchy -top proof_top\nproc\nflatten\nsetundef -undriven -zero\n{start}")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         return dict(zip(stars, pool.map(one, stars)))
@@ -717,7 +741,8 @@ def main():
             depth = int(option("--depth", "24" if control else "2"))
             statuses = {None: lane(work, engine, depth, timeout, control)}
         else:
-            depth = int(option("--depth", {None: "2", "diverge": "40"}.get(control, "24")))
+            first = "4" if prove.RTL == prove.ECO_RTL else "2"
+            depth = int(option("--depth", {None: first, "diverge": "40"}.get(control, "24")))
             stars = [None] if star == "any" else list(range(128)) if star == "all" else [int(star)]
             statuses = rotation(work, engine, depth, timeout, control, stars, jobs)
         for key, status in statuses.items():
