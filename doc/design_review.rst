@@ -72,7 +72,7 @@ The plan was reviewed against the requirements before design work, and again for
      - With two lanes and rings 1 to 3 in reset, ring 0's lanes read both history banks for 128 cycles, so a slot completing just after the strobe waits 32 ring cycles for a write.
      - high
      - A write that has waited three cycles takes its bank (two in release 1.1), and that cycle's lane read waits. Lanes can therefore be held by writes for one cycle at a time. With one lane every write finds its bank free within three cycles, so the lane is never held (row 16).
-     - Run ``latency`` with rings 1 to 3 in soft reset, and the assertion in ``hist_writer``. With one lane a write that has waited three cycles always finds its bank free, so no run takes a bank from the lane and the forced take is not exercised (the partition's mutant 90 of release 1.2, which never forces a write, survives).
+     - Run ``latency`` with rings 1 to 3 in soft reset, and the assertion in ``hist_writer``. With one lane a write that has waited three cycles always finds its bank free, so no run takes a bank from the lane and the forced take is not exercised. The partition's mutant 90 of release 1.2, which never forces a write, survives every run, and is proved equivalent only where every strobe finds the lane idle (``tests/mutants/README.rst``).
    * - 13
      - A phase output timed only to its divided clock arrives before the next clk_core edge at the fast corner and after it at the slow corner, so outside logic reads opposite phases at the two corners.
      - medium
