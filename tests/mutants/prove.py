@@ -216,6 +216,15 @@ def wrapper(ports, edges, merged, may_differ, takes_reset, idle_start, invariant
     return "\n".join(lines) + "\n"
 
 
+def run_sby(work, name, log):
+    result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=work, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (work / log).write_text(result.stdout)
+    status_file = work / name / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    return status, result.stdout
+
+
 def main():
     args = sys.argv[1:]
     if len(args) < 2:
@@ -329,11 +338,7 @@ setundef -undriven -zero
 {work / 'gate.il'}
 {work / 'proof_top.sv'}
 """)
-    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
-    (work / "sby.log").write_text(result.stdout)
-    status_file = work / "proof" / "status"
-    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    status, _ = run_sby(work, "proof", "sby.log")
     if bounded:
         status = {"PASS": f"no difference within {depth} steps", "FAIL": "FAIL"}.get(status, status)
     shown = "build/eco/src/rtl" if RTL == ECO_RTL else RTL.relative_to(ROOT) if RTL.is_relative_to(ROOT) else RTL

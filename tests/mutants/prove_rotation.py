@@ -403,11 +403,7 @@ def run_sby(work, name, options, engine, files, script):
 [files]
 {chr(10).join(str(f) for f in files)}
 """)
-    result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=work, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
-    (work / f"{name}.log").write_text(result.stdout)
-    status_file = work / name / "status"
-    return status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+    return prove.run_sby(work, name, f"{name}.log")[0]
 
 
 def takes(work, engine, depth, timeout):

@@ -205,12 +205,8 @@ setundef -init -zero
 {work / 'gate.il'}
 {work / 'witness_top.sv'}
 """)
-    result = subprocess.run(["sby", "-f", "witness.sby"], cwd=work, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
-    (work / "sby.log").write_text(result.stdout)
-    status_file = work / "witness" / "status"
-    status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
-    step = next((line.split()[-1] for line in result.stdout.splitlines() if "failed assertion" in line), None)
+    status, log = prove.run_sby(work, "witness", "sby.log")
+    step = next((line.split()[-1] for line in log.splitlines() if "failed assertion" in line), None)
     if status == "FAIL":
         print(f"{patch.stem}: FAIL at step {step}, the result port differs ({engine})")
         return 0
