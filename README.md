@@ -55,14 +55,14 @@ Figures of release 1.2 come from run R12, `make signoff` from a clean checkout a
 Known weaknesses and open items:
 
 - The partition restarts a running lane without clearing its pipeline, result queue and credits, as release 1.1 did. With the released top no strobe finds the lane running, and assertions at every start hold that in every run, so the partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle ([doc/spec.rst](doc/spec.rst), lane start; design review rows 18 to 20).
-- With one lane a slot write that has waited three cycles always finds its bank free, so the forced take of the new arbitration is never exercised, and the partition's mutant 90, which never forces a write, survives (design review row 12).
-- Mutants of release 1.2 ([tests/mutants/README.rst](tests/mutants/README.rst)): in the partition 9 and 98 are proved equivalent on the patched RTL, 29 was proved on the release 1.1 RTL but its rotation proof ends UNKNOWN on the patched one, and 12 (snapshot positions never reset) is argued, not proved. At the top 31 (an entry of a partition's result queue) and 100 (the record buffer's round robin) survive, because with every result in its record the queues' depth and order no longer show at the ports. Sign-off, whose own analysis gives up after about a minute, counts all of these as survivors. At the top the long runs `command_count` and `drop_count` of the extra bench catch the long-count mutants, but do not count at a release.
+- With one lane a slot write that has waited three cycles always finds its bank free, so the forced take of the new arbitration is never exercised, and the partition's mutant 90, which never forces a write, survives every run (design review row 12). It is proved equivalent only where every strobe finds the lane idle, which is the partition's condition of use. A bounded search shows its result port differing after a restart of a running lane.
+- Mutants of release 1.2 ([tests/mutants/README.rst](tests/mutants/README.rst)): in the partition 9, 12, 29 and 98 are proved equivalent on the patched RTL, and 90 as above. At the top 31 (an entry of a partition's result queue) and 100 (the record buffer's round robin) survive. The four partitions run in step, so the record buffer never holds a partition back and the order of its writes within a cycle never shows. Probe runs showed this in all 12 runs, but neither is proved. Sign-off, whose own analysis gives up after about a minute, counts all of these as survivors. At the top the long runs `command_count` and `drop_count` of the extra bench catch the long-count mutants, but do not count at a release.
 - The ECO plan expected the slot latency to rise to 5 ring cycles. It stays at 4, because a write waits for the lane only while the lane runs, which ends at least 46 cycles before the next strobe.
 - The top's worst hold is +0.040 ns, into the data pins of the record SRAM `u_rec1_odd`, and the partition's +0.089 ns after the ECO. The flat design's worst hold is the top's path at +0.040 ns, and the worst clk_core to clk_ring crossing +0.050 ns (R12).
 - No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
 - Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as it must, since release 1.1's RTL and bench are kept unchanged (run again at commit `26bc81e`: 43 or 44 results of each partition missing after four restarts, against 23 before them).
-- `make ci` passed 15 of 15 steps in a fresh clone with an empty HOME at commit `5d80569`, but in 1,856 s, against the aim of 20 minutes (22 to 23 minutes at release 1.1). The top's mutant run took 1,850 s of it, beside every other step: the extra bench's long runs (`drop_count` about five minutes, run twice on the unmutated design and again to confirm each catch) took about 20 minutes of that. A run under the release bars, where the extra bench does not count, was tried and is refused by sign-off with `--only`. The long runs would have to be shorter for CI to meet its aim.
+- `make ci` does not meet its aim of 20 minutes. It passed 15 of 15 steps in fresh clones with an empty HOME, in 1,602 s at commit `16b3e54` and in 2,025 s at commit `10ec627`, as the machine's simulation speed varied ([run R13](runs/r13-ci-mutant-time.rst)). The top's mutant run is all but a few seconds of that. Its length is set by the extra bench's `drop_count`, which must see 65,536 records dropped and so simulates at least 20 million clk_core cycles. Sign-off runs it twice on the unmutated design, then on each mutant that the main bench misses, and again on the mutant drawn in place of one that it sets aside or proves equivalent, so four such runs follow one another. More threads do not shorten it, and holding the partitions in reset during the run did not either. Only taking the long runs out of the mutant check would meet the aim, and they are the only runs that catch mutants 12 and 94.
 
 ## Building and checking
 
