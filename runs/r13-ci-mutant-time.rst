@@ -30,7 +30,7 @@ The run is set by the extra bench's ``drop_count``. It must see 65,536 records d
 
 At most six simulations ran at once after 602 s, so more threads do not shorten the run. A trial held the four partitions in soft reset during ``drop_count``, since the count is the top's own. Over an eighth of the run on the RTL this saved a third of the time. On the mutated netlist the whole mutant run still took 1,592 s on 14 threads, so the change was not kept.
 
-With four long runs in series and sign-off's analysis after two of them, the mutant run cannot end much before 1,500 s on this machine. The landing checks cannot meet 20 minutes unless the long runs leave the mutant check. A mutant run under the release bars, where the extra bench does not count, is refused by sign-off together with ``--only``. They are the only runs that catch mutants 12 and 94, so they stay. CI now runs the mutant run on 9 threads, so that with the other steps' two threads each it never oversubscribes the 15 cores.
+With four long runs in series and sign-off's analysis after two of them, the mutant run cannot end much before 1,500 s on this machine. The landing checks cannot meet 20 minutes unless the long runs leave the mutant check. They are the only runs that catch mutants 12 and 94, so they stay. A mutant run under the release bars, where the extra bench does not count, is refused by sign-off together with ``--only``. CI now runs the mutant run on 9 threads, so that with the other steps' two threads each it never oversubscribes the 15 cores.
 
 Each run below is ``.ci/run`` in a fresh clone with an empty build folder and an empty HOME, and each passed 15 of 15 steps. The simulation speed varied by a third between the runs at ``16b3e54`` and ``10ec627``, with nearly nothing else running in either, so the same steps took 1,602 s once and 2,025 s the other time:
 
