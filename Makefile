@@ -290,30 +290,36 @@ check-clocks: $(vbc_hub_clock_report_sessions)
 check-clocks-ring_conc: $(ring_conc_clock_report_sessions)
 	python3 scripts/clock_report.py ring_conc $(MEASURE)/clock_report $(REPORTS)
 
-# the crossing report of the released layouts, a generated document under runs/
+# the generated documents, which make reports copies to runs/
+DOCUMENTS ?= $(BUILD)/documents
+
+# the crossing report of the released layouts
 report-crossings: $(vbc_hub_clock_report_sessions)
-	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report runs/crossings.rst
+	@mkdir -p $(DOCUMENTS)
+	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report $(DOCUMENTS)/crossings.rst
 
 check-slew: $(vbc_hub_clock_slew_sessions)
 check-slew-ring_conc: $(ring_conc_clock_slew_sessions)
 
-# worst paths of each level at sign-off and of the project's own sessions, a generated document under runs/
+# worst paths of each level at sign-off and of the project's own sessions
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: report-paths
 report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
+	@mkdir -p $(DOCUMENTS)
 	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/ring_conc_eco --signoff vbc_hub=$(SIGNOFF_OUT)/vbc_hub_eco \
 	  --session "ring_conc alone, own sessions=$(MEASURE)/path_report/ring_conc_*.tsv" \
-	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" runs/paths.rst
+	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" $(DOCUMENTS)/paths.rst
 
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_vbc_hub) --report $(REPORTS)/tm2_spacing.txt
 
-# layer densities of both final GDS against the kit's density rules, a generated document under runs/
+# layer densities of both final GDS against the kit's density rules
 DENSITY_DIR = $(MEASURE)/density
 .PHONY: report-density report-density-broken
 report-density:
+	@mkdir -p $(DOCUMENTS)
 	python3 scripts/density_report.py --level ring_conc=$(GDS_ring_conc) --level vbc_hub=$(GDS_vbc_hub) \
-	  --work $(DENSITY_DIR) --threads $(THREADS) --output runs/density.rst
+	  --work $(DENSITY_DIR) --threads $(THREADS) --output $(DOCUMENTS)/density.rst
 
 # passes only when a density line that cannot be read stops the report
 report-density-broken:
@@ -407,9 +413,12 @@ checks-broken:
 	  bench-released-restart
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
+# The three are copied into runs/ together, once all of them are written, so that a generator
+# that fails leaves the documents there as they were.
 .PHONY: reports pictures
 reports: pictures
 	$(MAKE) --no-print-directory report-crossings report-paths report-density
+	cp $(DOCUMENTS)/crossings.rst $(DOCUMENTS)/paths.rst $(DOCUMENTS)/density.rst runs/
 
 # the README's pictures, rendered from each level's final GDS
 pictures: runs/images/ring_conc_layout.png runs/images/vbc_hub_layout.png

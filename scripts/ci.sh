@@ -37,9 +37,11 @@ step lock signoff lock
 
 # the patched RTL and testbench that ship, with coverage at both levels and the mutants of
 # the whole design at the top, as for the frozen release before
-# The top's mutant run takes most of the time, with the long runs of its extra bench, so
-# it starts first and runs beside the other checks and the flow steps below, on threads
-# of its own. Its length is set by long runs that follow one another, not by threads.
+# The top's mutant run takes most of the time, so it starts first and runs beside the other
+# checks and the flow steps below, on threads of its own. It leaves out the extra bench's
+# long runs, which it would repeat four times in a row for about half an hour. They still run
+# once in the coverage check of function-vbc_hub_eco, and make signoff counts the mutants
+# that only they catch.
 step eco-sources make --no-print-directory eco-sources
 background() {
   local name=$1
@@ -47,7 +49,7 @@ background() {
   ( step "$name" "$@" > "build/ci/$name.step" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
 background mutants-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only mutants \
-  -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco.mutants
+  -D long_runs=signoff/vbc_hub_tb.no_long_runs.toml -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco.mutants
 background function-ring_conc_eco signoff run signoff/ring_conc_eco.toml --only lock,design,bench,coverage \
   -j "$partition_threads" --out build/signoff/ci-ring_conc_eco
 background function-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only lock,design,bench,coverage \

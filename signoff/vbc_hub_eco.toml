@@ -1,7 +1,10 @@
-include = "signoff/vbc_hub.limits.toml"
+include = ["signoff/vbc_hub.limits.toml", "$long_runs"]
 design = "designs/vbc_hub_eco.json"
 
 [vars]
+# the extra bench's long runs, which CI's mutant check replaces with
+# signoff/vbc_hub_tb.no_long_runs.toml to keep within its time
+long_runs = "signoff/vbc_hub_tb.long_runs.toml"
 # an early run before the partition is placed points this at views of its netlist
 ring_views = "build/ring_conc_eco"
 
@@ -115,10 +118,3 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 patch = "tests/faults/slow_history_write.patch"
 build = "make eco-sources"
 fails = "bench"
-
-# the RING_CMD sent counts and REC_DROPS reach their top bits only after 16,400 commands
-# and 65,600 strobes, far beyond the bench's time budget
-[[extra_bench]]
-top = "vbc_hub_tb"
-files = ["build/eco/src/tb/vbc_hub_tb.sv"]
-plusargs = ["+test=command_count", "+test=drop_count"]

@@ -1,0 +1,1 @@
+# no extra bench, for CI's mutant check in scripts/ci.sh
