@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import re
 import shlex
@@ -34,6 +35,14 @@ TIMED_AGAINST = {
 }
 
 BENCH_WORDS = ("EDGE", "UNKNOWN", "RELEASE", "END")
+
+# timing check violations
+# Their times are listed in the bench's precision of 1 fs. Any violation fails the run with
+# its own code.
+VIOLATED = 4
+CHECK_COLUMNS = ("instance", "cell", "check", "t_ref", "t_event", "limit")
+CHECK_UNIT = 1e-6
+BENCH_SCOPE = "clock_alignment_delays_tb.dut."
 
 GATES = {"core": ("u_clock_gen.u_gate_core.u_cell", "clk_core"),
          "half": ("u_clock_gen.u_gate_half.u_cell", "clk_half"),
@@ -198,8 +207,10 @@ def file_list(folder, netlists):
     return path
 
 
-def simulate(args, corner, folder, sdf, files):
-    command = [word.replace("{sdf}", sdf) for word in shlex.split(args.simulator)]
+def simulate(args, corner, folder, sdf, files, checks):
+    if os.path.exists(checks):
+        os.remove(checks)
+    command = [word.replace("{sdf}", sdf).replace("{checks}", checks) for word in shlex.split(args.simulator)]
     command += ["-f", files, "--top", "clock_alignment_delays_tb", "--seed", str(args.seed)]
     start = time.time()
     run = subprocess.run(command, capture_output=True, text=True, cwd=folder)
@@ -237,6 +248,64 @@ def parse_log(output, count):
     if log["release"] is None or log["end"] is None:
         give_up("the simulation log has no reset release or no end")
     return log
+
+
+def read_checks(path):
+    """Violations of the cells' timing checks, times in ns."""
+    if not os.path.isfile(path):
+        give_up("the simulator wrote no list of timing check violations to %s" % path)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if any(column not in header for column in CHECK_COLUMNS):
+        give_up("%s lacks one of the columns %s" % (path, " ".join(CHECK_COLUMNS)))
+    rows = []
+    for line in lines[1:]:
+        fields = dict(zip(header, line.split("\t")))
+        try:
+            instance = fields["instance"]
+            if instance.startswith(BENCH_SCOPE):
+                instance = instance[len(BENCH_SCOPE):]
+            rows.append({"instance": instance, "cell": fields["cell"], "check": fields["check"].lstrip("$"),
+                         "reference": int(fields["t_ref"]) * CHECK_UNIT, "event": int(fields["t_event"]) * CHECK_UNIT,
+                         "limit": int(fields["limit"]) * CHECK_UNIT})
+        except (KeyError, ValueError):
+            give_up("unparsed row in %s: %s" % (path, line))
+    return rows
+
+
+def classify(rows, log):
+    """Number each violation by the root edge it is checked at."""
+    # The bench's edge log starts from X, so the pin's first rising edge is not logged and a
+    # check ahead of the first logged edge belongs to the first root edge.
+    pins = sorted(log["pin"])
+    if not pins or pins[0] > log["release"]:
+        give_up("no root edge logged ahead of the release")
+    for row in rows:
+        row["edge"] = 1 + sum(1 for moment in pins if moment <= row["reference"])
+
+
+def report_checks(corner, rows, log):
+    """Print the violations at the first root edge as one group, and return every violation as a problem."""
+    if not rows:
+        print("corner %s: timing checks: no violation" % corner)
+        return []
+    releasing = 1 + sum(1 for moment in log["pin"] if moment < log["release"])
+    first = [row for row in rows if row["edge"] == 1]
+    if first:
+        kinds = collections.Counter((row["check"], row["cell"]) for row in first)
+        units = collections.Counter(row["instance"].split(".")[0] for row in first)
+        print("corner %s: timing checks at the first root edge: %d violations on %d instances (%s), reference "
+              "%.4f to %.4f ns, data %.4f to %.4f ns, release after root edge %d"
+              % (corner, len(first), len({row["instance"] for row in first}),
+                 ", ".join("%d %s %s" % (count, *kind) for kind, count in sorted(kinds.items())),
+                 min(row["reference"] for row in first), max(row["reference"] for row in first),
+                 min(row["event"] for row in first), max(row["event"] for row in first), releasing))
+        print("corner %s: timing checks at the first root edge by unit: %s"
+              % (corner, ", ".join("%s %d" % item for item in units.most_common())))
+    return ["%s %s of %s at %.4f ns, root edge %d (release after edge %d), data at %.4f ns, limit %.4f ns"
+            % (row["check"], row["cell"], row["instance"], row["reference"], row["edge"], releasing, row["event"],
+               row["limit"]) for row in rows]
 
 
 def check(log, sinks):
@@ -376,9 +445,17 @@ def run_corner(args, corner, netlists, texts, opened, derate, shifted):
     for sink in sinks:
         sink["expected"] = sink["late"] / derate + moved.get(sink["domain"][0], 0.0)
 
-    output, sim_seconds = simulate(args, corner, folder, sdf, file_list(folder, netlists))
+    checks = os.path.join(folder, "timing_checks.txt")
+    output, sim_seconds = simulate(args, corner, folder, sdf, file_list(folder, netlists), checks)
     log = parse_log(output, len(sinks))
     found, running = check(log, sinks)
+    violations = None
+    if "{checks}" in args.simulator:
+        rows = read_checks(checks)
+        classify(rows, log)
+        violations = report_checks(corner, rows, log)
+    else:
+        print("corner %s: timing check violations not listed, as the simulator command names no {checks}" % corner)
 
     table(corner, sinks, running)
     print("corner %s: expected is the clock report's late arrival divided by the late derate %.2f%s"
@@ -393,7 +470,7 @@ def run_corner(args, corner, netlists, texts, opened, derate, shifted):
         for problem in disagreements:
             print("disagrees at %s: %s" % (corner, problem))
         give_up("the simulated insertion at %s is more than %.2f ns from the clock report's" % (corner, AGREEMENT))
-    return found
+    return found, violations
 
 
 def main():
@@ -411,7 +488,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="timing session command, given the script last")
     parser.add_argument("--sdf-options", default="", help="more options of the timer's SDF writer")
-    parser.add_argument("--simulator", required=True, help="simulator command, with {sdf} where it reads the delay file")
+    parser.add_argument("--simulator", required=True, help="simulator command, with {sdf} where it reads the delay "
+                        "file and {checks} where it writes its timing check violations, if it can")
     parser.add_argument("--delay-gate", metavar="GATE=NS", help="raise the output delay of one clock gate "
                         "(core, half or ring) in a copy of the delay file")
     parser.add_argument("--seed", type=int, default=1)
@@ -445,16 +523,28 @@ def main():
     opened = gates_to_open(texts)
     print("clock alignment with delays: enable forced high at %s" % (", ".join(opened) or "no clock gate"))
 
-    errors = {corner: run_corner(args, corner, netlists, texts, opened, derate, shifted) for corner in corners}
+    results = {corner: run_corner(args, corner, netlists, texts, opened, derate, shifted) for corner in corners}
+    errors = {corner: found for corner, (found, _) in results.items()}
+    violations = {corner: problems for corner, (_, problems) in results.items()}
     for corner, found in errors.items():
         for error in found[:20]:
             print("misaligned at %s: %s" % (corner, error))
         if found:
             print("CLOCK ALIGNMENT WITH DELAYS FAIL at %s: %d misalignments" % (corner, len(found)))
+    for corner, problems in violations.items():
+        for problem in (problems or [])[:20]:
+            print("violated at %s: %s" % (corner, problem))
+        if problems:
+            print("CLOCK ALIGNMENT WITH DELAYS FAIL at %s: %d timing check violations after the first root edge"
+                  % (corner, len(problems)))
     if any(errors.values()):
         sys.exit(MISALIGNED)
+    if any(violations.values()):
+        sys.exit(VIOLATED)
+    judged = [corner for corner, problems in violations.items() if problems is not None]
     print("CLOCK ALIGNMENT WITH DELAYS PASS at %s: every divided-clock sink within %.1f ns of the clk_core sinks "
-          "it is timed against, every edge in turn" % (" and ".join(corners), GAP_LIMIT))
+          "it is timed against, every edge in turn%s" % (" and ".join(corners), GAP_LIMIT,
+          ", no timing check violation after the first root edge at %s" % " and ".join(judged) if judged else ""))
 
 
 if __name__ == "__main__":

@@ -18,7 +18,13 @@ module clock_alignment_delays_tb;
   // ports held idle, and the design
   `include "vbc_hub_idle_ports.svh"
 
-  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  // clk_core starts after the reset assertion has settled
+  // rst_n is asserted from time zero and takes up to 7.7 ns to reach every register at the
+  // slow corner, so the clock is held low for two root periods first.
+  initial begin
+    #(2 * CORE_PERIOD);
+    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  end
 
   // edge log
   // Only 0 to 1 is a rising edge, and a pin that becomes unknown after the release is
