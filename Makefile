@@ -280,7 +280,7 @@ endef
 $(foreach level,ring_conc vbc_hub,$(foreach script,clock_report clock_slew path_report,$(eval $(call measure_sessions,$(level),$(script)))))
 
 .PHONY: check-clocks check-clocks-ring_conc report-crossings check-slew check-slew-ring_conc check-tm2
-.PHONY: measure-checks measure-checks-broken check-clocks-broken check-slew-broken check-tm2-broken
+.PHONY: measure-checks measure-checks-broken check-clocks-broken check-slew-broken check-gates-broken check-tm2-broken
 
 measure-checks: check-clocks check-slew check-tm2
 
@@ -330,7 +330,7 @@ report-density-broken:
 	  --output $(MEASURE)/broken/density/density.rst
 
 # each check must fail on its damaged input
-measure-checks-broken: check-clocks-broken check-slew-broken check-tm2-broken
+measure-checks-broken: check-clocks-broken check-slew-broken check-gates-broken check-tm2-broken
 
 check-clocks-broken: $(ring_conc_clock_report_sessions)
 	@mkdir -p $(MEASURE)/broken/clock_report
@@ -346,6 +346,26 @@ check-slew-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow)
 	! { $(call measure_command,ring_conc,func,slow,clock_slew,$(MEASURE)/broken/clock_slew/ring_conc_func_slow.tsv,\
 	  MEASURE_SDC=tests/cases/clock_slew_bad/tight_clock_slew.sdc); }
 	grep -E "^clock_slew: " $(MEASURE)/broken/clock_slew/ring_conc_func_slow.log | tail -4
+
+# shift sessions with the partition's clock gate held closed
+# The timer stops the clock at a closed gate, so every own script must fail on the registers
+# behind it rather than measure the others.
+check-gates-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow) $(ring_conc_clock_report_sessions)
+	@mkdir -p $(MEASURE)/broken/gates/sessions
+	! { $(call measure_command,ring_conc,shift,slow,clock_report,$(MEASURE)/broken/gates/clock_report.tsv,\
+	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	! { $(call measure_command,ring_conc,shift,slow,clock_slew,$(MEASURE)/broken/gates/clock_slew.tsv,\
+	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	! { $(call measure_command,ring_conc,shift,slow,path_report,$(MEASURE)/broken/gates/path_report.tsv,\
+	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	for script in clock_report clock_slew path_report; do \
+	  grep -H "register clock pins carry no clock" $(MEASURE)/broken/gates/$$script.log || exit 1; done
+	cp $(ring_conc_clock_report_sessions) $(MEASURE)/broken/gates/sessions/
+	python3 tests/cases/clock_gate_closed/drop_sinks.py $(MEASURE)/clock_report/ring_conc_shift_slow.tsv \
+	  $(MEASURE)/broken/gates/sessions/ring_conc_shift_slow.tsv 'u_writer\.snapshot_count'
+	! python3 scripts/clock_report.py ring_conc $(MEASURE)/broken/gates/sessions $(MEASURE)/broken/reports \
+	  > $(MEASURE)/broken/gates/clock_report.txt
+	grep "register clock pins carry no clock" $(MEASURE)/broken/gates/clock_report.txt
 
 check-tm2-broken:
 	@mkdir -p $(MEASURE)/broken

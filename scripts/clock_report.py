@@ -121,6 +121,16 @@ def main():
             path = os.path.join(session_dir, "%s_%s_%s.tsv" % (level, mode, corner))
             sessions[mode, corner] = Session(path, level, mode, corner)
 
+    # the same register clock pins in every session
+    every_sink = set()
+    for session in sessions.values():
+        every_sink.update(session.sinks)
+    for (mode, corner), session in sessions.items():
+        missing = sorted(every_sink - set(session.sinks))
+        if missing:
+            failures.append("%s %s: %d register clock pins carry no clock (first %s), though other sessions "
+                            "clock them" % (mode, corner, len(missing), missing[0]))
+
     # insertion and spread for each domain at each level
     tree_rows = []
     for (mode, corner), session in sessions.items():

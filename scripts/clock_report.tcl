@@ -25,7 +25,6 @@ foreach pin $sinks {
   foreach clock [get_property $pin clocks] {
     lappend clocks [get_name $clock]
   }
-  if {[llength $clocks] == 0} continue
   set sink_clocks($name) $clocks
   lappend clock_pins_of([get_full_name [get_cells -of_objects $pin]]) $name
   puts $handle [join [concat sink $name [level_of $name] [join $clocks ,] \

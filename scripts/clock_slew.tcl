@@ -103,6 +103,19 @@ if {[array size tree_clock] == 0} {
   fail "no clock tree pins found"
 }
 
+# every register clock pin on a traced tree
+set untraced {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+  if {![info exists tree_clock([get_full_name $pin])]} {
+    lappend untraced [get_full_name $pin]
+  }
+}
+if {[llength $untraced] > 0} {
+  set untraced [lsort $untraced]
+  fail "$level $mode $corner: [llength $untraced] register clock pins lie on no tree traced from a clock source\
+    (first [lindex $untraced 0])"
+}
+
 # slew against the limit that applies
 set handle [open $output.partial w]
 puts $handle [join {pin clock slew limit source} \t]
