@@ -15,7 +15,7 @@ EQUIV_SCAN_OUTPUTS := scan_out
 # folder, so it runs in the resolved build folder with its inputs in in/.
 # Only exit 0 is a proof. 1 is a difference, 2 no answer within the budget.
 # $(1) level, $(2) netlist, $(3) folder name, $(4) outcome wanted (equal or different),
-# $(5) RTL files (the frozen RTL by default), $(6) level folder (the level's own by default)
+# $(5) RTL files (the frozen RTL by default), $(6) level folder (the level's own by default), $(7) job (the level's by default)
 define run_equivalence
 	@echo "equivalence $(1): $(2)"
 	@work=$$(realpath -m $(or $(6),$(BUILD)/$(1)))/$(3); \
@@ -28,7 +28,7 @@ define run_equivalence
 	$(EQUIV_PYTHON) scripts/drop_ports.py $(2) $$work/in/net.v $(EQUIV_SCAN_OUTPUTS) \
 	  || { echo "EQUIVALENCE FAIL: $(1): $(2) cannot be read"; exit 1; }; \
 	liberty=$$(printf "'%s', " $(EQUIV_LIBERTY_$(1))); \
-	sed "s|@LIBERTY@|[$${liberty%, }]|" tools/equivalence_$(1).yaml > $$work/job.yaml; \
+	sed "s|@LIBERTY@|[$${liberty%, }]|" tools/equivalence_$(or $(7),$(1)).yaml > $$work/job.yaml; \
 	status=0; (cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1) || status=$$?; \
 	echo $$status > $$work/exit_code; \
 	echo "equivalence $(3) $$(( $$(date +%s) - start )) s, exit $$status" >> $(or $(6),$(BUILD)/$(1))/run_times.txt; \

@@ -25,6 +25,27 @@ define run_synthesis_in
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(2)/run_times.txt
 endef
 
+# the same for a level whose units are built apart and then taken into its netlist
+# $(1) level, $(2) folder, $(3) RTL folder
+define run_synthesis_apart
+	@mkdir -p $(2)
+	@echo "synthesis $(1) in $(2), units apart"
+	@start=$$(date +%s); \
+	export RTL_DIR=$(3) SDC=$(SDC_$(1)) BUILD_ROOT=$(BUILD) THREADS=$(THREADS); \
+	rm -f $(2)/synth.units; \
+	$(SYNTH) tools/synth.tcl $(1) $(2)/synth.v > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }; \
+	test -s $(2)/synth.units || { echo "synthesis $(1): no units to build apart"; exit 1; }; \
+	merge="python3 scripts/merge_netlist.py $(2)/synth.level.v $(2)/synth.v"; \
+	while read instance module; do \
+	  $(SYNTH) tools/synth.tcl $(1) $(2)/synth.$$module.v $$module > $(2)/synth.$$module.log 2>&1 \
+	    || { tail -30 $(2)/synth.$$module.log; exit 1; }; \
+	  merge="$$merge $$instance=$(2)/synth.$$module.v"; \
+	done < $(2)/synth.units; \
+	$$merge || exit 1; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(2)/run_times.txt
+endef
+
 # $(1) level, $(2) script in flow/, $(3) log name, $(4) more environment
 define run_layout
 	@echo "$(3) $(1)"
@@ -134,7 +155,7 @@ clock-alignment-broken:
 CLOCK_DELAY_CORNERS ?= slow fast
 CLOCK_DELAY_TIMER = $(PNR) -threads $(CHECK_THREADS) -exit
 CLOCK_DELAY_SDF_OPTIONS = -compute_unused_arcs
-CLOCK_DELAY_SIMULATOR = $(SIMULATOR) sim --threads $(CHECK_THREADS) -sdf max:clock_alignment_delays_tb.dut={sdf}
+CLOCK_DELAY_SIMULATOR = $(SIMULATOR) sim --threads $(CHECK_THREADS) -sdf max:clock_alignment_delays_tb.dut={sdf} -tchk_report {checks}
 clock_delay_command = python3 scripts/clock_alignment_delays.py \
 	  --netlist $(FINAL_NETLIST_vbc_hub) --partition $(FINAL_NETLIST_ring_conc) \
 	  --spef "$(MEASURE)/{level}/{corner}.spef" --clock-report "$(MEASURE)/clock_report/vbc_hub_func_{corner}.tsv" \
