@@ -450,3 +450,6 @@ runs/images/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
 signoff: signoff-vbc_hub_eco project-checks reports
 
 include handoff.mk
+
+# release 2.0 with register clock gating
+include release2.mk

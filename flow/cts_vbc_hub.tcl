@@ -143,22 +143,58 @@ foreach cell [concat [get_fanout -from $partition_outputs -endpoints_only -only_
 # top register trees
 # Each tree hangs from a chain of buffers that runs from clock_gen to the middle of its
 # registers, and the tree builder works below the chains alone.
+# Clock gates that synthesis put in front of register banks hang on trees of their own.
+# Each gate drives a tree below it, and its tree's root is padded until the registers
+# behind the gates, not the gates, arrive at the domain's target, so that gated and
+# ungated registers of one domain are balanced together.
+proc split_gates {loads} {
+  set registers {}
+  set gates {}
+  foreach iterm $loads {
+    if {[info exists ::clock_gate_cell] && [[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell} {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc gated_registers {gates} {
+  set registers {}
+  foreach iterm $gates {
+    lappend registers {*}[[[[$iterm getInst] findITerm GCLK] getNet] getITerms]
+  }
+  return [lmap iterm $registers {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
 set bulk {}
 set late {}
-foreach iterm [register_loads $gate_core $partitions] {
+lassign [split_gates [register_loads $gate_core $partitions]] core_registers core_gates
+foreach iterm $core_registers {
   if {[dict exists $facing [string map {\\ {}} [[$iterm getInst] getName]]]} {
     lappend late $iterm
   } else {
     lappend bulk $iterm
   }
 }
-set half [register_loads $gate_half $partitions]
-set ring [register_loads $gate_ring $partitions]
+lassign [split_gates [register_loads $gate_half $partitions]] half half_gates
+lassign [split_gates [register_loads $gate_ring $partitions]] ring ring_gates
 set trees [list \
   clock_core $gate_core $bulk $clock_target_core \
   clock_core_late $gate_core $late $clock_target_core_late \
+  clock_core_gated $gate_core $core_gates $clock_target_core \
   clock_half $gate_half $half $clock_target_half \
-  clock_ring $gate_ring $ring $clock_target_ring]
+  clock_half_gated $gate_half $half_gates $clock_target_half \
+  clock_ring $gate_ring $ring $clock_target_ring \
+  clock_ring_gated $gate_ring $ring_gates $clock_target_ring]
+set samples [dict create]
+foreach {name gate loads target} $trees {
+  dict set samples $name [expr {[string match *_gated $name] ? [gated_registers $loads] : $loads}]
+}
+set gate_nets [lmap iterm [concat $core_gates $half_gates $ring_gates] {
+  [[[$iterm getInst] findITerm GCLK] getNet] getName
+}]
 set y [expr {$clock_gen_y - 2 * $row_height}]
 set taps {}
 foreach {name gate loads target} $trees {
@@ -174,7 +210,7 @@ foreach {name gate loads target} $trees {
 # The partitions' own insertion is met by their pins' place in the tree and each top
 # tree's by its chain, so the tree builder balances each tree on its own.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -clk_nets $taps -no_insertion_delay
+  -clk_nets [concat $taps $gate_nets] -no_insertion_delay
 estimate_parasitics -placement
 
 # tree insertion at the slow corner
@@ -198,7 +234,7 @@ foreach {name gate loads target} $trees {
     continue
   }
   set sample {}
-  foreach iterm [lrange $loads 0 [expr {$clock_sample_size - 1}]] {
+  foreach iterm [lrange [dict get $samples $name] 0 [expr {$clock_sample_size - 1}]] {
     lappend sample [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   }
   set root ${name}_${clock_chain_stages}_clock

@@ -380,6 +380,26 @@ set points {}
 foreach inst $flops {
   lappend points [concat [scan_center $inst] [list [$inst findITerm SCE]]]
 }
+
+# The clock gates that synthesis inferred wait on a net of their own since the scan swap.
+# They join the flops here, and its stand-in buffer goes.
+set gate_net [$block findNet scan_gate_enable]
+if {$gate_net ne "NULL"} {
+  $gate_net setDoNotTouch 0
+  set gate_loads 0
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      lappend points [concat [scan_center [$iterm getInst]] [list $iterm]]
+      incr gate_loads
+    }
+  }
+  set stand_in [$block findInst scan_gate_enable_buffer]
+  $stand_in setDoNotTouch 0
+  odb::dbInst_destroy $stand_in
+  odb::dbNet_destroy $gate_net
+  puts "scan stitch: $gate_loads clock gates on the shift enable"
+}
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set level_index 0
 while {1} {

@@ -40,3 +40,59 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan swap: $swapped flops"
+
+# Clock gates that synthesis inferred come with their test enable tied low. Each is moved
+# to the shift enable, through one buffer that stands in for the tree that the stitch
+# builds after placement, and both are held from the placer's repairs until then. A tie
+# cell left without loads goes.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set gate_net NULL
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tied 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  if {$gate_net eq "NULL"} {
+    set gate_net [odb::dbNet_create $block scan_gate_enable]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_gate_enable_buffer]
+    [$buffer findITerm A] connect $scan_en_net
+    [$buffer findITerm X] connect $gate_net
+  }
+  $test_enable disconnect
+  $test_enable connect $gate_net
+  lappend tie_nets [$net getName]
+}
+foreach name [lsort -unique $tie_nets] {
+  set net [$block findNet $name]
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach other [$net getITerms] {
+      odb::dbInst_destroy [$other getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+if {$gate_net ne "NULL"} {
+  $gate_net setDoNotTouch 1
+  [$block findInst scan_gate_enable_buffer] setDoNotTouch 1
+  puts "scan swap: [llength [$gate_net getITerms]] pins on the clock gates' test enable"
+}

@@ -1,0 +1,91 @@
+{
+  "top": "vbc_hub",
+  "files": [
+    "build/eco/src/rtl/arm_stats.sv",
+    "build/eco/src/rtl/axil_regs.sv",
+    "build/eco/src/rtl/break_locator.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/clock_gen.sv",
+    "build/eco/src/rtl/clock_mux.sv",
+    "build/eco/src/rtl/cmd_dist.sv",
+    "build/eco/src/rtl/cmd_queue.sv",
+    "build/eco/src/rtl/hist_writer.sv",
+    "build/eco/src/rtl/hop_tracker.sv",
+    "build/eco/src/rtl/interp_lane.sv",
+    "build/eco/src/rtl/rec_buffer.sv",
+    "build/eco/src/rtl/reset_ctrl.sv",
+    "build/eco/src/rtl/ring_conc.sv",
+    "build/eco/src/rtl/ring_rx.sv",
+    "build/eco/src/rtl/ring_tx.sv",
+    "build/eco/src/rtl/sram_256x32.sv",
+    "build/eco/src/rtl/sram_512x32.sv",
+    "build/eco/src/rtl/sync_cell.sv",
+    "build/eco/src/rtl/timebase.sv",
+    "build/eco/src/rtl/vbc_hub.sv",
+    "build/eco/src/rtl/vc_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vbc_hub_tb",
+    "files": [
+      "build/eco/src/tb/vbc_hub_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=break",
+      "+test=errors",
+      "+test=stale",
+      "+test=backpressure",
+      "+test=back_to_back",
+      "+test=commands",
+      "+test=axi",
+      "+test=resets",
+      "+test=clocks",
+      "+test=scan"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hub.py",
+  "macros": [
+    "ring_conc",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/vbc_hub.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_interp_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

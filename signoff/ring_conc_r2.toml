@@ -1,0 +1,104 @@
+include = "signoff/ring_conc.limits.toml"
+design = "designs/ring_conc_r2.json"
+related_clocks = [["clk_core", "clk_ring"]]
+
+# release 2.0: the release 1.2 sources with register clock gating, laid out again
+[files]
+synth = "build/ring_conc_r2/synth.v"
+def = "build/ring_conc_r2/final.def"
+gds = "build/ring_conc_r2/final.gds"
+
+# results of present submodules missing from the records of the worst run
+[[goal]]
+figure = "bench_max_missed_results"
+max = 0
+
+# the outline that the gated netlist gives at 53% starting utilization, below release 1.2's
+# 1,204,362 um2
+[[goal]]
+figure = "die_area_um2"
+max = 1200000
+
+# clock network and registers together at most two thirds of release 1.2's 20.2 mW, and the
+# whole below release 1.2's 21.38 mW, on sign-off's workload
+[[goal]]
+figure = "clock_and_register_power_mw"
+value = "clock_power_mw + sequential_power_mw"
+max = 13.5
+
+[[goal]]
+figure = "power_mw"
+max = 21.37
+
+# The cells are timed with the kit's own Liberty, which synthesis, the layout flow, the
+# partition's views and the project's sessions read, in place of the flow platform's copy of
+# an earlier revision whose delays are shorter.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_conc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_conc.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ring_conc.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the record buffers of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# port budgets from the top's floorplan and clock plan (doc/constraints.rst)
+[[timing.port]]
+name = ["cw_rx_*", "ccw_rx_*", "cw_tx_*", "ccw_tx_*"]
+modes = ["func"]
+input_ns = [15.1, 16.7]
+output_ns = [0.0, 17.0]
+against = "pin"
+
+[[timing.port]]
+name = ["rst_n", "tb_*", "cmd_*", "res_*", "stat_*"]
+modes = ["func"]
+input_ns = [-0.2, 4.3]
+output_ns = [0.0, 4.4]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's resets and clocks are switched for test in the top, so the partition reads only scan_en; the port keeps the partition's test interface the same as the top's"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, open while the launching clock is low, to give the next domain half a shift cycle of hold"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
