@@ -77,3 +77,34 @@ equivalence-ring_conc_r2: $(BUILD)/ring_conc_r2/place.v
 	$(call run_equivalence,ring_conc,$<,equiv_place,equal,$(ECO_RTL),$(BUILD)/ring_conc_r2)
 equivalence-vbc_hub_r2: $(BUILD)/vbc_hub_r2/place.v
 	$(call run_equivalence,vbc_hub,$<,equiv_place,equal,$(ECO_RTL),$(BUILD)/vbc_hub_r2,vbc_hub_r2)
+
+# landing checks of release 2.0
+# The gates' enables against their clocks, on each level's synthesized netlist with the
+# functional constraints, and the placed partition against its floorplan and scan targets.
+.PHONY: gating-check-ring_conc_r2 gating-check-vbc_hub_r2 floorplan-check-ring_conc_r2 floorplan-check-vbc_hub_r2
+GATING_CHECK = $(PNR) -threads $(MEASURE_THREADS) -exit scripts/gating_check.tcl
+gating-check-ring_conc_r2: $(R2_PARTITION)/synth.v
+	LEVEL=ring_conc CORNER=slow SDC=$(SDC_ring_conc) PARTITION_NETLIST=$< OUTPUT=$(R2_PARTITION)/gates.tsv \
+	  $(GATING_CHECK) > $(R2_PARTITION)/gating_check.log 2>&1 || { tail -20 $(R2_PARTITION)/gating_check.log; exit 1; }
+	@grep "^gating_check: " $(R2_PARTITION)/gating_check.log | tail -2
+gating-check-vbc_hub_r2: $(R2_PARTITION)/synth.v $(BUILD)/vbc_hub_r2/synth.v
+	LEVEL=vbc_hub CORNER=slow SDC=$(SDC_vbc_hub) PARTITION_NETLIST=$(R2_PARTITION)/synth.v TOP_NETLIST=$(BUILD)/vbc_hub_r2/synth.v \
+	  OUTPUT=$(BUILD)/vbc_hub_r2/gates.tsv $(GATING_CHECK) > $(BUILD)/vbc_hub_r2/gating_check.log 2>&1 \
+	  || { tail -20 $(BUILD)/vbc_hub_r2/gating_check.log; exit 1; }
+	@grep "^gating_check: " $(BUILD)/vbc_hub_r2/gating_check.log | tail -2
+
+floorplan-check-ring_conc_r2: $(R2_PARTITION)/place.odb
+	python3 scripts/check_floorplan.py ring_conc $(R2_PARTITION)/place.def \
+	  --floorplan $(R2_PARTITION)/floorplan.def --chains $(R2_PARTITION)/scan_chains.txt
+floorplan-check-vbc_hub_r2: $(BUILD)/vbc_hub_r2/place.odb
+	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub_r2/place.def \
+	  --floorplan $(BUILD)/vbc_hub_r2/floorplan.def --chains $(BUILD)/vbc_hub_r2/scan_chains.txt
+
+# passes only when a gate whose enable a clk_ring register launches into clk_core is refused
+.PHONY: gating-check-broken
+gating-check-broken: $(R2_PARTITION)/synth.v
+	@mkdir -p $(MEASURE)/broken/gating
+	python3 tests/cases/gating_bad/edit_netlist.py $< $(MEASURE)/broken/gating/synth.v
+	! { LEVEL=ring_conc CORNER=slow SDC=$(SDC_ring_conc) PARTITION_NETLIST=$(MEASURE)/broken/gating/synth.v \
+	  OUTPUT=$(MEASURE)/broken/gating/gates.tsv $(GATING_CHECK) > $(MEASURE)/broken/gating/gating_check.log 2>&1; }
+	grep "has an enable launched by clk_ring" $(MEASURE)/broken/gating/gating_check.log

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the landing checks: lock, design and bench of the frozen release, design, bench and
 # coverage of the patched release at both levels with the top's mutants, the partition's
-# flow through placement, equivalence, early sign-off, floorplan and the ECO's proof
+# flow through placement, equivalence, early sign-off, floorplan and the ECO's proof, and the
+# same for the gated release 2.0
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -73,6 +74,19 @@ step floorplan-ring_conc make --no-print-directory floorplan-check-ring_conc
 
 # the partition's ECO through its edit, and the edited netlist against the patched RTL
 step eco-proof make --no-print-directory eco-proof THREADS="$threads"
+
+# release 2.0: the gated partition through placement and its netlist against the RTL, the
+# gated top's synthesis, the gates' enables against their clocks at both levels, early
+# sign-off of both levels, and the partition's floorplan and scan targets
+step place-ring_conc_r2 make --no-print-directory place-ring_conc_r2 THREADS="$threads"
+step equivalence-ring_conc_r2 make --no-print-directory equivalence-ring_conc_r2 THREADS="$threads"
+step synth-vbc_hub_r2 make --no-print-directory synth-vbc_hub_r2 THREADS="$threads"
+step gating-checks make --no-print-directory gating-check-ring_conc_r2 gating-check-vbc_hub_r2
+step early-ring_conc_r2 signoff run signoff/ring_conc_r2.toml --early build/ring_conc_r2/place.def -j "$threads" \
+  --out build/signoff/ci-ring_conc_r2.early
+step early-vbc_hub_r2 signoff run signoff/vbc_hub_r2.toml --early build/vbc_hub_r2/synth.v -j "$threads" \
+  --out build/signoff/ci-vbc_hub_r2.early
+step floorplan-ring_conc_r2 make --no-print-directory floorplan-check-ring_conc_r2
 
 # the background steps
 wait
