@@ -33,6 +33,22 @@ ring_conc_eco,setup_slack_ns,0.262692
 ring_conc_eco,synth_cells,21798
 ring_conc_eco,timed_endpoints,42486
 ring_conc_eco,wire_length_um,1.43573e+06
+ring_conc_r2,bench_interp_cycles,275
+ring_conc_r2,bench_missed_results,0
+ring_conc_r2,bench_slot_latency_ring_cycles,4
+ring_conc_r2,cell_area_um2,502173
+ring_conc_r2,clock_and_register_power_mw,12.4816
+ring_conc_r2,core_area_um2,1.14263e+06
+ring_conc_r2,die_area_um2,1.18495e+06
+ring_conc_r2,excepted_endpoints,0
+ring_conc_r2,exceptions,3
+ring_conc_r2,hold_slack_ns,0.068848
+ring_conc_r2,period_ns,8.333
+ring_conc_r2,power_mw,13.4169
+ring_conc_r2,setup_slack_ns,0.370314
+ring_conc_r2,synth_cells,19489
+ring_conc_r2,timed_endpoints,44091
+ring_conc_r2,wire_length_um,1.3404e+06
 vbc_hub,bench_interp_cycles,275
 vbc_hub,bench_slot_latency_ring_cycles,4
 vbc_hub,cell_area_um2,482828
