@@ -86,6 +86,25 @@ foreach port [all_inputs] {
   }
 }
 
+# Release 2.0 holds every input's port buffer, since the repairs after the tree took three
+# of them out at its top. The released layouts are built as before, without this.
+if {[info exists hold_port_buffers] && $hold_port_buffers} {
+  set held_buffers 0
+  foreach port [all_inputs] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $port_buffer_master} {
+        [$iterm getInst] setDoNotTouch 1
+        incr held_buffers
+      }
+    }
+  }
+  puts "port buffers: $held_buffers input buffers held"
+}
+
 # electrical repair and legal places
 estimate_parasitics -placement
 repair_design

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] vbc_hub.tcl]
 set level vbc_hub
 set partition_dir(ring_conc) $::env(BUILD_ROOT)/ring_conc_r2
 
+# every input's port buffer held through the repairs
+set hold_port_buffers 1
+
 # clock gating, with the same least bank as in the partition
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gating_min_bits 3
