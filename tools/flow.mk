@@ -83,21 +83,25 @@ CHECK_THREADS ?= 3
 .PHONY: scan-checks-broken scan-shift-broken reset-known-broken floorplan-check-broken
 
 # layouts and netlists the checks read: the placed ones in CI, the final ones at sign-off,
-# each from its level's folder (the ECO's at a release)
+# each from its level's folder with the scan chains and floorplan of the same layout
 CHECK_STAGE ?= place
 CHECK_NETLIST ?= synth
 CHECK_LEVEL_ring_conc ?= $(BUILD)/ring_conc
 CHECK_LEVEL_vbc_hub ?= $(BUILD)/vbc_hub
+CHECK_CHAINS_ring_conc ?= $(CHECK_LEVEL_ring_conc)/scan_chains.txt
+CHECK_CHAINS_vbc_hub ?= $(CHECK_LEVEL_vbc_hub)/scan_chains.txt
+CHECK_FLOORPLAN_ring_conc ?= $(CHECK_LEVEL_ring_conc)/floorplan.def
+CHECK_FLOORPLAN_vbc_hub ?= $(CHECK_LEVEL_vbc_hub)/floorplan.def
 
 scan-checks: floorplan-check-ring_conc floorplan-check-vbc_hub scan-shift-ring_conc scan-shift-vbc_hub reset-known
 
 scan-shift-ring_conc:
-	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def --chains $(CHECK_CHAINS_ring_conc) \
 	  --work $(CHECK_DIR)/scan_shift_ring_conc --jobs $(CHECK_THREADS)
 
 scan-shift-vbc_hub:
-	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_vbc_hub)/$(CHECK_STAGE).def --chains $(BUILD)/vbc_hub/scan_chains.txt \
-	  --block ring_conc=$(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def:$(BUILD)/ring_conc/scan_chains.txt \
+	python3 scripts/scan_shift.py --def $(CHECK_LEVEL_vbc_hub)/$(CHECK_STAGE).def --chains $(CHECK_CHAINS_vbc_hub) \
+	  --block ring_conc=$(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def:$(CHECK_CHAINS_ring_conc) \
 	  --work $(CHECK_DIR)/scan_shift_vbc_hub --jobs $(CHECK_THREADS)
 
 reset-known:
@@ -106,30 +110,32 @@ reset-known:
 
 floorplan-check-ring_conc:
 	python3 scripts/check_floorplan.py ring_conc $(CHECK_LEVEL_ring_conc)/$(CHECK_STAGE).def \
-	  --floorplan $(BUILD)/ring_conc/floorplan.def --chains $(BUILD)/ring_conc/scan_chains.txt
+	  --floorplan $(CHECK_FLOORPLAN_ring_conc) --chains $(CHECK_CHAINS_ring_conc)
 
 floorplan-check-vbc_hub:
 	python3 scripts/check_floorplan.py vbc_hub $(CHECK_LEVEL_vbc_hub)/$(CHECK_STAGE).def \
-	  --floorplan $(BUILD)/vbc_hub/floorplan.def --chains $(BUILD)/vbc_hub/scan_chains.txt
+	  --floorplan $(CHECK_FLOORPLAN_vbc_hub) --chains $(CHECK_CHAINS_vbc_hub)
 
 scan-checks-broken: scan-shift-broken reset-known-broken floorplan-check-broken
 
+# The damaged inputs are made from the placed layouts of the levels checked.
 scan-shift-broken:
-	! python3 scripts/scan_shift.py --def $(BUILD)/ring_conc/place.def --chains $(BUILD)/ring_conc/scan_chains.txt \
+	! python3 scripts/scan_shift.py --def $(CHECK_LEVEL_ring_conc)/place.def --chains $(CHECK_CHAINS_ring_conc) \
 	  --work $(CHECK_DIR)/scan_shift_broken --jobs $(CHECK_THREADS) --break 2:100
 
 reset-known-broken:
-	! python3 scripts/reset_known.py --netlist $(BUILD)/vbc_hub/synth.v --netlist $(BUILD)/ring_conc/synth.v \
+	! python3 scripts/reset_known.py --netlist $(CHECK_LEVEL_vbc_hub)/synth.v --netlist $(CHECK_LEVEL_ring_conc)/synth.v \
 	  --work $(CHECK_DIR)/reset_known_broken --break-reset vc_phase \
 	  --simulator "$(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)"
 
 floorplan-check-broken:
 	@mkdir -p $(CHECK_DIR)/floorplan_broken
-	for level in ring_conc vbc_hub; do \
-	  python3 tests/cases/floorplan_bad/edit_def.py $(BUILD)/$$level/place.def $(CHECK_DIR)/floorplan_broken/$$level.def || exit 1; \
-	  ! python3 scripts/check_floorplan.py $$level $(CHECK_DIR)/floorplan_broken/$$level.def \
-	    --floorplan $(BUILD)/$$level/floorplan.def --chains $(BUILD)/$$level/scan_chains.txt || exit 1; \
-	done
+	python3 tests/cases/floorplan_bad/edit_def.py $(CHECK_LEVEL_ring_conc)/place.def $(CHECK_DIR)/floorplan_broken/ring_conc.def
+	! python3 scripts/check_floorplan.py ring_conc $(CHECK_DIR)/floorplan_broken/ring_conc.def \
+	  --floorplan $(CHECK_FLOORPLAN_ring_conc) --chains $(CHECK_CHAINS_ring_conc)
+	python3 tests/cases/floorplan_bad/edit_def.py $(CHECK_LEVEL_vbc_hub)/place.def $(CHECK_DIR)/floorplan_broken/vbc_hub.def
+	! python3 scripts/check_floorplan.py vbc_hub $(CHECK_DIR)/floorplan_broken/vbc_hub.def \
+	  --floorplan $(CHECK_FLOORPLAN_vbc_hub) --chains $(CHECK_CHAINS_vbc_hub)
 
 # clock alignment at the gate level, on the final netlists once they exist
 CLOCK_NETLIST_vbc_hub ?= $(firstword $(wildcard $(CHECK_LEVEL_vbc_hub)/final.v) $(BUILD)/vbc_hub/synth.v)
