@@ -4,6 +4,10 @@ RTL_DIR ?= rtl
 SDC_ring_conc ?= constraints/ring_conc.func.sdc
 SDC_vbc_hub ?= constraints/vbc_hub.func.sdc
 
+# gate-level clock alignment on the release 2.0 netlists, as every other measurement
+CLOCK_NETLIST_ring_conc ?= $(FINAL_NETLIST_ring_conc)
+CLOCK_NETLIST_vbc_hub ?= $(FINAL_NETLIST_vbc_hub)
+
 include tools/flow.mk
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -228,13 +232,18 @@ equivalence-ring_conc-broken: $(BUILD)/ring_conc/place_swapped.v
 # from the final layouts. Further measurements go in this block.
 MEASURE ?= $(BUILD)/measure
 REPORTS ?= $(BUILD)/reports
-# They read the layouts that ship, the ECO partition and the top merged with it.
-FINAL_NETLIST_ring_conc ?= $(ECO_DIR)/final.v
-FINAL_NETLIST_vbc_hub ?= $(TOP_ECO_DIR)/final.v
-LAYOUT_ring_conc ?= $(ECO_DIR)/final.def
-LAYOUT_vbc_hub ?= $(TOP_ECO_DIR)/final.def
-GDS_ring_conc ?= $(ECO_DIR)/final.gds
-GDS_vbc_hub ?= $(TOP_ECO_DIR)/final.gds
+
+# They read the release 2.0 layouts, each file from the same layout as the others.
+RELEASE_ring_conc ?= $(BUILD)/ring_conc_r2
+RELEASE_vbc_hub ?= $(BUILD)/vbc_hub_r2
+RELEASE_SIGNOFF_ring_conc ?= ring_conc_r2
+RELEASE_SIGNOFF_vbc_hub ?= vbc_hub_r2
+FINAL_NETLIST_ring_conc ?= $(RELEASE_ring_conc)/final.v
+FINAL_NETLIST_vbc_hub ?= $(RELEASE_vbc_hub)/final.v
+LAYOUT_ring_conc ?= $(RELEASE_ring_conc)/final.def
+LAYOUT_vbc_hub ?= $(RELEASE_vbc_hub)/final.def
+GDS_ring_conc ?= $(RELEASE_ring_conc)/final.gds
+GDS_vbc_hub ?= $(RELEASE_vbc_hub)/final.gds
 MEASURE_MODES := func shift capture
 MEASURE_CORNERS := slow fast
 
@@ -293,7 +302,7 @@ check-clocks-ring_conc: $(ring_conc_clock_report_sessions)
 # the generated documents, which make reports copies to runs/
 DOCUMENTS ?= $(BUILD)/documents
 
-# the crossing report of the released layouts
+# the crossing report of the release layouts
 report-crossings: $(vbc_hub_clock_report_sessions)
 	@mkdir -p $(DOCUMENTS)
 	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report $(DOCUMENTS)/crossings.rst
@@ -306,7 +315,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: report-paths
 report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
 	@mkdir -p $(DOCUMENTS)
-	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/ring_conc_eco --signoff vbc_hub=$(SIGNOFF_OUT)/vbc_hub_eco \
+	python3 scripts/worst_paths.py --signoff ring_conc=$(SIGNOFF_OUT)/$(RELEASE_SIGNOFF_ring_conc) \
+	  --signoff vbc_hub=$(SIGNOFF_OUT)/$(RELEASE_SIGNOFF_vbc_hub) \
 	  --session "ring_conc alone, own sessions=$(MEASURE)/path_report/ring_conc_*.tsv" \
 	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" $(DOCUMENTS)/paths.rst
 
@@ -347,9 +357,9 @@ check-slew-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow)
 	  MEASURE_SDC=tests/cases/clock_slew_bad/tight_clock_slew.sdc); }
 	grep -E "^clock_slew: " $(MEASURE)/broken/clock_slew/ring_conc_func_slow.log | tail -4
 
-# shift sessions with the partition's clock gate held closed
+# shift sessions with the partition's clock gates held closed
 # The timer stops the clock at a closed gate, so every own script must fail on the registers
-# behind it rather than measure the others.
+# behind the gates rather than measure the others.
 check-gates-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow) $(ring_conc_clock_report_sessions)
 	@mkdir -p $(MEASURE)/broken/gates/sessions
 	! { $(call measure_command,ring_conc,shift,slow,clock_report,$(MEASURE)/broken/gates/clock_report.tsv,\
@@ -387,26 +397,55 @@ check-cases:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, the frozen release 1.1 layouts and the release
-# 1.2 ECO, then the four sign-offs and the project's own checks on the layouts that ship
-.PHONY: signoff-ring_conc_eco signoff-vbc_hub_eco equivalence-ring_conc_eco
+# every level from a clean checkout to GDS, then the sign-offs of releases 1.2 and 2.0 one
+# after another, the project's own checks on the release 2.0 layouts and the documents
+# Release 1.1's layouts are still built, as the start of the 1.2 ECO, and its own sign-off
+# targets remain for a run by hand.
+.PHONY: signoff-ring_conc_eco signoff-vbc_hub_eco signoff-ring_conc_r2 signoff-vbc_hub_r2 equivalence-ring_conc_eco
 signoff-ring_conc: gds-ring_conc views-ring_conc
 	signoff run signoff/ring_conc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-vbc_hub: gds-vbc_hub views-vbc_hub signoff-ring_conc
 	signoff run signoff/vbc_hub.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-ring_conc_eco: eco eco-sources signoff-vbc_hub
+signoff-ring_conc_eco: all eco eco-sources
 	signoff run signoff/ring_conc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-vbc_hub_eco: eco-top signoff-ring_conc_eco
 	signoff run signoff/vbc_hub_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-RELEASE_LEVELS := CHECK_LEVEL_ring_conc=$(ECO_DIR) CHECK_LEVEL_vbc_hub=$(TOP_ECO_DIR)
-project-checks: eco eco-top
+signoff-ring_conc_r2: release2 signoff-vbc_hub_eco
+	signoff run signoff/ring_conc_r2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-vbc_hub_r2: signoff-ring_conc_r2
+	signoff run signoff/vbc_hub_r2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# the project's own checks on the release 2.0 layouts, and the ECO's own on release 1.2
+RELEASE_LEVELS := CHECK_LEVEL_ring_conc=$(RELEASE_ring_conc) CHECK_LEVEL_vbc_hub=$(RELEASE_vbc_hub)
+.PHONY: equivalence-final-ring_conc equivalence-final-vbc_hub
+project-checks: eco eco-top release2
 	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final $(RELEASE_LEVELS)
-	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays equivalence-ring_conc equivalence-vbc_hub \
-	  equivalence-ring_conc_eco eco-frozen-list $(RELEASE_LEVELS)
+	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays \
+	  equivalence-final-ring_conc equivalence-final-vbc_hub equivalence-ring_conc_eco eco-frozen-list \
+	  gating-check-ring_conc_r2 gating-check-vbc_hub_r2 $(RELEASE_LEVELS)
+
+# the final netlists against the release 1.2 RTL, worked in the checks' folder
+EQUIVALENCE_DIR = $(CHECK_DIR)/equivalence
+equivalence-final-ring_conc: $(FINAL_NETLIST_ring_conc) eco-sources
+	@mkdir -p $(EQUIVALENCE_DIR)/ring_conc
+	$(call run_equivalence,ring_conc,$<,equiv_final,equal,$(ECO_RTL),$(EQUIVALENCE_DIR)/ring_conc)
+equivalence-final-vbc_hub: $(FINAL_NETLIST_vbc_hub) eco-sources
+	@mkdir -p $(EQUIVALENCE_DIR)/vbc_hub
+	$(call run_equivalence,vbc_hub,$<,equiv_final,equal,$(ECO_RTL),$(EQUIVALENCE_DIR)/vbc_hub,vbc_hub_r2)
+
+# the partition's final netlist with the data inputs of one multiplexer swapped must fail
+# The multiplexer is taken outside the clock gates, whose registers the checker does not pair.
+.PHONY: equivalence-final-ring_conc-broken
+$(EQUIVALENCE_DIR)/ring_conc/final_swapped.v: $(FINAL_NETLIST_ring_conc) scripts/swap_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/swap_pins.py $< $@ --outside-gates
+equivalence-final-ring_conc-broken: $(EQUIVALENCE_DIR)/ring_conc/final_swapped.v eco-sources
+	$(call run_equivalence,ring_conc,$<,equiv_final_swapped,different,$(ECO_RTL),$(EQUIVALENCE_DIR)/ring_conc)
 
 # the frozen exceptions of the ECO's sign-off against the cells that its patch removes
 .PHONY: eco-frozen-list eco-frozen-list-broken
@@ -425,12 +464,12 @@ eco-frozen-list-broken: $(ECO_DIR)/patch.tcl
 equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
 	$(call run_equivalence,ring_conc,$(ECO_DIR)/final.v,equiv_final,equal,$(ECO_RTL),$(ECO_DIR))
 
-# every own check against its damaged input
+# every own check against its damaged input, from the release 2.0 layouts
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
-	  clock-alignment-delays-broken equivalence-ring_conc-broken report-density-broken eco-frozen-list-broken \
-	  bench-released-restart
+	  clock-alignment-delays-broken equivalence-final-ring_conc-broken report-density-broken eco-frozen-list-broken \
+	  bench-released-restart gating-check-broken $(RELEASE_LEVELS)
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 # The three are copied into runs/ together, once all of them are written, so that a generator
@@ -441,13 +480,19 @@ reports: pictures
 	cp $(DOCUMENTS)/crossings.rst $(DOCUMENTS)/paths.rst $(DOCUMENTS)/density.rst runs/
 
 # the README's pictures, rendered from each level's final GDS
-pictures: runs/images/ring_conc_layout.png runs/images/vbc_hub_layout.png
-runs/images/ring_conc_layout.png: $(GDS_ring_conc) scripts/layout_picture.py
+IMAGES ?= runs/images
+pictures: $(IMAGES)/ring_conc_layout.png $(IMAGES)/vbc_hub_layout.png
+$(IMAGES)/ring_conc_layout.png: $(GDS_ring_conc) scripts/layout_picture.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@
-runs/images/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
+$(IMAGES)/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out
 
-signoff: signoff-vbc_hub_eco project-checks reports
+# The checks and documents follow the last sign-off in turn, so that none runs beside it.
+signoff: signoff-vbc_hub_r2
+	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory reports
 
 include handoff.mk
 

@@ -14,9 +14,11 @@ HANDOFF_SPEF := $(foreach level,ring_conc vbc_hub,$(foreach corner,$(HANDOFF_COR
 HANDOFF_SDC_FLAGS := --netlist ring_conc=$(FINAL_NETLIST_ring_conc) --netlist vbc_hub=$(FINAL_NETLIST_vbc_hub) \
   $(foreach level,ring_conc vbc_hub,$(foreach corner,$(HANDOFF_CORNERS),--spef $(level):$(corner)=$(SPEF_$(level)_$(corner))))
 
-# the layouts that ship: the ECO partition and the top merged with it
-HANDOFF_LEVEL_ring_conc := $(ECO_DIR)
-HANDOFF_LEVEL_vbc_hub := $(TOP_ECO_DIR)
+# the release 2.0 layouts and their sign-off configurations
+HANDOFF_LEVEL_ring_conc := $(RELEASE_ring_conc)
+HANDOFF_LEVEL_vbc_hub := $(RELEASE_vbc_hub)
+HANDOFF_CONFIG_ring_conc := signoff/$(RELEASE_SIGNOFF_ring_conc).toml
+HANDOFF_CONFIG_vbc_hub := signoff/$(RELEASE_SIGNOFF_vbc_hub).toml
 
 # $(1) level
 define handoff_rules
@@ -35,9 +37,10 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_LEVEL_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $(HANDOFF_LEVEL_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).logic.v: $(HANDOFF_LEVEL_$(1))/final.gds scripts/handoff_netlist.tcl $(if $(filter vbc_hub,$(1)),$(ECO_DIR)/ring_conc_typ.lib)
+$(HANDOFF)/$(1)/$(1).logic.v: $(HANDOFF_LEVEL_$(1))/final.gds scripts/handoff_netlist.tcl \
+    $(if $(filter vbc_hub,$(1)),$(HANDOFF_LEVEL_ring_conc)/ring_conc_typ.lib)
 	@mkdir -p $$(@D) $(HANDOFF)/work/$(1)
-	LEVEL=$(1) NETLIST=$(HANDOFF_LEVEL_$(1))/final.v OUTPUT=$$@ PARTITION_LIBERTY=$(ECO_DIR)/ring_conc_typ.lib \
+	LEVEL=$(1) NETLIST=$(HANDOFF_LEVEL_$(1))/final.v OUTPUT=$$@ PARTITION_LIBERTY=$(HANDOFF_LEVEL_ring_conc)/ring_conc_typ.lib \
 	  sta -no_init -no_splash -exit scripts/handoff_netlist.tcl > $(HANDOFF)/work/$(1)/netlist.log 2>&1 \
 	  || { tail -5 $(HANDOFF)/work/$(1)/netlist.log; rm -f $$@; exit 1; }
 	@grep "^handoff_netlist: wrote" $(HANDOFF)/work/$(1)/netlist.log || { rm -f $$@; exit 1; }
@@ -56,9 +59,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(MEASURE)/$(1)/%.spef
 
 # Every mode in the sign-off configuration gets its SDC, written afresh each time so that the
 # first line names the current commit.
-$(HANDOFF)/work/$(1)/sdc.list: FORCE signoff/$(1).toml $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.py \
-    scripts/handoff_sdc.tcl scripts/session_common.tcl $(ECO_DIR)/final.gds $(HANDOFF_LEVEL_$(1))/final.gds $(HANDOFF_SPEF)
-	python3 scripts/handoff_sdc.py $(1) $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) --jobs $(HANDOFF_JOBS) $(HANDOFF_SDC_FLAGS)
+$(HANDOFF)/work/$(1)/sdc.list: FORCE $(HANDOFF_CONFIG_$(1)) $(wildcard constraints/$(1).*.sdc) scripts/handoff_sdc.py \
+    scripts/handoff_sdc.tcl scripts/session_common.tcl $(HANDOFF_LEVEL_ring_conc)/final.gds $(HANDOFF_LEVEL_$(1))/final.gds \
+    $(HANDOFF_SPEF)
+	python3 scripts/handoff_sdc.py $(1) $(HANDOFF)/$(1) --toml $(HANDOFF_CONFIG_$(1)) --work $(HANDOFF)/work/$(1) \
+	  --jobs $(HANDOFF_JOBS) $(HANDOFF_SDC_FLAGS)
 
 $(HANDOFF)/$(1)/manifest.txt: FORCE $$(HANDOFF_FILES_$(1)) $(HANDOFF)/work/$(1)/sdc.list scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) $$(HANDOFF_FILES_$(1)) \
@@ -79,5 +84,7 @@ $(HANDOFF)/vbc_hub/crossings_vbc_hub.%: $(CROSSING_REPORT).% $(HANDOFF_SPEF)
 handoff-check: $(HANDOFF)/work/ring_conc/sdc.list $(HANDOFF)/work/vbc_hub/sdc.list
 	python3 scripts/handoff_check.py ring_conc vbc_hub --handoff $(HANDOFF) --build $(BUILD) --measure $(MEASURE) \
 	  --netlist ring_conc=$(FINAL_NETLIST_ring_conc) --netlist vbc_hub=$(FINAL_NETLIST_vbc_hub) \
-	  --report ring_conc=$(SIGNOFF_OUT)/ring_conc_eco/report.json --report vbc_hub=$(SIGNOFF_OUT)/vbc_hub_eco/report.json \
+	  --report ring_conc=$(SIGNOFF_OUT)/$(RELEASE_SIGNOFF_ring_conc)/report.json \
+	  --report vbc_hub=$(SIGNOFF_OUT)/$(RELEASE_SIGNOFF_vbc_hub)/report.json \
+	  --toml ring_conc=$(HANDOFF_CONFIG_ring_conc) --toml vbc_hub=$(HANDOFF_CONFIG_vbc_hub) \
 	  --corners $(HANDOFF_CHECK_CORNERS) --work $(HANDOFF)/work/check --jobs $(HANDOFF_JOBS) $(HANDOFF_CHECK_FLAGS)

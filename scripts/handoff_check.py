@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--measure", default="build/measure")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--toml", action="append", default=[], metavar="LEVEL=FILE",
+                        help="sign-off configuration whose modes are timed (signoff/LEVEL.toml by default)")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", default="build/handoff/work/check")
     parser.add_argument("--jobs", type=int, default=3)
@@ -83,6 +85,7 @@ def main():
         setattr(arguments, name, Path(getattr(arguments, name)).resolve())
     arguments.work.mkdir(parents=True, exist_ok=True)
     report_paths = dict(item.split("=", 1) for item in arguments.report)
+    toml_paths = dict(item.split("=", 1) for item in arguments.toml)
     arguments.netlists = {level: Path(path).resolve() for level, path in (item.split("=", 1) for item in arguments.netlist)}
 
     failures = []
@@ -100,9 +103,10 @@ def main():
             failures.append(f"{level}: {report_path} was made from other files than these: {', '.join(stale)}")
         figures[level] = report.get("figures", {})
         sources.append(f"{level}: sign-off figures from {report_path}, verdict {report.get('verdict')}")
-        level_modes = modes(ROOT / f"signoff/{level}.toml")
+        toml_path = toml_paths.get(level, f"signoff/{level}.toml")
+        level_modes = modes(ROOT / toml_path)
         if not level_modes:
-            failures.append(f"{level}: signoff/{level}.toml has no [[mode]] entry")
+            failures.append(f"{level}: {toml_path} has no [[mode]] entry")
         for mode in level_modes:
             for corner in arguments.corners:
                 sdc = handoff_sdc(Path(arguments.handoff) / level, level, mode, corner)
