@@ -252,6 +252,45 @@ The ring ports pass the top in buffers alone, so the partition carries the top's
      - the partition launches at least its pin's lag after the top pin
      - 0.0
 
+Release 2.0 partition
+---------------------
+
+The release 2.0 partition carries the budgets above unchanged. Each figure that the derivation takes was checked against the 2.0 top (R15), timed flat at the slow corner on the routed layouts with the layout flow's extraction. M is 2.92 ns there, against 2.94 ns on the release 1.2 layouts read the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Release 2.0 (R15)
+   * - partition clock pins
+     - 1.6 ns
+     - 1.61 to 1.65 ns
+   * - partition sinks (clk_core)
+     - 3.0 to 3.4 ns, mean 3.2
+     - 2.77 to 3.00 ns, mean 2.92
+   * - top registers that launch into a partition
+     - at most M - 0.2
+     - 2.68 to 2.92 ns, at most M
+   * - top registers that capture from a partition
+     - at least M - 0.4
+     - 2.67 to 2.77 ns, at least M - 0.25
+   * - farthest top register from a partition's east edge
+     - 750 um, 1.2 ns of buffered route
+     - 992 um (``u_ring0``'s ``res_data`` into the record buffer's result queue), 0.83 ns from the partition's output buffer
+   * - top's share of the input budget, largest
+     - 1.4 ns
+     - 3.89 ns (``tb_t0`` into ``u_ring3``), inside the 4.3 ns budget
+   * - top's share of the output budget, largest
+     - 1.75 ns
+     - 4.56 ns (``cmd_ready`` of ``u_ring1``), against the 4.4 ns budget
+
+The 2.0 top is 2,891 um wide against 2,922 um, and its partitions' pins and sinks arrive within 0.1 ns of release 1.2's, so the clock plan's figures still hold. The 2.0 top places the record buffer's result queue, whose registers are gated, near the column's mid-height, so the farthest register lies 992 um from the pin rather than the 569 um of release 1.2. Its route is still within the 1.2 ns taken.
+
+Two ports do not fit the derivation's shares, in release 1.2 as in release 2.0. ``tb_t0`` and ``tb_time`` come from one register each in ``timebase`` for all four partitions, and reach ``u_ring3`` 3.89 ns after M (3.33 ns in release 1.2). That is inside the 4.3 ns input budget, so the partition's own timing covers it. ``cmd_ready`` feeds about 4 ns of ``cmd_dist`` logic before its register, so the top needs it 4.56 ns before the next edge at M (5.27 ns in release 1.2), against the 4.4 ns output budget. The partition's register brings it to the pin 1.85 ns after M, and the flat timing of the top covers the path with 1.68 ns of slack. A partition that delivered ``cmd_ready`` at its budget's limit would miss by 0.16 ns.
+
+The lag of the ring ports reaches 1.65 ns at the slow corner, so their input minimum would read 15.05 ns there. The minimum matters for hold alone, and at the fast corner the lag is 0.69 to 0.71 ns, so the ring budgets stay as well.
+
 Other ports
 -----------
 

@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,43 @@ The plan was reviewed against the requirements before design work, and again for
      - medium
      - As row 18, no restart logic is added, and the start assertions take its place.
      - The start assertions, as in row 18.
+
+Release 2.0
+===========
+
+The review of the release 2.0 plan was given the requirements, the whole plan, the released figures (outlines, SRAM sizes, cell counts, insertion, slack and power) and the released RTL and specification. It found no fault in the top's insertion with a gate added, setup on the load conditions, hold into the SRAMs, the outline, the channels, IR drop, capture mode, the soft resets, the gates' equivalence or zero-delay gate simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - ``frame_start``, the clk_core register of ``tb_frame``, is the load condition of ``u_cmd``'s ``read_ptr``, ``cmd_slot_valid`` and ``cmd_slot_data`` (324 clk_ring bits). Gated as one bank, it reaches only the gate's enable pin, so the bank's 324 pairs leave the crossing report, which pairs register data pins. The real capture point, the gate's clock pin, lies about 0.7 ns ahead of the flip-flops behind a drive-1 gate and its tree, and the skew comes to about 0.63 ns against 0.6 ns.
+     - high
+     - A bank whose load condition is launched in another clock domain is not gated, and the specification lists it with that reason. Synthesis itself left the partition's ``u_cmd`` slot banks ungated. At the top, ``scripts/gating_check.tcl`` found 223 gates whose enable clk_half launches into clk_core banks: the command queue entries of ``u_cmd_dist`` (212 gates), the SRAM address of ``u_rec_buffer`` (8) and the periodic count of ``u_timebase`` (3). Those banks are excluded from gating in ``flow/vbc_hub_r2.tcl``, and the check then passes at both levels.
+     - ``make gating-check-ring_conc_r2`` and ``make gating-check-vbc_hub_r2``, run on the synthesized netlists with the functional constraints in the landing checks and at sign-off, which fail on any gate whose enable is launched by a clock other than the gate's own. The crossing report of the 2.0 layouts.
+   * - 22
+     - Sign-off books a register's clock-pin energy under ``sequential_power_mw`` and a gate's under ``clock_power_mw``. A gate on a 3-bit bank adds about 0.009 pJ a cycle to the clock figure and takes about 0.1 pJ from the register figure, so with 256 small banks in ``hist_writer`` the partition's clock figure can end near three quarters of release 1.2's while the saving shows among the registers. A goal on the clock figure alone would fail a design that saves power.
+     - medium
+     - The goals bound ``clock_power_mw + sequential_power_mw`` at two thirds of release 1.2's at each level, and ``power_mw`` below release 1.2's.
+     - Those goals in ``signoff/ring_conc_r2.toml`` and ``signoff/vbc_hub_r2.toml``. In R15 the partition meets both (12.48 mW against 13.5 mW), and the top misses the first (22.71 mW against 18.4 mW), because its ungated command queue entries and written maps keep most of its register power.
+   * - 23
+     - ``sg13g2_slgcp_1`` reaches the 150 ps clock-pin slew limit at the typical corner near 0.035 pF. Eight scan flip-flops with about 60 um of wire load it with 0.034 to 0.044 pF (150 to 185 ps), and a tree builder that clusters eight or fewer sinks leaves such a bank on the gate alone.
+     - high
+     - Every inferred gate drives a tree of its own. At the top ``flow/cts_vbc_hub.tcl`` builds a tree below each gate and pads the gated trees at their roots until the registers behind the gates reach their domain's target. In the partition the tree builder builds below the gates.
+     - Sign-off's clocks check (clock-pin slew at the typical corner at most 150 ps) and the project's clock slew check, on the 2.0 layouts.
+   * - 24
+     - The plan expected the timer to pass no clock edge through a gate whose test enable is held at 1, and the project's clock report skipped a register clock pin without a clock. A shift-mode session with the gates' test pins held would then measure insertion, spread, pair skew and flat timing on the ungated registers alone and still pass.
+     - high
+     - The project's shift-mode sessions leave the gates' test pins free, and every own script fails on a register clock pin that carries no clock. Note that this timer was seen to pass the clock through a gate whose test pin is held at 1. On release 1.2 and on the first 2.0 partition all 4,630 register clock pins were clocked in shift with the test pin held, and the clock stopped only with the test and enable pins both held at 0.
+     - ``make check-gates-broken``, which holds a gate closed with both pins at 0 and must see the clock report, clock slew and path report sessions and the clock report's summary fail.
+   * - 25
+     - The plan's gating width did not follow from its rule. Against ``sg13g2_mux2_1`` (18.1 um2) the gate (30.84 um2) pays from 2 bits and against ``sg13g2_a22oi_1`` (10.9 um2) from 3, never first at 4, and a width of 4 leaves the 2-bit staleness and 3-bit position banks (640 flip-flops per partition) ungated. The top's written maps have a condition for each bit, so none of their 1,024 bits can be counted as gated.
+     - medium
+     - N is derived in the specification from the hold cells of the release 1.2 partition netlist, and is 3. The partition is synthesized with a weight of power so that its 3-bit position banks are gated. The registers whose bits each have their own condition and the banks below three bits are listed in the specification as ungated, with every other ungated register and its reason.
+     - The specification's tables of gated and ungated registers at each level, counted from the synthesized netlists of R15, and the share gated.

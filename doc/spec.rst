@@ -362,3 +362,279 @@ All insertion figures are from the ``clk_core`` pin at the slow corner.
      - 2.84 to 2.89
 
 The top's trees are built per group: a trunk of four buffers from the pin to the root mux, then one driver per clock gate feeding a tap between each pair of neighbouring partitions, so that the four partitions' clk_core and clk_ring pins see identical wires, and separate tap nets for the top's clk_core registers, its partition-facing registers, its clk_half registers and the clk_ring phase register. Each top tap is delayed at its root until a sample of its registers reaches its target. Inside the partition the clk_ring tree is delayed at its root until its mean arrival matches clk_core's, so every register of both clocks lies within 0.15 ns.
+
+Release 2.0
+===========
+
+Release 2.0 gates the clocks of the registers that load under a condition, removes their hold multiplexers, and lays out both levels again in the outline that the gated partition gives. Its RTL is that of release 1.2, and its function, ports, clocks, modes, memories and port budgets are release 1.2's. The gates are inferred by synthesis, so the RTL keeps its load conditions and the equivalence proof of each level covers the gates. Figures of this chapter come from the synthesis and layout of release 2.0 (run R15) unless another run is named.
+
+Clock gating
+------------
+
+Every bank of N or more registers that shares one load condition launched in the bank's own clock domain is clocked through a gate. The gate is ``sg13g2_slgcp_1``, the kit's latch-based gate with a test enable, and its enable is timed against its clock as a clock-gating check. Synthesis leaves an inferred gate's test enable tied low, and the scan insertion moves it to ``scan_en``. Every gate is therefore held open in shift mode, and in capture mode each follows its load condition. The history snapshot's gate in ``hist_writer`` is instantiated in the RTL as before.
+
+N is the least bank width at which a gate costs less area than the hold cells that it replaces. The gate is 30.84 um2. In the release 1.2 partition netlist the most common hold cell, counted at the registers whose D input reads their own Q within two cells, is ``sg13g2_a22oi_1`` (10.9 um2) at 1,032 registers, against ``sg13g2_mux2_1`` (18.1 um2) at 107. Two bits of ``a22oi_1`` (21.8 um2) cost less than a gate and three (32.7 um2) more, so N = 3.
+
+These registers are not gated:
+
+- banks whose load condition is launched in another clock domain, so that every crossing stays a register pair in the crossing report and its skew check. In the partition these are the ``u_cmd`` slot banks (``read_ptr``, ``cmd_slot_valid`` and ``cmd_slot_data``, clk_ring registers loaded under the clk_core ``frame_start``) and ``u_writer.pending_*``, whose load condition comes from the clk_ring ``take_toggle``. At the top they are the command queue entries of ``u_cmd_dist``, the SRAM address of ``u_rec_buffer`` and the periodic count of ``u_timebase``, all clk_core banks loaded under conditions that clk_half launches.
+- banks below three bits, among them the partition's 2-bit staleness banks.
+- registers whose bits each have their own condition, the top's written maps ``map_even`` and ``map_odd``.
+- registers with no load condition, which load every cycle: the lane's pipeline, the receive and transmit data, and the partition's status outputs, for example.
+- the rest of the top's ``cmd_dist``, in which synthesis takes no enable once its queue entries are left out.
+- three banks of the top that load under a condition of their own domain but for which synthesis took no enable: ``u_rec_buffer.record_count`` (on the strobe) and ``u_axil_regs.read_index`` and ``write_index`` (on the AXI address handshakes). They are left open against the rule.
+- ``clock_gen``, ``reset_ctrl`` with the reset synchronizer, and the lockup latches of the scan chains, which are built ungated.
+
+Synthesis builds the load condition of the partition's 3-bit history position banks into their increment, and takes each bit for a register of its own. The partition is therefore synthesized with a weight of power, which lets synthesis see the shared condition and gate those banks too. The top's units are synthesized one at a time, each with its clocks on its own ports, because synthesis takes no enable at any register whose clock passes the root's scan bypass mux, and the netlists of the units are joined into the level's netlist afterwards.
+
+Registers and cells
+-------------------
+
+Cell counts and areas are synthesis's own and include the SRAMs, and at the top the four partition instances, at no area. Sign-off's ``synth_cells`` leaves these out, so it reads two fewer in the partition and eight fewer than the top's netlist (21,798 and 21,857 in release 1.2, 19,489 and 19,590 in release 2.0). Release 1.2's figures are those of its synthesis of the patched RTL (R11), and at the top those of the released top's synthesis (R12).
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Quantity
+     - Release 2.0 (R15)
+     - Release 1.2
+     - Estimate
+   * - registers
+     - 4,624
+     - 4,624
+     -
+   * - registers behind inferred gates
+     - 2,230 (48.2%)
+     - 0
+     -
+   * - inferred gates
+     - 537
+     - 0
+     -
+   * - registers behind the history snapshot's gate
+     - 768 (16.6%)
+     - 768
+     -
+   * - ungated, in all
+     - 1,626
+     - 3,856
+     -
+   * - ungated, load condition from the other clock domain (``u_cmd`` slot banks 324, ``u_writer.pending_*`` 90)
+     - 414
+     -
+     -
+   * - ungated, banks below three bits (staleness 256, and 13 bits of the receivers' states, the hop tracker, the lane's issue flags, the transmit valids, ``res_valid`` and ``command_write``)
+     - 269
+     -
+     -
+   * - ungated, loaded every cycle
+     - 943
+     -
+     -
+   * - synthesized cells
+     - 19,491
+     - 21,800
+     - 16,000
+   * - cell area
+     - 538,335 um2
+     - 547,896 um2
+     -
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Quantity
+     - Release 2.0 (R15)
+     - Release 1.2
+     - Estimate
+   * - registers
+     - 4,384
+     - 4,384
+     -
+   * - registers behind inferred gates
+     - 1,386 (31.6%)
+     - 0
+     -
+   * - inferred gates
+     - 258
+     - 0
+     -
+   * - ungated, in all
+     - 2,998
+     - 4,384
+     -
+   * - ungated, load condition launched by clk_half (``u_cmd_dist`` queue entries 1,248, ``u_rec_buffer.sram_address`` 32, ``u_timebase.periodic_count`` 16)
+     - 1,296
+     -
+     -
+   * - ungated, a condition for each bit (``map_even``, ``map_odd``)
+     - 1,024
+     -
+     -
+   * - ungated, the rest of ``cmd_dist`` (its drop counts)
+     - 64
+     -
+     -
+   * - ungated, ``clock_gen`` and ``reset_ctrl``
+     - 24
+     -
+     -
+   * - ungated, a condition of their own domain that synthesis did not take (``u_rec_buffer.record_count`` 16, ``u_axil_regs.read_index`` and ``write_index`` 10 each)
+     - 36
+     -
+     -
+   * - ungated, banks below three bits (the record buffer's states, pointers and taken flags, ``vc_port``'s state, ``axi_bresp`` and 10 single flags)
+     - 26
+     -
+     -
+   * - ungated, loaded every cycle
+     - 528
+     -
+     -
+   * - synthesized cells
+     - 19,606 in the units' runs, 19,598 in the joined netlist
+     - 21,865
+     - 11,500
+   * - cell area
+     - 547,747 um2, the sum of the units' runs
+     - 562,075 um2
+     -
+
+Every register of the top is also clocked through one of ``clock_gen``'s three gates, which make the clocks and are not counted above. The top's 261 gates are those three and the 258 inferred ones.
+
+Floorplan of release 2.0
+------------------------
+
+The partition's core is sized again from the gated netlist in the same way as before, with every flip-flop at its scan twin's size and the gates included, at 53%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, scan flip-flops and gates included
+     - 446,110 um2 (378,895 synthesized, 67,215 for 4,624 scan flip-flops)
+   * - history SRAMs
+     - 2 x 79,720 um2
+   * - core at 53%
+     - 605,550 / 0.53 = 1,142,547 um2
+   * - core
+     - 133 rows x 4,735 sites, 2,272.80 x 502.74 um
+   * - die
+     - 2,288.16 x 517.86 um, 1,184,947 um2 against 1,204,362 um2 in release 1.2
+
+The top keeps its arrangement. The four partitions stand along the west edge in ring order with 37.8 um channels and the 30.24 um strip, and the column along the east edge is sized from the top's own cells at 45%, its SRAMs with their halos and the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - top cells, scan flip-flops included
+     - 413,524 um2
+   * - record SRAMs with halos
+     - 242,388 um2
+   * - keep-out
+     - 300 x 300 um
+   * - stack height
+     - 4 x 517.86 + 3 x 37.8 = 2,184.84 um
+   * - column width
+     - (413,524 / 0.45 + 242,388 + 90,000) / 2,184.84 = 572.73 um
+   * - core
+     - 2,891.13 x 2,184.84 um
+   * - die
+     - 2,906.88 x 2,207.52 um (1.32:1), 6,416,996 um2 against 6,530,309 um2 in release 1.2
+
+Pin sides and the pin order by interface are as in release 1.2.
+
+Clock distribution of release 2.0
+---------------------------------
+
+The placer puts each inferred gate by the registers that it drives, since it is connected to them. The tree is built to the gates' clock pins and from each gate to its registers, and the gated and ungated sinks of one domain are balanced together. At the top the inferred gates of each domain hang on a tree of their own beside the domain's ungated trees, and that tree's root is padded until the registers behind the gates, not the gates, reach the domain's target. The targets, those of release 1.2, are mean insertion at the slow corner on placement parasitics: 2.72 ns for the bulk of clk_core and for clk_half, 2.78 ns for the clk_core registers that face the partitions and 2.55 ns for clk_ring. The gated clk_core tree takes the bulk's target, so gated registers that face the partitions (the record buffer's result queue) are not late in the top's range. In the partition the tree builder builds below the gates.
+
+Release 1.2's top sinks reached 2.894 ns against the 3.0 ns limit (R12), and a gate adds a cell on the way, so the top's insertion is budgeted again with the gate level in it, from the pin through ``clock_gen`` to the gates and the registers. Every top tree is padded to its target, so the gate's delay takes the place of some of the padding and the targets stay as they were. All figures are from the ``clk_core`` pin at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Plan (ns)
+     - After the clock tree, placement parasitics (ns)
+     - Routed, the layout flow's extraction (ns)
+   * - ``clock_gen`` root mux input
+     - 0.6
+     -
+     - 0.59
+   * - clock-gate outputs of ``clock_gen``
+     - 1.1
+     -
+     - 1.12 to 1.19
+   * - partition clock pins, all eight
+     - 1.6
+     -
+     - 1.61 to 1.65
+   * - partition sinks
+     - 3.0 to 3.4
+     - pin plus 1.10 to 1.29
+     - 2.77 to 3.00 (pin plus 1.12 to 1.35)
+   * - top sinks
+     - 2.4 to 3.0
+     - 2.50 to 2.81
+     - 2.67 to 2.97
+   * - top sinks facing the partitions
+     - late in the top's range
+     -
+     - 2.67 to 2.92
+
+The latest top sinks are registers behind inferred gates in ``arm_stats`` (2.97 ns), and the latest partition sinks are gated position banks of ``hist_writer`` (3.00 ns). Read with the same extraction, release 1.2's top sinks lie between 2.66 and 2.87 ns and its partition sinks between 2.86 and 3.02 ns, so the 2.0 top's latest sinks are 0.1 ns later and nearer the 3.0 ns limit.
+
+Scan of release 2.0
+-------------------
+
+The chains are stitched again after placement, four in each partition (1,156 flip-flops each) and four at the top (1,096 each). The inferred gates' test enables join the flip-flops on the shift enable tree, 537 gates in the partition and 258 at the top. Shift runs through every chain with every gate held open by ``scan_en``.
+
+Power of release 2.0
+--------------------
+
+Power is measured as sign-off's figures on its workload: ``power_mw`` and its groups. A register's clock-pin energy is booked with the registers (``sequential_power_mw``) and a gate's with the clock network (``clock_power_mw``), so a gate on a small bank raises the clock figure while it lowers the register figure. The goals therefore bound the sum of the two groups at two thirds of release 1.2's at each level, and ``power_mw`` below release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - ``ring_conc``, release 1.2 (R12)
+     - ``ring_conc``, release 2.0 (R15)
+     - ``vbc_hub``, release 1.2 (R12)
+     - ``vbc_hub``, release 2.0 (R15)
+   * - ``clock_power_mw``
+     - 5.90
+     - 5.85
+     - 7.84
+     - 7.61
+   * - ``sequential_power_mw``
+     - 14.34
+     - 6.63
+     - 19.79
+     - 15.10
+   * - clock and registers, goal
+     - 20.24
+     - 12.48, at most 13.5
+     - 27.63
+     - 22.71, at most 18.4 (missed)
+   * - ``combinational_power_mw``
+     - 0.87
+     - 0.67
+     - 1.35
+     - 1.20
+   * - ``macro_power_mw``
+     - 0.26
+     - 0.26
+     - 86.30
+     - 54.45
+   * - ``power_mw``, goal
+     - 21.38
+     - 13.42, below 21.37
+     - 115.27
+     - 78.36, below 115.2
+
+At the top the SRAMs and the four partitions are booked as macros. The partition meets both goals. The top misses the goal on clock and registers, because most of its register power stays in ungated banks. Of its 15.10 mW of registers, the command queue entries of ``cmd_dist``, ungated because clk_half launches their load condition, take 6.42 mW and the written maps, with a condition for each bit, 4.38 mW, while all the registers behind inferred gates take 0.96 mW.

@@ -83,3 +83,20 @@ vbc_hub_eco,setup_slack_ns,0.462778
 vbc_hub_eco,synth_cells,21857
 vbc_hub_eco,timed_endpoints,42901
 vbc_hub_eco,wire_length_um,1.7258e+06
+vbc_hub_r2,bench_interp_cycles,275
+vbc_hub_r2,bench_missed_results,0
+vbc_hub_r2,bench_slot_latency_ring_cycles,4
+vbc_hub_r2,cell_area_um2,477548
+vbc_hub_r2,clock_and_register_power_mw,22.7047
+vbc_hub_r2,core_area_um2,6.31751e+06
+vbc_hub_r2,die_area_um2,6.417e+06
+vbc_hub_r2,excepted_endpoints,17582
+vbc_hub_r2,exceptions,12
+vbc_hub_r2,hold_slack_ns,0.099735
+vbc_hub_r2,max_delays_ns,48.333
+vbc_hub_r2,period_ns,8.333
+vbc_hub_r2,power_mw,78.3642
+vbc_hub_r2,setup_slack_ns,0.457958
+vbc_hub_r2,synth_cells,19590
+vbc_hub_r2,timed_endpoints,43582
+vbc_hub_r2,wire_length_um,1.57972e+06
