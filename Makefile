@@ -363,15 +363,15 @@ check-slew-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow)
 check-gates-broken: $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_slow) $(ring_conc_clock_report_sessions)
 	@mkdir -p $(MEASURE)/broken/gates/sessions
 	! { $(call measure_command,ring_conc,shift,slow,clock_report,$(MEASURE)/broken/gates/clock_report.tsv,\
-	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	  MEASURE_SDC=tests/cases/clock_gate_bad/ring_conc.shift.sdc); }
 	! { $(call measure_command,ring_conc,shift,slow,clock_slew,$(MEASURE)/broken/gates/clock_slew.tsv,\
-	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	  MEASURE_SDC=tests/cases/clock_gate_bad/ring_conc.shift.sdc); }
 	! { $(call measure_command,ring_conc,shift,slow,path_report,$(MEASURE)/broken/gates/path_report.tsv,\
-	  MEASURE_SDC=tests/cases/clock_gate_closed/ring_conc.shift.sdc); }
+	  MEASURE_SDC=tests/cases/clock_gate_bad/ring_conc.shift.sdc); }
 	for script in clock_report clock_slew path_report; do \
 	  grep -H "register clock pins carry no clock" $(MEASURE)/broken/gates/$$script.log || exit 1; done
 	cp $(ring_conc_clock_report_sessions) $(MEASURE)/broken/gates/sessions/
-	python3 tests/cases/clock_gate_closed/drop_sinks.py $(MEASURE)/clock_report/ring_conc_shift_slow.tsv \
+	python3 tests/cases/clock_gate_bad/drop_sinks.py $(MEASURE)/clock_report/ring_conc_shift_slow.tsv \
 	  $(MEASURE)/broken/gates/sessions/ring_conc_shift_slow.tsv 'u_writer\.snapshot_count'
 	! python3 scripts/clock_report.py ring_conc $(MEASURE)/broken/gates/sessions $(MEASURE)/broken/reports \
 	  > $(MEASURE)/broken/gates/clock_report.txt
