@@ -177,3 +177,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 501,516 / 482,828
+   * - R15
+     - ``b85041b`` to ``782390b``
+     - ring_conc_r2, vbc_hub_r2
+     - release 2.0 with register clock gating: synthesis, both levels to GDS, whole sign-offs (the partition passes, the top misses its clock and register power goal, 22.71 mW against 18.4), own checks
+     - +0.370 / +0.458
+     - 0
+     - +0.069 / +0.100
+     - none
+     - 0
+     - 502,173 / 477,548
