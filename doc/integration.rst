@@ -7,7 +7,7 @@ The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies 
 Hand-off set
 ============
 
-``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 1.2: the partition's ECO layout and the released top merged with it. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make report-crossings`` generated from the release 1.2 layouts.
+``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Its top is not signed off: it misses its goal on clock network and register power, and passes every other check (run R16). The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ The SDC files under ``constraints/`` are the ones that synthesis, the layout flo
 
 A session that is to reproduce sign-off's figures must read the kit's standard-cell Liberty and keep recovery, removal and clock-gating checks on, since sign-off counts them into its setup and hold slack. To time the top with its netlist, the session reads ``ring_conc.v`` before ``vbc_hub.v``, links ``vbc_hub``, reads ``vbc_hub_<corner>.spef``, and reads ``ring_conc_<corner>.spef`` once for each copy with ``read_spef -path u_ring<n>``.
 
-``make handoff-check`` times each level, mode and corner so, in plain OpenSTA sessions with no file of the sign-off command. It holds the worst setup and hold slack to sign-off's figures in ``build/signoff/<level>_eco/report.json`` within 2% of the period of the worst path's capture clock, the sign-off command's record tolerance. At the top the figure covers every path that crosses a partition pin or ends in the top. Paths wholly inside one partition copy are left out, because the top's sign-off times each copy by its Liberty view and the partition's own sign-off times them against its budgets. A missing figure, SDC or session fails the check.
+``make handoff-check`` times each level, mode and corner so, in plain OpenSTA sessions with no file of the sign-off command. It holds the worst setup and hold slack to sign-off's figures in ``build/signoff/<level>_r2/report.json`` within 2% of the period of the worst path's capture clock, the sign-off command's record tolerance. At the top the figure covers every path that crosses a partition pin or ends in the top. Paths wholly inside one partition copy are left out, because the top's sign-off times each copy by its Liberty view and the partition's own sign-off times them against its budgets. A missing figure, SDC or session fails the check.
 
 Placement at the chip
 =====================

@@ -187,3 +187,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 502,173 / 477,548
+   * - R16
+     - ``bacc818``
+     - all four
+     - release 2.0 from a clean checkout: four whole sign-offs with the release bars (release 1.2's two and ring_conc_r2 pass, vbc_hub_r2 fails on its pending power goal alone), own checks, reports, hand-off; make ci in 480 s at ``ad14c6f``
+     - +0.370 / +0.458
+     - 0
+     - +0.069 / +0.100
+     - none
+     - 0
+     - 502,173 / 477,548

@@ -10,7 +10,7 @@ The top level as built, with the four partitions along the west edge, the four r
 
 Release 2.0 gates the registers' clocks. Synthesis puts an `sg13g2_slgcp_1` in front of every bank of three or more registers that shares a load condition launched in its own clock domain, and the hold multiplexers go. Every gate's test enable is on `scan_en`. Banks loaded under a condition of another clock domain stay ungated, so that every crossing stays a register pair, and so do banks under three bits and registers with a condition for each bit ([doc/spec.rst](doc/spec.rst), release 2.0). The RTL, ports, clocks, modes, memories, port budgets and testbench are release 1.2's, and the release 1.2 testbench runs unchanged on every 2.0 netlist. Both levels are laid out again, the partition in the outline that its gated netlist gives at 53% starting utilization, in `build/ring_conc_r2` and `build/vbc_hub_r2` (`make release2`), with sign-off configurations `signoff/ring_conc_r2.toml` and `signoff/vbc_hub_r2.toml`. The project's own checks, the generated documents, the pictures and the hand-off set come from the 2.0 layouts.
 
-In the partition 2,230 of 4,624 registers are behind 537 inferred gates, besides the 768 behind the history snapshot's gate, and its power on sign-off's workload fell from 21.38 to 13.42 mW. At the top 1,386 of 4,384 registers are behind 258 gates. The partition passes every sign-off check and goal. The top passes every check but one goal: its clock network and registers draw 22.71 mW against a goal of 18.4 mW, two thirds of release 1.2's. Its ungated command queue entries and written maps, which the gating rules keep ungated, take 10.8 mW of its registers alone ([run R15](runs/r15-release-2.0-gating.rst)). The goal stands in `signoff/pending`, so release 2.0 is not signed off at the top.
+In the partition 2,230 of 4,624 registers are behind 537 inferred gates, besides the 768 behind the history snapshot's gate, and its power on sign-off's workload fell from 21.38 to 13.42 mW. At the top 1,386 of 4,384 registers are behind 258 gates. The partition passes every sign-off check and goal. The top passes every check but one goal: its clock network and registers draw 22.71 mW against a goal of 18.4 mW, two thirds of release 1.2's. Its ungated command queue entries and written maps, which the gating rules keep ungated, take 10.8 mW of its registers alone ([run R15](runs/r15-release-2.0-gating.rst)). The goal stands in `signoff/pending`, so release 2.0 is not signed off at the top. One `make signoff` from a clean checkout at commit `bacc818`, with the release bars, gave SIGNOFF PASS at `ring_conc_eco`, `vbc_hub_eco` and `ring_conc_r2`, and at `vbc_hub_r2` SIGNOFF FAIL on that goal alone, and every one of the project's own checks passed on the 2.0 layouts ([run R16](runs/r16-release-2.0.rst)).
 
 ## Release 1.2
 
@@ -28,11 +28,12 @@ Each release is named by the commit that its clean run signed off, and the commi
 |---|---|---|---|---|
 | 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
-| 1.2 | `3016e38` | the commit that adds R14's record | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
+| 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
+| 2.0 | `bacc818`, partition only; the top misses its clock and register power goal | the commit that adds R16's record | R16 | register clock gating at both levels, both levels laid out again in a smaller outline, with release 1.2 still built and signed off |
 
 ## Targets and results
 
-Figures of release 2.0 come from run R15, whole sign-offs of both 2.0 levels and the project's own checks on their layouts. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+Figures of release 2.0 come from run R15, whole sign-offs of both 2.0 levels and the project's own checks on their layouts, and R16 gave every one of them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
@@ -69,7 +70,7 @@ Known weaknesses and open items:
 - No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
 - Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as it must, since release 1.1's RTL and bench are kept unchanged (run again at commit `26bc81e`: 43 or 44 results of each partition missing after four restarts, against 23 before them).
-- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors.
+- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors. `make ci` passed 22 of 22 steps in a fresh clone with an empty HOME in 480 s (R16), against 1,602 to 2,025 s with the long runs.
 - Release 2.0's top misses its goal on clock network and register power (22.71 mW against 18.4, in `signoff/pending`). The command queue entries of `cmd_dist` load under a condition that clk_half launches, and the written maps have a condition for each bit, cleared and shifted under clk_half's read request, so the rules keep both ungated. They draw 10.8 mW of the top's 15.10 mW of registers (R15).
 - Three small banks of the 2.0 top (36 bits: the record count and the AXI read and write indexes) load under a condition of their own domain, but synthesis took no enable for them, so they stay ungated against the rule.
 - The partition's output budget of 4.4 ns after the mean partition clock leaves the top's `cmd_dist` 0.16 ns short for `cmd_ready` if the partition used all of it. The partition drives the port from a register, and flat timing has +1.68 ns there ([doc/constraints.rst](doc/constraints.rst)).
