@@ -1,0 +1,193 @@
+=============
+Release notes
+=============
+
+The hub is delivered as the top level ``vbc_hub``, which holds four copies of the hardened partition ``ring_conc``, in IHP SG13G2. A release is named by the commit at which one ``make signoff`` from a clean checkout, with the release bars (``SIGNOFF_FLAGS=--release``), signed it off. Each figure below names the run that made it, and the record of every run is in ``runs/`` (`runs.rst <../runs/runs.rst>`__). Setup is timed at the slow corner and hold at the fast corner.
+
+Release 2.0
+===========
+
+Release 2.0 gates the registers' clocks. Synthesis places an ``sg13g2_slgcp_1`` in front of every bank of three or more registers that shares a load condition launched in the bank's own clock domain, and the bank's hold multiplexers are removed. The gates' test enables are on ``scan_en``, so every gate is held open in shift. Banks loaded under a condition of another clock domain stay ungated, so that every crossing stays a register pair, and so do banks below three bits and registers with a condition for each bit (`spec.rst <spec.rst>`__, release 2.0). The RTL, ports, clocks, modes, memories, port budgets and testbench are those of release 1.2, and the release 1.2 testbench runs unchanged on every 2.0 netlist.
+
+The partition is synthesized with a weight of power, because otherwise synthesis builds the load condition of the 3-bit history positions into their increment and leaves them ungated. Synthesis takes no enable at a register whose clock passes the root's scan bypass mux, so the top's units are synthesized apart, each with its clocks on its own ports, and their netlists are joined into the level's netlist. The gating check found 223 top gates whose enable clk_half launches into clk_core banks, 212 in ``u_cmd_dist``, 8 on the ``sram_address`` of ``u_rec_buffer`` and 3 on the ``periodic_count`` of ``u_timebase``. Those banks are left ungated, and the check then passes at both levels (538 and 261 gates, the instantiated ones included). The placed netlists of both levels are proved equal to the release 1.2 RTL (`R15 <../runs/r15-release-2.0-gating.rst>`__).
+
+Both levels are laid out again by ``make release2`` in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. The partition takes the outline that its gated netlist gives at 53% starting utilization, a core of 2,272.80 x 502.74 um (R15). At the top each inferred gate drives a clock tree of its own, padded until the registers behind the gates reach their domain's target. The top's first sign-off also failed on three input ports whose buffers the repairs after the clock tree had removed, so the top now holds every input port buffer (R15). The sign-off configurations are ``signoff/ring_conc_r2.toml`` and ``signoff/vbc_hub_r2.toml``. The project's own checks, the generated documents, the layout pictures and the hand-off set come from the 2.0 layouts.
+
+The release was first built and signed off in the working folder between commits ``b85041b`` and ``782390b`` (R15). A fresh clone of commit ``bacc818`` then ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` in 47 minutes (`R16 <../runs/r16-release-2.0.rst>`__). It built release 1.1's layouts, the release 1.2 ECO and both 2.0 levels, and signed off four configurations one after another. Sign-off passed ``ring_conc_eco`` with 31 items, ``vbc_hub_eco`` with 33 and ``ring_conc_r2`` with 30. It failed ``vbc_hub_r2`` on its goals alone, with 31 items passed, and the top is therefore not signed off. The failing item is the clock network and register power, 22.705 mW against at most 18.4, which ``signoff/pending`` holds as an open item with its cause. Under the release bars an open item fails.
+
+Because the top's sign-off failed, make stopped ``signoff`` before its last two steps, and ``make project-checks`` and ``make reports`` were run in the same clone. Every project check passed, in 14 minutes. ``make checks-broken`` passed in 134 s, and ``make handoff handoff-check`` passed with 36 figures within 2% of their clock's period. The GDS of releases 1.1 and 1.2 came out byte for byte as the working build of release 1.2 kept from before release 2.0, and both 2.0 GDS as those of R15. Every figure of release 2.0 equals R15's. The record lists the SHA-256 of all six GDS for later runs to compare. ``make ci`` passed 22 of 22 steps in 480 s in a fresh clone of ``ad14c6f`` with an empty HOME (R16).
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_conc_r2``
+     - ``vbc_hub_r2``
+     - Run
+   * - setup / hold slack
+     - +0.370 / +0.069 ns
+     - +0.458 / +0.100 ns
+     - R16
+   * - power
+     - 13.42 mW
+     - 78.36 mW
+     - R16
+   * - clock network + registers
+     - 5.85 + 6.63 mW
+     - 7.61 + 15.10 mW
+     - R16
+   * - clock network and registers, goal
+     - 12.48 mW, at most 13.5
+     - 22.71 mW, at most 18.4 (missed)
+     - R15
+   * - die area
+     - 1,184,947 um2
+     - 6,416,996 um2
+     - R16
+   * - synthesized cells
+     - 19,489
+     - 19,590
+     - R16
+   * - registers behind inferred gates
+     - 2,230 of 4,624
+     - 1,386 of 4,384
+     - R15
+   * - missed results, fill cycles
+     - 0, 275
+     - 0, 275
+     - R16
+   * - mutants caught, all / control
+     -
+     - 28 of 30 / 18 of 20
+     - R16
+   * - insertion from the ``clk_core`` pin, top sinks, slow
+     -
+     - 2.978 ns (limit 3.0)
+     - R16
+
+Against release 1.2 in the same run, power fell from 21.38 to 13.42 mW in the partition and from 115.27 to 78.36 mW at the top (R16). Of the top's 15.10 mW of registers, the ungated command queue entries of ``cmd_dist`` (1,248 flip-flops) take 6.42 mW and the written maps (1,024) 4.38 mW, while the 1,386 gated registers take 0.96 mW. The queue entries load under a condition that clk_half launches, and the maps have a condition for each bit, cleared and shifted under clk_half's read request, so the gating rules keep both ungated. To meet 18.4 mW with these registers, the clock network would have to fall to 3.3 mW from 7.6 mW. A weight of power at the top, with the same exclusions, gated no further bank (R15).
+
+Three small top banks (36 bits, ``u_rec_buffer.record_count`` and ``u_axil_regs.read_index`` and ``write_index``) load under a condition of their own domain, but synthesis took no enable for them, so they stay ungated against the rule. Glitches on clocks and resets in the equivalence proofs are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R16). The top's clock network and register power goal is open.
+
+Release 1.2
+===========
+
+Release 1.2 fixes two functional defects of release 1.1 in the partition (design review rows 16 and 17). Under bank contention, where both directions of a ring write one history bank in the same ring cycles, release 1.1 missed 22 or 23 of each partition's 128 results in the record window. Strobes closer than 89 ring cycles then restarted a running lane, which counted results twice in the trailer and slowed the lane until the partition's reset. In release 1.2 the history writer lets a slot write take a bank only in a cycle that no lane requests, or once it has waited three cycles, and assertions at every lane start hold the lane, its pipeline and the result queue idle. Every present submodule's result is now in its record, under contention and with the closest strobes. The ports, clocks, memories, outline, pins and macro places of both levels are as released, and so are the top's netlist, placement and wiring.
+
+The change is a functional ECO on the released routed partition. The frozen RTL, testbench and scripts of release 1.1 are unchanged, and the RTL and testbench changes are patches in ``eco/``, applied to copies under ``build/eco/src``. ``make eco`` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL and reroutes the touched nets (`R11 <../runs/r11-partition-eco.rst>`__). The released top is merged again with the ECO partition's GDS and timed with its new views. Each level has an ECO sign-off configuration, ``signoff/ring_conc_eco.toml`` and ``signoff/vbc_hub_eco.toml``, with the same locked limits and a ``[frozen]`` table against its released database. Sign-off's frozen check gives the ECO's size as 322 cells added, 196 removed, none resized or moved and 740 nets rerouted, and at the top nothing was added or removed (`R12 <../runs/r12-release-1.2.rst>`__).
+
+The release was first signed off at commit ``c5f44a5``. A fresh clone ran ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in 58 minutes, and sign-off passed all four configurations, release 1.1's ``ring_conc`` (30 items) and ``vbc_hub`` (32) and release 1.2's ``ring_conc_eco`` (31) and ``vbc_hub_eco`` (33). Every project check passed on the release 1.2 layouts, and ``make checks-broken`` and ``make handoff handoff-check`` passed (R12). The testbench then stopped on the partition's start assertion at the first clk_core edge when the simulator started from random values, because the hub reset was held low from time zero and no asynchronous reset acted before that edge. At ``3016e38`` the testbench starts ``rst_n`` high and lowers it at 1 ps. A fresh clone of ``3016e38`` ran the same ``make signoff`` in 64 minutes, and sign-off again passed all four configurations with the same counts. Every GDS is byte for byte that of R12 and every figure equals R12's (`R14 <../runs/r14-release-1.2-random-start.rst>`__). Release 1.1's layouts came out byte for byte as in R10. The commits after ``3016e38`` add run records, generated documents, notes and proofs outside sign-off, none of which is an input to a layout or a sign-off.
+
+.. list-table:: Release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_conc_eco``
+     - ``vbc_hub_eco``
+     - Run
+   * - setup / hold slack
+     - +0.263 / +0.089 ns
+     - +0.463 / +0.040 ns
+     - R12, R14
+   * - power
+     - 21.4 mW
+     - 115.3 mW
+     - R12
+   * - results missing in the worst run
+     - 0
+     - 0
+     - R12, R14
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - R12, R14
+   * - flat setup / hold
+     -
+     - +0.469 / +0.040 ns
+     - R12
+   * - insertion, top / partition sinks
+     -
+     - 2.894 / 3.113 ns
+     - R12
+   * - pair skew, one domain / clk_core to a divided clock
+     -
+     - 0.271 / 0.264 ns
+     - R12
+
+Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record holds every present result and a correct trailer (``FIGURE missed_results 0``, 275 fill cycles), against 22 or 23 missing results per partition and 300 fill cycles in release 1.1 (R11). The ECO plan expected the slot latency to rise to 5 ring cycles. It stays at 4, because a write waits for the lane only while the lane runs, and the lane ends its reads at least 46 cycles before the next strobe (R11).
+
+The restart of a running lane is not changed. The partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle, and the start assertions hold this in every run (spec.rst, lane start). With one lane the forced take after three cycles never happens, so no run exercises it and the partition's mutant 90 survives (R11). At the release the bench alone leaves the partition's mutants 9, 12 and 29 and, in the control draw, 90 and 98. At the top 12 and 31 survive, and 94 and 100 in the control draw. 12 and 94 of the top are the long counters that the extra bench catches, which does not count at a release (R12). The partition's 9, 12, 29 and 98 were later proved equivalent on the patched RTL (`tests/mutants/README.rst <../tests/mutants/README.rst>`__). With no fill, the density report finds the same layers below the kit's global minimums as in R10 (R12). Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R14). Release 1.2 has nothing in a pending list.
+
+Release 1.1
+===========
+
+Release 1.1 keeps the layouts of release 1.0 and adds a stronger testbench. Its ``resets`` run ends with four pairs of one-shot strobes under bank contention, the second strobe of each pair 77 to 80 ring cycles after the first, so that it restarts every partition's lane. Each record of these pairs must hold, for every submodule, its result or the missing word, and the rings that lose one result more of each parity must be neighbours in round-robin order. This shows the top's mutants 24 and 100, which had survived every run (`R09 <../runs/r09-restart-records.rst>`__). The release also holds the proof of mutant 29 under ``tests/mutants/`` and the layer density report, which ``make signoff`` writes with the other generated documents (`R10 <../runs/r10-release-1.1.rst>`__).
+
+A fresh clone of commit ``b88bdb9`` ran ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` in 44 minutes and 20 seconds, 16 of them in the density deck. Both levels were rebuilt from RTL to GDS, byte for byte the GDS of R09. Sign-off passed ``ring_conc`` with 30 items and ``vbc_hub`` with 32, and every project check passed. ``make checks-broken`` passed in 122 s, the density report among the checks that failed on their damaged inputs. ``make bench-misses`` failed, as it must while the restart defect of design review row 17 stands (R10).
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_conc``
+     - ``vbc_hub``
+     - Run
+   * - setup / hold slack
+     - +0.285 / +0.091 ns
+     - +0.463 / +0.040 ns
+     - R10
+   * - power
+     -
+     - 115.02 mW
+     - R10
+   * - fill cycles, slot latency
+     -
+     - 275, 4 ring cycles
+     - R10
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+     - R10
+
+Every figure equals R09's and R08's (R10). The new records showed two defects of the frozen RTL, fixed in release 1.2. Under bank contention each partition misses 22 or 23 of its 128 results in the record window. A strobe that finds the lane running restarts it, so its pipeline's results are counted twice in the trailer and the lane issues more slowly after each restart, and after four restarts 43 or 44 results of each partition are missing, against 23 before them (R09, R11). Release 1.1 therefore required strobes at least 89 ring cycles apart under bank contention (spec.rst). With no fill, every layer but GatPoly and LBE is below the kit's global minimum at both levels, and fill is left to the chip. Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R10).
+
+Release 1.0
+===========
+
+Release 1.0 holds both levels signed off, with the hand-off set. The RTL was frozen at commit ``3766b99``, and both levels are built from it to GDS, with the partition's views.
+
+A fresh clone of commit ``4286a18`` ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in 24 minutes and 23 seconds. It rebuilt both levels, ran the whole sign-off of ``ring_conc`` and then of ``vbc_hub`` with the release bars, the project's own checks on the final layouts and the generated documents. Sign-off passed ``ring_conc`` with 30 items and ``vbc_hub`` with 32, and compared every figure with those that its record runs had written on the same layouts at ``fdfa0e1``. Every project check passed, and every own check failed on its damaged input in ``make checks-broken``. ``make handoff-check`` first stopped in every session, on an annotation step that asked for a port's net in a way that only the router's timer takes. That step was mended at ``86fed65``, and the check then found all 36 figures within 2% of the period of the path's clock, the largest difference being -0.122 ns (`R08 <../runs/r08-release-1.0.rst>`__).
+
+.. list-table:: Release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_conc``
+     - ``vbc_hub``
+     - Run
+   * - setup / hold slack
+     - +0.285 / +0.091 ns
+     - +0.463 / +0.040 ns
+     - R08
+   * - power
+     - 21.313 mW
+     - 115.02 mW
+     - R08
+   * - synthesized cells
+     - 21,612
+     - 21,857
+     - R08
+   * - cell area
+     - 500,424 um2
+     - 482,828 um2
+     - R08
+   * - static drop
+     - 0.03%
+     - 0.10%
+     - R08
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 18 of 20
+     - R08
+
+Every layout and flat figure equals R07's, and both levels meet the outline goals of 1,204,362 and 6,530,309 um2 (R08). The mutants that survive the bench alone are 9, 29 and 98 in the partition and 12, 24 and 94 at the top. The top's extra bench also catches 12 and 94 but is left out at a release, and 9 and 98 were later proved equivalent to the RTL at ``db6f4d0``. Metal density and fill, glitches on clocks and resets and the kit's extra DRC rules at a release of over 10,000 cells are not checked (R08).

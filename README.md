@@ -6,34 +6,9 @@ Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One 
 
 The top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)).
 
-## Release 2.0
-
-Release 2.0 gates the registers' clocks. Synthesis puts an `sg13g2_slgcp_1` in front of every bank of three or more registers that shares a load condition launched in its own clock domain, and the hold multiplexers go. Every gate's test enable is on `scan_en`. Banks loaded under a condition of another clock domain stay ungated, so that every crossing stays a register pair, and so do banks under three bits and registers with a condition for each bit ([doc/spec.rst](doc/spec.rst), release 2.0). The RTL, ports, clocks, modes, memories, port budgets and testbench are release 1.2's, and the release 1.2 testbench runs unchanged on every 2.0 netlist. Both levels are laid out again, the partition in the outline that its gated netlist gives at 53% starting utilization, in `build/ring_conc_r2` and `build/vbc_hub_r2` (`make release2`), with sign-off configurations `signoff/ring_conc_r2.toml` and `signoff/vbc_hub_r2.toml`. The project's own checks, the generated documents, the pictures and the hand-off set come from the 2.0 layouts.
-
-In the partition 2,230 of 4,624 registers are behind 537 inferred gates, besides the 768 behind the history snapshot's gate, and its power on sign-off's workload fell from 21.38 to 13.42 mW. At the top 1,386 of 4,384 registers are behind 258 gates. The partition passes every sign-off check and goal. The top passes every check but one goal: its clock network and registers draw 22.71 mW against a goal of 18.4 mW, two thirds of release 1.2's. Its ungated command queue entries and written maps, which the gating rules keep ungated, take 10.8 mW of its registers alone ([run R15](runs/r15-release-2.0-gating.rst)). The goal stands in `signoff/pending`, so release 2.0 is not signed off at the top. One `make signoff` from a clean checkout at commit `bacc818`, with the release bars, gave SIGNOFF PASS at `ring_conc_eco`, `vbc_hub_eco` and `ring_conc_r2`, and at `vbc_hub_r2` SIGNOFF FAIL on that goal alone, and every one of the project's own checks passed on the 2.0 layouts ([run R16](runs/r16-release-2.0.rst)).
-
-## Release 1.2
-
-Release 1.2 fixes two functional defects of release 1.1 in the partition (design review rows 16 and 17) as a functional ECO on the released routed partition. Under bank contention, where both directions of a ring write one history bank in the same ring cycles, release 1.1 missed 22 or 23 of each partition's 128 results in the record window, and strobes closer than 89 ring cycles restarted a running lane, which counted results twice and slowed the lane. The history writer now lets a slot write take a bank only in a cycle that no lane requests, or once it has waited three cycles, and assertions at every lane start hold the lane, its pipeline and the result queue idle. Every present submodule's result is now in its record, under contention and with the closest strobes. The ports, clocks, memories, outline, pins and macro places of both levels are as released, and so are the top's netlist, placement and wiring.
-
-The frozen RTL, testbench and scripts of release 1.1 are unchanged, so `make` still rebuilds its layouts. The RTL and testbench changes are patches in `eco/`, applied to copies under `build/eco/src`. `make eco` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL and then reroutes the touched nets ([runs/r11-partition-eco.rst](runs/r11-partition-eco.rst)). The released top is merged again with the ECO partition's GDS and timed with its new views. Each level has an ECO sign-off configuration with the same locked limits and a `[frozen]` table against its released database (`signoff/ring_conc_eco.toml`, `signoff/vbc_hub_eco.toml`). Release 1.2 is still built and signed off by every `make signoff`, with its GDS byte for byte as released. Release 1.1's own sign-off configurations have left `make signoff`, because release 1.2 supersedes it. Its layouts are still built as the ECO's start, and `make signoff-ring_conc` and `make signoff-vbc_hub` still sign them off by hand.
-
-One `make signoff` from a clean checkout at commit `3016e38`, with the release bars, gave SIGNOFF PASS for all four configurations, release 1.1's `ring_conc` and `vbc_hub` and release 1.2's `ring_conc_eco` and `vbc_hub_eco`, and every one of the project's own checks passed on the release 1.2 layouts ([run R14](runs/r14-release-1.2-random-start.rst)). Release 1.2 was first signed off at commit `c5f44a5` ([run R12](runs/r12-release-1.2.rst)). Its testbench then stopped on the partition's start assertion at the first clock edge when the simulator started from random values, so at `3016e38` the hub reset falls just after time zero, and R14 signed off the release again with the same layouts and figures. Release 1.1's layouts came out byte for byte as in R10. Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record now holds every present result and a correct trailer (`FIGURE missed_results 0`, 275 fill cycles, against 22 or 23 missing results per partition and 300 fill cycles in release 1.1). The commits after it add run records, generated documents, notes and proofs outside sign-off, none of which is an input to a layout or a sign-off. Release 1.2 has nothing in a pending list.
-
-## Releases
-
-Each release is named by the commit that its clean run signed off, and the commit that completed its records and documents.
-
-| Release | Signed off at | Records completed at | Run | What it holds |
-|---|---|---|---|---|
-| 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
-| 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
-| 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
-| 2.0 | `bacc818`, partition only; the top misses its clock and register power goal | the commit that adds R16's record | R16 | register clock gating at both levels, both levels laid out again in a smaller outline, with release 1.2 still built and signed off |
-
 ## Targets and results
 
-Figures of release 2.0 come from run R15, whole sign-offs of both 2.0 levels and the project's own checks on their layouts, and R16 gave every one of them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+The figures are those of release 2.0, the current release, from run R15, whole sign-offs of both 2.0 levels and the project's own checks on their layouts. R16 gave every one of them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
@@ -60,7 +35,18 @@ Figures of release 2.0 come from run R15, whole sign-offs of both 2.0 levels and
 | Mutants caught by the bench, all / control | >= 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | R15 |
 | Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 19,489 | 19,590 | R15 |
 
-Known weaknesses and open items:
+## Releases
+
+Release 2.0 is the current release. It is built from release 1.2's sources with register clock gating at both levels, and is signed off in the partition only, because its top misses its goal on clock network and register power ([run R16](runs/r16-release-2.0.rst)). Release 1.2 is still built and signed off by every `make signoff`, with its GDS byte for byte as released, and release 1.1's layouts are still built as the start of the release 1.2 ECO. What each release holds and changed, how it was signed off, its figures and what it left open are in [doc/release_notes.rst](doc/release_notes.rst). Each release is named below by the commit that its clean run signed off, and by the commit that completed its records and documents.
+
+| Release | Signed off at | Records completed at | Run | What it holds |
+|---|---|---|---|---|
+| 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
+| 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
+| 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
+| 2.0 | `bacc818`, partition only (the top misses its clock and register power goal) | the commit that adds R16's record | R16 | register clock gating at both levels, both levels laid out again in a smaller outline, with release 1.2 still built and signed off |
+
+## Known weaknesses and open items
 
 - The partition restarts a running lane without clearing its pipeline, result queue and credits, as release 1.1 did. With the released top no strobe finds the lane running, and assertions at every start hold that in every run, so the partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle ([doc/spec.rst](doc/spec.rst), lane start; design review rows 18 to 20).
 - With one lane a slot write that has waited three cycles always finds its bank free, so the forced take of the new arbitration is never exercised, and the partition's mutant 90, which never forces a write, survives every run (design review row 12). It is proved equivalent only where every strobe finds the lane idle, which is the partition's condition of use. A bounded search shows its result port differing after a restart of a running lane.
@@ -77,26 +63,28 @@ Known weaknesses and open items:
 
 ## Building and checking
 
-The sign-off command `signoff` is needed, as installed on the design machine, together with the synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists. `build/` is where every result goes; it may be a link to a cache folder.
+The sign-off command `signoff` is needed, as installed on the design machine, together with the synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists. Every result goes under `build/`, which may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design and testbench of release 1.1, design, testbench and coverage of release 1.2 at both levels with the mutants of the whole design at the top (without the extra bench's long runs), the partition's flow through placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, the floorplan and scan targets, the partition's ECO edit with its proof, and for release 2.0 the gated partition through placement with its equivalence proof, the gated top's synthesis, the gating check of both levels, early sign-off of both levels and the partition's floorplan and scan targets |
+| `make ci` | the landing checks: release 1.1's lock, design and testbench, release 1.2's design, testbench and coverage at both levels with the top's mutants of the whole design (without the extra bench's long runs), the partition's flow through placement with its placed netlist's equivalence to the RTL, early sign-off of both levels, the floorplan and scan targets and the partition's ECO edit with its proof, and for release 2.0 the gated partition through placement with its equivalence proof, the gated top's synthesis, the gating check and early sign-off of both levels and the partition's floorplan and scan targets |
 | `make` | both levels of release 1.1 from RTL to GDS with their netlists, LEF and per-corner Liberty views (about 2 minutes on eight threads) |
-| `make eco` | the partition's release 1.2 ECO on a copy of its released database, with its proof, GDS and views; `make eco-top` merges the released top with it |
+| `make eco` | the partition's release 1.2 ECO on a copy of its released database, with its proof, GDS and views, and `make eco-top` merges the released top with it |
 | `make release2` | both levels of release 2.0, with register clock gating, from the release 1.2 sources to GDS with their views, in `build/ring_conc_r2` and `build/vbc_hub_r2` |
-| `make signoff` | both levels from a clean checkout to GDS, the release 1.2 ECO and both release 2.0 levels, then the whole sign-offs of `ring_conc_eco`, `vbc_hub_eco`, `ring_conc_r2` and `vbc_hub_r2` one after another, the project's own checks on the release 2.0 layouts and the generated documents under `runs/` |
-| `make project-checks` | the project's own checks on the release 2.0 layouts: scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, equivalence of the final netlists with the release 1.2 RTL and the gating check, followed by the ECO's own checks on release 1.2 (its final netlist against the patched RTL and its frozen exceptions against its patch) |
+| `make signoff` | release 1.1's levels, the release 1.2 ECO and both release 2.0 levels from a clean checkout, the whole sign-offs of `ring_conc_eco`, `vbc_hub_eco`, `ring_conc_r2` and `vbc_hub_r2` in turn, then the project's own checks on the release 2.0 layouts and the generated documents under `runs/` |
+| `make project-checks` | the project's own checks on the release 2.0 layouts (scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, equivalence of the final netlists with the release 1.2 RTL and the gating check), then the ECO's own checks on release 1.2 (its final netlist against the patched RTL and its frozen exceptions against its patch) |
 | `make checks-broken` | every own check against a damaged input made from the release 2.0 layouts, each of which must fail |
 | `make parasitics` | each level's release 2.0 final layout extracted at maximum, nominal and minimum RC |
 | `make handoff` | the hand-off set of each release 2.0 level under `build/handoff/` with its manifest ([doc/integration.rst](doc/integration.rst)) |
-| `make handoff-check` | the hand-off constraints timed in plain OpenSTA sessions against the slack of the release 2.0 sign-off |
-| `make reports` | the crossing report, the worst paths and the layer densities of release 2.0, written under `build/documents/` and copied together into `runs/`, and the layout pictures |
+| `make handoff-check` | the hand-off constraints timed in plain timing sessions against the slack of the release 2.0 sign-off |
+| `make reports` | the crossing report, the worst paths and the layer densities of release 2.0 under `build/documents/`, copied into `runs/`, and the layout pictures |
 | `make cases` | regenerates the testbench's cases from the reference model |
-| `make bench-misses` | the release 1.1 testbench's runs that the frozen RTL fails (its listed misses), in the simulator; it fails while they do |
+| `make bench-misses` | the runs of the release 1.1 testbench that its frozen RTL fails (its listed misses), in the simulator, and fails while they do |
 | `make bench-released-restart` | the release 1.2 testbench's `resets` run on the release 1.1 RTL with the start assertions, which must stop on one of them |
 
 Stages rerun only when their inputs' contents change. `THREADS` pins the thread count (default 8).
+
+Release 1.2 starts from release 1.1, whose frozen RTL, testbench and scripts are unchanged, so `make` still rebuilds its layouts. The RTL and testbench changes of release 1.2 are patches in `eco/`, applied to copies under `build/eco/src`, and `make eco` edits a copy of the released partition database and reroutes the touched nets ([runs/r11-partition-eco.rst](runs/r11-partition-eco.rst)). `make signoff` signs release 1.2 off with `signoff/ring_conc_eco.toml` and `signoff/vbc_hub_eco.toml`, each with the same locked limits and a `[frozen]` table against its released database. Release 1.1's own sign-off configurations have left `make signoff`, because release 1.2 supersedes it, but `make signoff-ring_conc` and `make signoff-vbc_hub` still sign its layouts off by hand.
 
 ## Documents
 
@@ -105,6 +93,7 @@ Stages rerun only when their inputs' contents change. `THREADS` pins the thread 
 - [doc/constraints.rst](doc/constraints.rst): clocks, modes, port budgets and every timing exception
 - [doc/integration.rst](doc/integration.rst): what the chip provides and receives
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and in the release 1.2 ECO and 2.0 plans, their fixes and the tests that cover them
+- [doc/release_notes.rst](doc/release_notes.rst): what each release holds and changed, how it was signed off, its figures and what it left open
 - [eco/](eco/): the release 1.2 patches of the partition's RTL and of the testbench
 - [runs/](runs/runs.rst): the runs table and the record of each run that decided something
 - [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the release 2.0 layouts
