@@ -238,6 +238,14 @@ RELEASE_ring_conc ?= $(BUILD)/ring_conc_r2
 RELEASE_vbc_hub ?= $(BUILD)/vbc_hub_r2
 RELEASE_SIGNOFF_ring_conc ?= ring_conc_r2
 RELEASE_SIGNOFF_vbc_hub ?= vbc_hub_r2
+# the RTL that each release level's final netlist is proved against, and what makes it
+RELEASE_RTL_ring_conc ?= $(ECO_RTL_DIR)
+RELEASE_RTL_vbc_hub ?= $(R2_RTL_DIR)
+RELEASE_SOURCES_ring_conc ?= eco-sources
+RELEASE_SOURCES_vbc_hub ?= r2-sources
+# the constraints that each release level's own sessions read, where a mode has a file of its own
+RELEASE_CONSTRAINTS_ring_conc ?= ring_conc_r2
+RELEASE_CONSTRAINTS_vbc_hub ?= vbc_hub
 FINAL_NETLIST_ring_conc ?= $(RELEASE_ring_conc)/final.v
 FINAL_NETLIST_vbc_hub ?= $(RELEASE_vbc_hub)/final.v
 LAYOUT_ring_conc ?= $(RELEASE_ring_conc)/final.def
@@ -281,6 +289,7 @@ endef
 # $(1) level, $(2) script, $(3) mode, $(4) corner
 define measure_session
 $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv: scripts/$(2).tcl scripts/timing_session.tcl scripts/session_common.tcl constraints/$(1).$(3).sdc \
+    $(wildcard constraints/$(RELEASE_CONSTRAINTS_$(1)).$(3).sdc) \
     $(FINAL_NETLIST_ring_conc) $(SPEF_ring_conc_$(4)) $(if $(filter vbc_hub,$(1)),$(FINAL_NETLIST_vbc_hub) $(SPEF_vbc_hub_$(4)))
 	$$(call run_measure,$(1),$(3),$(4),$(2),$$@)
 $(1)_$(2)_sessions += $(MEASURE)/$(2)/$(1)_$(3)_$(4).tsv
@@ -429,14 +438,14 @@ project-checks: eco eco-top release2
 	  equivalence-final-ring_conc equivalence-final-vbc_hub equivalence-ring_conc_eco eco-frozen-list \
 	  gating-check-ring_conc_r2 gating-check-vbc_hub_r2 $(RELEASE_LEVELS)
 
-# the final netlists against the release 1.2 RTL, worked in the checks' folder
+# the final netlists against their release's RTL, worked in the checks' folder
 EQUIVALENCE_DIR = $(CHECK_DIR)/equivalence
-equivalence-final-ring_conc: $(FINAL_NETLIST_ring_conc) eco-sources
+equivalence-final-ring_conc: $(FINAL_NETLIST_ring_conc) $(RELEASE_SOURCES_ring_conc)
 	@mkdir -p $(EQUIVALENCE_DIR)/ring_conc
-	$(call run_equivalence,ring_conc,$<,equiv_final,equal,$(ECO_RTL),$(EQUIVALENCE_DIR)/ring_conc)
-equivalence-final-vbc_hub: $(FINAL_NETLIST_vbc_hub) eco-sources
+	$(call run_equivalence,ring_conc,$<,equiv_final,equal,$(sort $(wildcard $(RELEASE_RTL_ring_conc)/*.sv)),$(EQUIVALENCE_DIR)/ring_conc)
+equivalence-final-vbc_hub: $(FINAL_NETLIST_vbc_hub) $(RELEASE_SOURCES_vbc_hub)
 	@mkdir -p $(EQUIVALENCE_DIR)/vbc_hub
-	$(call run_equivalence,vbc_hub,$<,equiv_final,equal,$(ECO_RTL),$(EQUIVALENCE_DIR)/vbc_hub,vbc_hub_r2)
+	$(call run_equivalence,vbc_hub,$<,equiv_final,equal,$(sort $(wildcard $(RELEASE_RTL_vbc_hub)/*.sv)),$(EQUIVALENCE_DIR)/vbc_hub,vbc_hub_r2)
 
 # the partition's final netlist with the data inputs of one multiplexer swapped must fail
 # The multiplexer is taken outside the clock gates, whose registers the checker does not pair.

@@ -33,18 +33,18 @@
   "bench": {
     "top": "vbc_hub_tb",
     "files": [
-      "build/eco/src/rtl/arm_stats.sv",
-      "build/eco/src/rtl/axil_regs.sv",
-      "build/eco/src/rtl/clock_gen.sv",
-      "build/eco/src/rtl/clock_mux.sv",
-      "build/eco/src/rtl/cmd_dist.sv",
-      "build/eco/src/rtl/rec_buffer.sv",
-      "build/eco/src/rtl/reset_ctrl.sv",
-      "build/eco/src/rtl/sram_256x32.sv",
-      "build/eco/src/rtl/sync_cell.sv",
-      "build/eco/src/rtl/timebase.sv",
-      "build/eco/src/rtl/vbc_hub.sv",
-      "build/eco/src/rtl/vc_port.sv",
+      "build/r2/src/rtl/arm_stats.sv",
+      "build/r2/src/rtl/axil_regs.sv",
+      "build/r2/src/rtl/clock_gen.sv",
+      "build/r2/src/rtl/clock_mux.sv",
+      "build/r2/src/rtl/cmd_dist.sv",
+      "build/r2/src/rtl/rec_buffer.sv",
+      "build/r2/src/rtl/reset_ctrl.sv",
+      "build/r2/src/rtl/sram_256x32.sv",
+      "build/r2/src/rtl/sync_cell.sv",
+      "build/r2/src/rtl/timebase.sv",
+      "build/r2/src/rtl/vbc_hub.sv",
+      "build/r2/src/rtl/vc_port.sv",
       "build/eco/src/tb/vbc_hub_tb.sv"
     ],
     "inc": [],
@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ring_conc.func.sdc"
+      "constraints/ring_conc_r2.func.sdc"
     ]
   },
   "goal": {

@@ -1,28 +1,28 @@
 {
   "top": "vbc_hub",
   "files": [
-    "build/eco/src/rtl/arm_stats.sv",
-    "build/eco/src/rtl/axil_regs.sv",
-    "build/eco/src/rtl/break_locator.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/clock_gen.sv",
-    "build/eco/src/rtl/clock_mux.sv",
-    "build/eco/src/rtl/cmd_dist.sv",
-    "build/eco/src/rtl/cmd_queue.sv",
-    "build/eco/src/rtl/hist_writer.sv",
-    "build/eco/src/rtl/hop_tracker.sv",
-    "build/eco/src/rtl/interp_lane.sv",
-    "build/eco/src/rtl/rec_buffer.sv",
-    "build/eco/src/rtl/reset_ctrl.sv",
-    "build/eco/src/rtl/ring_conc.sv",
-    "build/eco/src/rtl/ring_rx.sv",
-    "build/eco/src/rtl/ring_tx.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/sram_512x32.sv",
-    "build/eco/src/rtl/sync_cell.sv",
-    "build/eco/src/rtl/timebase.sv",
-    "build/eco/src/rtl/vbc_hub.sv",
-    "build/eco/src/rtl/vc_port.sv"
+    "build/r2/src/rtl/arm_stats.sv",
+    "build/r2/src/rtl/axil_regs.sv",
+    "build/r2/src/rtl/break_locator.sv",
+    "build/r2/src/rtl/clock_gate.sv",
+    "build/r2/src/rtl/clock_gen.sv",
+    "build/r2/src/rtl/clock_mux.sv",
+    "build/r2/src/rtl/cmd_dist.sv",
+    "build/r2/src/rtl/cmd_queue.sv",
+    "build/r2/src/rtl/hist_writer.sv",
+    "build/r2/src/rtl/hop_tracker.sv",
+    "build/r2/src/rtl/interp_lane.sv",
+    "build/r2/src/rtl/rec_buffer.sv",
+    "build/r2/src/rtl/reset_ctrl.sv",
+    "build/r2/src/rtl/ring_conc.sv",
+    "build/r2/src/rtl/ring_rx.sv",
+    "build/r2/src/rtl/ring_tx.sv",
+    "build/r2/src/rtl/sram_256x32.sv",
+    "build/r2/src/rtl/sram_512x32.sv",
+    "build/r2/src/rtl/sync_cell.sv",
+    "build/r2/src/rtl/timebase.sv",
+    "build/r2/src/rtl/vbc_hub.sv",
+    "build/r2/src/rtl/vc_port.sv"
   ],
   "inc": [],
   "clocks": [

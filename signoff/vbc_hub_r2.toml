@@ -112,5 +112,5 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # planted in the frozen RTL, which the patched copies are made from again
 [[fault]]
 patch = "tests/faults/slow_history_write.patch"
-build = "make eco-sources"
+build = "make r2-sources"
 fails = "bench"
