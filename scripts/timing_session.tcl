@@ -72,7 +72,11 @@ proc set_case_analysis {value objects} {
   uplevel 1 [list sdc_set_case_analysis $value $objects]
 }
 set ::clock_tree_built 1
+# A release may carry its own constraints for a mode, named by CONSTRAINTS.
 set sdc_file $root/constraints/$level.$mode.sdc
+if {[info exists ::env(CONSTRAINTS)] && [file exists $root/constraints/$::env(CONSTRAINTS).$mode.sdc]} {
+  set sdc_file $root/constraints/$::env(CONSTRAINTS).$mode.sdc
+}
 if {[info exists ::env(MEASURE_SDC)] && $::env(MEASURE_SDC) ne ""} {
   set sdc_file $::env(MEASURE_SDC)
 }

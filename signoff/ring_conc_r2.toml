@@ -47,7 +47,7 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ring_conc.func.sdc"]
+sdc = ["constraints/ring_conc_r2.func.sdc"]
 
 [[mode]]
 name = "shift"
