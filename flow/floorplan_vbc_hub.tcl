@@ -112,6 +112,15 @@ set clock_gen_x0 [expr {$column_x0 + $macro_halo}]
 fence clock_gen $clock_gen_cells [list $clock_gen_x0 [expr {$middle - $clock_gen_height / 2}] \
   [expr {$clock_gen_x0 + $clock_gen_width}] [expr {$middle + $clock_gen_height / 2}]]
 
+# The timebase sends tb_t0 and tb_time to all four partitions, so it sits above clock_gen
+# at mid-height, as near the farthest partition pin as the nearest allows.
+if {[info exists timebase_size]} {
+  lassign $timebase_size timebase_width timebase_height
+  set timebase_y0 [expr {$middle + $clock_gen_height / 2}]
+  fence timebase $timebase_cells [list $clock_gen_x0 $timebase_y0 \
+    [expr {$clock_gen_x0 + $timebase_width}] [expr {$timebase_y0 + $timebase_height}]]
+}
+
 set register_area 0.0
 foreach inst [$block getInsts] {
   if {[string match $register_file_cells [$inst getName]]} {

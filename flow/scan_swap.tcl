@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set region [$inst getRegion]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -28,6 +29,11 @@ foreach inst [$block getInsts] {
   set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
   foreach {pin net} $nets {
     [$twin findITerm $pin] connect $net
+  }
+  # The twin stays in its flop's fence. Release 1.2's top was built with its fenced flops
+  # set free here, and is rebuilt as released.
+  if {$region ne "NULL" && [info exists scan_swap_keeps_fences]} {
+    $region addInst $twin
   }
   incr swapped
 }

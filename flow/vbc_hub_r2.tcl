@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] vbc_hub.tcl]
 set level vbc_hub
 set partition_dir(ring_conc) $::env(BUILD_ROOT)/ring_conc_r2
 
+# the timebase fenced at mid-height, beside clock_gen, and every scan flop kept in its
+# flop's fence
+set scan_swap_keeps_fences 1
+set timebase_cells u_timebase.*
+set timebase_size {120.0 151.2}
+
 # every input's port buffer held through the repairs
 set hold_port_buffers 1
 
@@ -12,13 +18,10 @@ set hold_port_buffers 1
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gating_min_bits 3
 
-# The top is built without a weight of power, which would gate the written maps, whose bits
-# have a condition each and whose clears clk_half launches.
-
 # Banks whose load condition clk_half launches stay ungated, so that every crossing stays
 # a register pair of the crossing report and its skew check.
 set clock_gating_except {
-  u_cmd_dist g_queue*.entry*
+  u_cmd_dist cmd_dropped*
   u_rec_buffer sram_address*
   u_timebase periodic_count*
 }
