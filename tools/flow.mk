@@ -245,7 +245,7 @@ define run_extraction
 endef
 
 # $(1) level, $(2) mode, $(3) corner, $(4) script, $(5) output, $(6) more environment
-measure_command = mkdir -p $(dir $(5)) && LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$(5) \
+measure_command = mkdir -p $(dir $(5)) && LEVEL=$(1) MODE=$(2) CORNER=$(3) OUTPUT=$(5) CONSTRAINTS=$(RELEASE_CONSTRAINTS_$(1)) \
 	  PARTITION_NETLIST=$(FINAL_NETLIST_ring_conc) PARTITION_SPEF=$(SPEF_ring_conc_$(3)) \
 	  TOP_NETLIST=$(FINAL_NETLIST_vbc_hub) TOP_SPEF=$(SPEF_vbc_hub_$(3)) $(6) \
 	  $(PNR) -threads $(MEASURE_THREADS) -exit scripts/$(4).tcl > $(5:.tsv=.log) 2>&1
