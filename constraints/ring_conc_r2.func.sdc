@@ -51,9 +51,9 @@ set_input_delay {*}$outside -max 4.3 $core_inputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 set_output_delay {*}$outside -max 4.4 [get_ports {res_valid res_data stat_*}]
 
-# In release 2.0 cmd_ready enables the gates of the top's command queue entries, which need
-# it 5.06 ns before the next edge at the mean partition sink.
-set_output_delay {*}$outside -max 5.2 [get_ports cmd_ready]
+# In release 2.0 the top takes cmd_ready through its queues' pop into the entries' gates and
+# the drop counts, so cmd_ready has a budget of its own, derived in doc/constraints.rst.
+set_output_delay {*}$outside -max 6.2 [get_ports cmd_ready]
 
 # scan ports
 set scan_inputs [get_ports {scan_in scan_mode scan_en}]

@@ -178,30 +178,134 @@ foreach iterm $core_registers {
     lappend bulk $iterm
   }
 }
+
+# Gates whose registers face the partitions hang on a late gated tree.
+set core_gates_late {}
+set core_gates_bulk {}
+foreach iterm $core_gates {
+  set facing_gate 0
+  foreach register [gated_registers [list $iterm]] {
+    if {[dict exists $facing [string map {\\ {}} [[$register getInst] getName]]]} {
+      set facing_gate 1
+      break
+    }
+  }
+  lappend [expr {$facing_gate ? "core_gates_late" : "core_gates_bulk"}] $iterm
+}
 lassign [split_gates [register_loads $gate_half $partitions]] half half_gates
 lassign [split_gates [register_loads $gate_ring $partitions]] ring ring_gates
+
+# gates by their registers
+# The placer leaves a gate between its registers, its enable and its clock, up to 800 um
+# from its registers. Each gate goes to the middle of its registers, and drives them
+# itself where they lie within clock_gate_direct_span, or else through one buffer among
+# them, since the tree builder puts two buffer levels below even a gate of five registers.
+set direct_nets {}
+set buffered_gates [dict create]
+if {[info exists clock_gate_direct_span]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [concat $core_gates $half_gates $ring_gates] {
+    set gate [$iterm getInst]
+    set registers [gated_registers [list $iterm]]
+    set points [lmap register $registers {clock_point [$register getInst]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    if {$span > $clock_gate_direct_span} {
+      set net [clock_buffer [$gate getName]_drive $clock_gate_drive_buffer $gate_net $x $y]
+      move_loads $registers $net
+      dict set buffered_gates [$gate getName] 1
+    }
+    lappend direct_nets [$gate_net getName]
+  }
+  puts "clock gates: [llength $direct_nets] placed by their registers, [dict size $buffered_gates] of them through one buffer"
+}
+
+# A gate that drives its registers through a buffer hangs on a tree of its own, padded to
+# the buffer's delay less than its domain's gated tree, since the tree builder balances
+# the gates and not their registers.
+proc split_buffered {gates} {
+  set direct {}
+  set buffered {}
+  foreach iterm $gates {
+    if {[dict exists $::buffered_gates [[$iterm getInst] getName]]} {
+      lappend buffered $iterm
+    } else {
+      lappend direct $iterm
+    }
+  }
+  return [list $direct $buffered]
+}
+lassign [split_buffered $core_gates_bulk] core_gates_bulk core_gates_bulk_buffered
+lassign [split_buffered $core_gates_late] core_gates_late core_gates_late_buffered
+lassign [split_buffered $half_gates] half_gates half_gates_buffered
+
+# A level may give its gated trees targets and chains of their own.
+foreach domain {core half ring} {
+  if {![info exists clock_target_${domain}_gated]} {
+    set clock_target_${domain}_gated [set clock_target_$domain]
+  }
+}
+if {![info exists clock_target_core_gated_late]} {
+  set clock_target_core_gated_late $clock_target_core_late
+}
+if {![info exists clock_chain_stages_gated]} {
+  set clock_chain_stages_gated $clock_chain_stages
+}
+if {![info exists clock_gate_drive_delay]} {
+  set clock_gate_drive_delay 0.0
+}
+if {![info exists clock_pad_buffer_gated]} {
+  set clock_pad_buffer_gated $clock_delay_buffer
+  set clock_target_step_gated $clock_target_step
+}
+# With many top trees on clk_core, they share one buffer at clock_gen, so that the gate's
+# load, and with it the partitions' pins, stays as with release 1.2's four.
+set top_core $gate_core
+if {[info exists clock_top_buffer]} {
+  set top_core [clock_buffer clock_core_top $clock_top_buffer $gate_core $clock_gen_x \
+    [expr {$clock_gen_y - $row_height}]]
+}
 set trees [list \
-  clock_core $gate_core $bulk $clock_target_core \
-  clock_core_late $gate_core $late $clock_target_core_late \
-  clock_core_gated $gate_core $core_gates $clock_target_core \
+  clock_core $top_core $bulk $clock_target_core \
+  clock_core_late $top_core $late $clock_target_core_late \
+  clock_core_gated $top_core $core_gates_bulk $clock_target_core_gated \
+  clock_core_gated_late $top_core $core_gates_late $clock_target_core_gated_late \
+  clock_core_gated_buffered $top_core $core_gates_bulk_buffered \
+    [expr {$clock_target_core_gated - $clock_gate_drive_delay}] \
+  clock_core_gated_late_buffered $top_core $core_gates_late_buffered \
+    [expr {$clock_target_core_gated_late - $clock_gate_drive_delay}] \
   clock_half $gate_half $half $clock_target_half \
-  clock_half_gated $gate_half $half_gates $clock_target_half \
+  clock_half_gated $gate_half $half_gates $clock_target_half_gated \
+  clock_half_gated_buffered $gate_half $half_gates_buffered \
+    [expr {$clock_target_half_gated - $clock_gate_drive_delay}] \
   clock_ring $gate_ring $ring $clock_target_ring \
-  clock_ring_gated $gate_ring $ring_gates $clock_target_ring]
+  clock_ring_gated $gate_ring $ring_gates $clock_target_ring_gated]
 set samples [dict create]
 foreach {name gate loads target} $trees {
-  dict set samples $name [expr {[string match *_gated $name] ? [gated_registers $loads] : $loads}]
+  dict set samples $name [expr {[string match *_gated* $name] ? [gated_registers $loads] : $loads}]
 }
-set gate_nets [lmap iterm [concat $core_gates $half_gates $ring_gates] {
-  [[[$iterm getInst] findITerm GCLK] getNet] getName
-}]
+set gate_nets {}
+foreach iterm [concat $core_gates $half_gates $ring_gates] {
+  set net_name [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  if {[lsearch -exact $direct_nets $net_name] < 0} {
+    lappend gate_nets $net_name
+  }
+}
 set y [expr {$clock_gen_y - 2 * $row_height}]
 set taps {}
 foreach {name gate loads target} $trees {
   if {[llength $loads] == 0} {
     continue
   }
-  set tap [clock_chain $name $clock_delay_buffer $clock_chain_stages $gate $clock_gen_x $y $loads]
+  set stages [expr {[string match *_gated* $name] ? $clock_chain_stages_gated : $clock_chain_stages}]
+  set tap [clock_chain $name $clock_delay_buffer $stages $gate $clock_gen_x $y $loads]
   move_loads $loads $tap
   lappend taps [$tap getName]
   set y [expr {$y - $row_height}]
@@ -237,11 +341,18 @@ foreach {name gate loads target} $trees {
   foreach iterm [lrange [dict get $samples $name] 0 [expr {$clock_sample_size - 1}]] {
     lappend sample [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   }
-  set root ${name}_${clock_chain_stages}_clock
+  set stages [expr {[string match *_gated* $name] ? $clock_chain_stages_gated : $clock_chain_stages}]
+  set root ${name}_${stages}_clock
+  set pad_cell $clock_delay_buffer
+  set step $clock_target_step
+  if {[string match *_gated* $name]} {
+    set pad_cell $clock_pad_buffer_gated
+    set step $clock_target_step_gated
+  }
   set added 0
   set mean [mean_arrival $sample $corner_slow]
-  while {$mean < $target - $clock_target_step / 2 && $added < $clock_max_added} {
-    insert_buffer -net $root -buffer_cell $clock_delay_buffer -buffer_name ${name}_added -net_name ${name}_added
+  while {$mean < $target - $step / 2 && $added < $clock_max_added} {
+    insert_buffer -net $root -buffer_cell $pad_cell -buffer_name ${name}_added -net_name ${name}_added
     estimate_parasitics -placement
     incr added
     set mean [mean_arrival $sample $corner_slow]

@@ -11,6 +11,29 @@ set scan_swap_keeps_fences 1
 set timebase_cells u_timebase.*
 set timebase_size {120.0 151.2}
 
+# clock tree
+# Each gate is placed by its registers and drives them itself where they lie within 60 um,
+# about six scan flip-flops' pins and wire at the gate's slew limit, or else through one
+# buffer of about 0.2 ns, whose gates hang on trees of their own padded that much lower.
+# The gated trees hang from one chain stage and are padded in steps of about 0.1 ns, those
+# that face the partitions to 2.70 ns and the rest to 2.60 ns. The ungated registers that
+# face the partitions are padded to 2.72 ns and clk_half's to 2.64 ns. The routed sinks then
+# stay under the 3.0 ns insertion limit and within 0.6 ns of the partitions' sinks. The
+# top's clk_core trees share one buffer at clock_gen, so that the gate's load, and with it
+# the partitions' pins, stays as with release 1.2's four trees.
+set clock_gate_direct_span 60.0
+set clock_gate_drive_buffer sg13g2_buf_4
+set clock_gate_drive_delay 0.20
+set clock_top_buffer sg13g2_buf_16
+set clock_chain_stages_gated 1
+set clock_pad_buffer_gated sg13g2_buf_16
+set clock_target_step_gated 0.10
+set clock_target_core_gated 2.60
+set clock_target_core_gated_late 2.70
+set clock_target_half_gated 2.60
+set clock_target_core_late 2.72
+set clock_target_half 2.64
+
 # every input's port buffer held through the repairs
 set hold_port_buffers 1
 
