@@ -436,7 +436,7 @@ project-checks: eco eco-top release2
 	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final $(RELEASE_LEVELS)
 	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays \
 	  equivalence-final-ring_conc equivalence-final-vbc_hub equivalence-ring_conc_eco eco-frozen-list \
-	  gating-check-ring_conc_r2 gating-check-vbc_hub_r2 $(RELEASE_LEVELS)
+	  gating-check-ring_conc_r2 gating-check-vbc_hub_r2 prove-release2 $(RELEASE_LEVELS)
 
 # the final netlists against their release's RTL, worked in the checks' folder
 EQUIVALENCE_DIR = $(CHECK_DIR)/equivalence
@@ -478,7 +478,7 @@ equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
 	  clock-alignment-delays-broken equivalence-final-ring_conc-broken report-density-broken eco-frozen-list-broken \
-	  bench-released-restart gating-check-broken $(RELEASE_LEVELS)
+	  bench-released-restart gating-check-broken prove-release2-broken $(RELEASE_LEVELS)
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 # The three are copied into runs/ together, once all of them are written, so that a generator
@@ -507,3 +507,4 @@ include handoff.mk
 
 # release 2.0 with register clock gating
 include release2.mk
+include tests/release2/proofs.mk
