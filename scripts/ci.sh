@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # the landing checks: lock, design and bench of the frozen release, design, bench and
-# coverage of the patched release at both levels with the top's mutants, the partition's
-# flow through placement, equivalence, early sign-off, floorplan and the ECO's proof, and the
-# same for the gated release 2.0
+# coverage of the patched release at both levels, the partition's flow through placement,
+# equivalence, early sign-off, floorplan and the ECO's proof, and the same for the gated
+# release 2.0 with its top's mutants and the proofs of its changed top units
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -36,25 +36,28 @@ step cases make --no-print-directory check-cases
 # the locked limits
 step lock signoff lock
 
-# the patched RTL and testbench that ship, with coverage at both levels and the mutants of
-# the whole design at the top, as for the frozen release before
+# the patched RTL and testbench of release 1.2 and release 2.0's top RTL, with coverage at
+# both levels and the mutants of the whole design at the 2.0 top
 # The top's mutant run takes most of the time, so it starts first and runs beside the other
 # checks and the flow steps below, on threads of its own. It leaves out the extra bench's
 # long runs, which it would repeat four times in a row for about half an hour. They still run
-# once in the coverage check of function-vbc_hub_eco, and make signoff counts the mutants
-# that only they catch.
+# once in the coverage checks of function-vbc_hub_eco and function-vbc_hub_r2, and make
+# signoff counts the mutants that only they catch.
 step eco-sources make --no-print-directory eco-sources
 background() {
   local name=$1
   shift
   ( step "$name" "$@" > "build/ci/$name.step" 2>&1; echo $? > "build/ci/$name.status" ) &
 }
-background mutants-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only mutants \
-  -D long_runs=signoff/vbc_hub_tb.no_long_runs.toml -j "$eco_threads" --out build/signoff/ci-vbc_hub_eco.mutants
+step r2-sources make --no-print-directory r2-sources
+background mutants-vbc_hub_r2 signoff run signoff/vbc_hub_r2.toml --only mutants \
+  -D long_runs=signoff/vbc_hub_tb.no_long_runs.toml -j "$eco_threads" --out build/signoff/ci-vbc_hub_r2.mutants
 background function-ring_conc_eco signoff run signoff/ring_conc_eco.toml --only lock,design,bench,coverage \
   -j "$partition_threads" --out build/signoff/ci-ring_conc_eco
 background function-vbc_hub_eco signoff run signoff/vbc_hub_eco.toml --only lock,design,bench,coverage \
   -j "$partition_threads" --out build/signoff/ci-vbc_hub_eco
+background function-vbc_hub_r2 signoff run signoff/vbc_hub_r2.toml --only lock,design,bench,coverage \
+  -j "$partition_threads" --out build/signoff/ci-vbc_hub_r2
 
 # the frozen release's design and bench
 step function-ring_conc signoff run signoff/ring_conc.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-ring_conc
@@ -88,9 +91,12 @@ step early-vbc_hub_r2 signoff run signoff/vbc_hub_r2.toml --early build/vbc_hub_
   --out build/signoff/ci-vbc_hub_r2.early
 step floorplan-ring_conc_r2 make --no-print-directory floorplan-check-ring_conc_r2
 
+# release 2.0's changed top units against release 1.2's
+step prove-release2 make --no-print-directory prove-release2
+
 # the background steps
 wait
-for name in function-ring_conc_eco function-vbc_hub_eco mutants-vbc_hub_eco; do
+for name in function-ring_conc_eco function-vbc_hub_eco function-vbc_hub_r2 mutants-vbc_hub_r2; do
   cat "build/ci/$name.step"
   if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ] && grep -q "^ok $name" "build/ci/$name.step"; then
     passed=$((passed + 1))
