@@ -36,19 +36,19 @@ ring_conc_eco,wire_length_um,1.43573e+06
 ring_conc_r2,bench_interp_cycles,275
 ring_conc_r2,bench_missed_results,0
 ring_conc_r2,bench_slot_latency_ring_cycles,4
-ring_conc_r2,cell_area_um2,502173
-ring_conc_r2,clock_and_register_power_mw,12.4816
-ring_conc_r2,core_area_um2,1.14263e+06
-ring_conc_r2,die_area_um2,1.18495e+06
+ring_conc_r2,cell_area_um2,501048
+ring_conc_r2,clock_and_register_power_mw,12.5629
+ring_conc_r2,core_area_um2,1.14287e+06
+ring_conc_r2,die_area_um2,1.1852e+06
 ring_conc_r2,excepted_endpoints,0
 ring_conc_r2,exceptions,3
-ring_conc_r2,hold_slack_ns,0.068848
+ring_conc_r2,hold_slack_ns,0.099734
 ring_conc_r2,period_ns,8.333
-ring_conc_r2,power_mw,13.4169
-ring_conc_r2,setup_slack_ns,0.370314
-ring_conc_r2,synth_cells,19489
+ring_conc_r2,power_mw,13.4918
+ring_conc_r2,setup_slack_ns,0.095346
+ring_conc_r2,synth_cells,19479
 ring_conc_r2,timed_endpoints,44091
-ring_conc_r2,wire_length_um,1.3404e+06
+ring_conc_r2,wire_length_um,1.33778e+06
 vbc_hub,bench_interp_cycles,275
 vbc_hub,bench_slot_latency_ring_cycles,4
 vbc_hub,cell_area_um2,482828
@@ -86,17 +86,17 @@ vbc_hub_eco,wire_length_um,1.7258e+06
 vbc_hub_r2,bench_interp_cycles,275
 vbc_hub_r2,bench_missed_results,0
 vbc_hub_r2,bench_slot_latency_ring_cycles,4
-vbc_hub_r2,cell_area_um2,477548
-vbc_hub_r2,clock_and_register_power_mw,22.7047
-vbc_hub_r2,core_area_um2,6.31751e+06
-vbc_hub_r2,die_area_um2,6.417e+06
-vbc_hub_r2,excepted_endpoints,17582
+vbc_hub_r2,cell_area_um2,475924
+vbc_hub_r2,clock_and_register_power_mw,11.6694
+vbc_hub_r2,core_area_um2,6.30283e+06
+vbc_hub_r2,die_area_um2,6.40216e+06
+vbc_hub_r2,excepted_endpoints,17750
 vbc_hub_r2,exceptions,12
-vbc_hub_r2,hold_slack_ns,0.099735
+vbc_hub_r2,hold_slack_ns,0.05886
 vbc_hub_r2,max_delays_ns,48.333
 vbc_hub_r2,period_ns,8.333
-vbc_hub_r2,power_mw,78.3642
-vbc_hub_r2,setup_slack_ns,0.457958
-vbc_hub_r2,synth_cells,19590
-vbc_hub_r2,timed_endpoints,43582
-vbc_hub_r2,wire_length_um,1.57972e+06
+vbc_hub_r2,power_mw,67.2034
+vbc_hub_r2,setup_slack_ns,0.474687
+vbc_hub_r2,synth_cells,17149
+vbc_hub_r2,timed_endpoints,45400
+vbc_hub_r2,wire_length_um,1.93273e+06
