@@ -255,7 +255,7 @@ The ring ports pass the top in buffers alone, so the partition carries the top's
 Release 2.0 partition
 ---------------------
 
-The release 2.0 partition carries the budgets above unchanged. Each figure that the derivation takes was checked against the 2.0 top (R15), timed flat at the slow corner on the routed layouts with the layout flow's extraction. M is 2.92 ns there, against 2.94 ns on the release 1.2 layouts read the same way.
+The release 2.0 partition carries the budgets above unchanged, but for ``cmd_ready`` (below). Each figure that the derivation takes was checked against the 2.0 top (R15), timed flat at the slow corner on the routed layouts with the layout flow's extraction. M is 2.92 ns there, against 2.94 ns on the release 1.2 layouts read the same way.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +288,8 @@ The release 2.0 partition carries the budgets above unchanged. Each figure that 
 The 2.0 top is 2,891 um wide against 2,922 um, and its partitions' pins and sinks arrive within 0.1 ns of release 1.2's, so the clock plan's figures still hold. The 2.0 top places the record buffer's result queue, whose registers are gated, near the column's mid-height, so the farthest register lies 992 um from the pin rather than the 569 um of release 1.2. Its route is still within the 1.2 ns taken.
 
 Two ports do not fit the derivation's shares, in release 1.2 as in release 2.0. ``tb_t0`` and ``tb_time`` come from one register each in ``timebase`` for all four partitions, and reach ``u_ring3`` 3.89 ns after M (3.33 ns in release 1.2). That is inside the 4.3 ns input budget, so the partition's own timing covers it. ``cmd_ready`` feeds about 4 ns of ``cmd_dist`` logic before its register, so the top needs it 4.56 ns before the next edge at M (5.27 ns in release 1.2), against the 4.4 ns output budget. The partition's register brings it to the pin 1.85 ns after M, and the flat timing of the top covers the path with 1.68 ns of slack. A partition that delivered ``cmd_ready`` at its budget's limit would miss by 0.16 ns.
+
+Completing release 2.0 at the top changed the command queue entries into gated banks whose enable and pop read ``cmd_ready``, so the top's need for ``cmd_ready`` was derived again on the top's layout, timed at the slow corner with the layout flow's extraction (R17). The worst path from each partition's ``cmd_ready`` runs through the pop into a queue's drop count or into an entry gate's enable, about 4.7 ns of ``cmd_dist`` logic, which synthesis builds within the 60% of the period that the unit's ports leave it. The top needs ``cmd_ready`` between 5.42 ns (``u_ring1``) and 6.07 ns (``u_ring2``) before the next edge at M, with M at 3.01 ns (partition pins at 1.73 ns and the partition's mean sink 1.28 ns behind them). The release 2.0 partition therefore gives ``cmd_ready`` an output budget of its own, 6.2 ns, in ``constraints/ring_conc_r2.func.sdc``, which keeps 0.13 ns against the worst need for later changes to the top. The partition's register brings ``cmd_ready`` to its pin 0.94 to 1.09 ns after M, at least 1.04 ns inside that budget. Every other budget stays as above. On the R17 layouts ``tb_time`` reaches ``u_ring3`` 2.97 ns after M, inside the 4.3 ns input budget. The other figures of the table were not measured again on the R17 layouts.
 
 The lag of the ring ports reaches 1.65 ns at the slow corner, so their input minimum would read 15.05 ns there. The minimum matters for hold alone, and at the fast corner the lag is 0.69 to 0.71 ns, so the ring budgets stay as well.
 

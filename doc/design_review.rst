@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Rows 26 and 27 come from a review of the plan that completes release 2.0 at the top. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,29 @@ The review of the release 2.0 plan was given the requirements, the whole plan, t
      - medium
      - N is derived in the specification from the hold cells of the release 1.2 partition netlist, and is 3. The partition is synthesized with a weight of power so that its 3-bit position banks are gated. The registers whose bits each have their own condition and the banks below three bits are listed in the specification as ungated, with every other ungated register and its reason.
      - The specification's tables of gated and ungated registers at each level, counted from the synthesized netlists of R15, and the share gated.
+
+Release 2.0 at the top
+======================
+
+The plan that completes release 2.0 at the top changes ``cmd_dist`` and ``rec_buffer`` so that the command queue entries and the written maps load under clk_core conditions and are gated. Its review was given the requirements, the whole plan, the earlier findings, and the released RTL, interface specification and the R15 record. It found no fault in the arrival stage's timing, in entries that load during a soft reset, in the gating checks of the new gates, in ``cmd_ready``'s path, in the maps' reads at index 0, 255 and past the end, in the power estimate, in the die area, or in the hub reset, shift and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - With free inputs the changed ``rec_buffer`` is not equal to release 1.2's. After a strobe opens buffer 0 and submodule 2's result sets bit 1 of the even map, a read at index 1 takes bit 0 in release 1.2, which shifts its map, and bit 1 in release 2.0, and the present flag differs two cycles later. ``cmd_dist`` with a free ``half_edge`` pushes the new boundary command in release 1.2 while the arrival stage still holds the previous one. Under the top's real inputs one record window is too short a bound: index 255 is read about 774 cycles after the strobe, and a 300-cycle bound reaches index 18, so a selection wrong from index 32 upwards would pass.
+     - high
+     - ``rec_buffer`` is proved together with ``vc_port``, both units with ``half_edge`` from ``clock_gen``'s own counter, by induction with the shifted-map invariant (release 1.2's map equals release 2.0's shifted down by the reads since the clear), with every assumption stated in ``tests/release2/README.rst``. ``cmd_data`` is compared only while ``cmd_valid`` is high. An undecided proof counts as a miss.
+     - ``make prove-release2``: ``cmd_dist`` by 2-step induction and ``rec_buffer`` with ``vc_port`` by 1-step induction in four tasks, one for each map, both PASS, in the landing checks and the project checks. ``make prove-release2-broken``: a selection that takes the wrong index from 32 upwards leaves the induction undecided and fails from reset at step 372, and a ``cmd_dist`` that pushes with ``half_edge`` low fails at step 6.
+   * - 27
+     - The plan held the top's insertion at 2.95 ns so that a later ECO buffer would fit under the 3.0 ns limit. A ``sg13g2_buf_1`` adds 0.115 ns unloaded at the slow corner and a ``sg13g2_buf_2`` driving eight flip-flops about 0.21 ns, so a sink at 2.95 ns would reach 3.07 to 3.16 ns. A margin that protects one buffer would put the latest top sinks at 2.79 ns, close to the earliest that the partitions' sinks and the 0.6 ns pair skew allow.
+     - medium
+     - The target stays the specification's 3.0 ns, and the run record gives the margin and the sinks that set it.
+     - The project's clock report on the 2.0 layouts: run R17 gives the top's latest sinks, 2.935 ns (clk_core) and 2.787 ns (clk_half), a margin of 0.065 ns, and the registers that set it.
+

@@ -366,7 +366,7 @@ The top's trees are built per group: a trunk of four buffers from the pin to the
 Release 2.0
 ===========
 
-Release 2.0 gates the clocks of the registers that load under a condition, removes their hold multiplexers, and lays out both levels again in the outline that the gated partition gives. Its RTL is that of release 1.2, and its function, ports, clocks, modes, memories and port budgets are release 1.2's. The gates are inferred by synthesis, so the RTL keeps its load conditions and the equivalence proof of each level covers the gates. Figures of this chapter come from the synthesis and layout of release 2.0 (run R15) unless another run is named.
+Release 2.0 gates the clocks of the registers that load under a condition, removes their hold multiplexers, and lays out both levels again in the outline that the gated partition gives. Its function, ports, clocks, modes and memories are release 1.2's. The partition's RTL is release 1.2's, and two top units, ``cmd_dist`` and ``rec_buffer``, are changed so that their command queue entries and written maps load under clk_core conditions and can be gated (`Command queues and written maps`_). The gates are inferred by synthesis, so the RTL keeps its load conditions and the equivalence proof of each level covers the gates. The port budgets are release 1.2's but for the partition's ``cmd_ready``, which has a budget of its own. Figures of this chapter come from the synthesis and layout of run R17 unless another run is named, and R15 gives those of the first 2.0 layouts, before the two top units changed.
 
 Clock gating
 ------------
@@ -377,65 +377,85 @@ N is the least bank width at which a gate costs less area than the hold cells th
 
 These registers are not gated:
 
-- banks whose load condition is launched in another clock domain, so that every crossing stays a register pair in the crossing report and its skew check. In the partition these are the ``u_cmd`` slot banks (``read_ptr``, ``cmd_slot_valid`` and ``cmd_slot_data``, clk_ring registers loaded under the clk_core ``frame_start``) and ``u_writer.pending_*``, whose load condition comes from the clk_ring ``take_toggle``. At the top they are the command queue entries of ``u_cmd_dist``, the SRAM address of ``u_rec_buffer`` and the periodic count of ``u_timebase``, all clk_core banks loaded under conditions that clk_half launches.
+- banks whose load condition is launched in another clock domain, so that every crossing stays a register pair in the crossing report and its skew check. In the partition these are the ``u_cmd`` slot banks (``read_ptr``, ``cmd_slot_valid`` and ``cmd_slot_data``, clk_ring registers loaded under the clk_core ``frame_start``) and ``u_writer.pending_*``, whose load condition comes from the clk_ring ``take_toggle``. At the top they are clk_core banks loaded under conditions that clk_half launches: the SRAM address of ``u_rec_buffer`` (the read request), the periodic count of ``u_timebase`` (the register file's period), and the counts, valid flags and drop counts of ``u_cmd_dist`` (the soft reset).
 - banks below three bits, among them the partition's 2-bit staleness banks.
-- registers whose bits each have their own condition, the top's written maps ``map_even`` and ``map_odd``.
-- registers with no load condition, which load every cycle: the lane's pipeline, the receive and transmit data, and the partition's status outputs, for example.
-- the rest of the top's ``cmd_dist``, in which synthesis takes no enable once its queue entries are left out.
-- three banks of the top that load under a condition of their own domain but for which synthesis took no enable: ``u_rec_buffer.record_count`` (on the strobe) and ``u_axil_regs.read_index`` and ``write_index`` (on the AXI address handshakes). They are left open against the rule.
+- registers with no load condition, which load every cycle: the lane's pipeline, the receive and transmit data, the partition's status outputs and the top's arrival stage, for example.
+- three banks of the top that load under a condition of their own domain but for which synthesis took no enable: ``u_rec_buffer.record_count`` (on the strobe) and ``u_axil_regs.read_index`` and ``write_index`` (on the AXI address handshakes). Each was written in a block of its own for this release, and synthesis still built it with a multiplexer and no gate, so the units keep release 1.2's text there. They are left open against the rule.
 - ``clock_gen``, ``reset_ctrl`` with the reset synchronizer, and the lockup latches of the scan chains, which are built ungated.
 
 Synthesis builds the load condition of the partition's 3-bit history position banks into their increment, and takes each bit for a register of its own. The partition is therefore synthesized with a weight of power, which lets synthesis see the shared condition and gate those banks too. The top's units are synthesized one at a time, each with its clocks on its own ports, because synthesis takes no enable at any register whose clock passes the root's scan bypass mux, and the netlists of the units are joined into the level's netlist afterwards.
 
+Command queues and written maps
+-------------------------------
+
+In release 1.2 the 1,248 command queue entries of ``cmd_dist`` load under a push that carries the clk_half boundary registers and the soft reset, and the 1,024 bits of ``rec_buffer``'s written maps each have a condition of their own and shift under clk_half's read request, so the gating rules keep both ungated. In R15 they took 10.8 mW of the top's 15.10 mW of register power. Release 2.0 changes the two units so that both load under clk_core conditions alone. The changed units are in ``release2/rtl``, and the build copies them over release 1.2's sources in ``build/r2/src``, from which the 2.0 top is synthesized and against which it is proved. Their ports, latencies and the beats at ``vc_port``'s port are release 1.2's, which ``make prove-release2`` proves by induction under the top's inputs (``tests/release2/README.rst``).
+
+``cmd_dist`` takes the boundary registers (valid, ring and command) into an arrival stage of clk_core registers at every core edge. A command launched at a clk_half edge is held there from the core edge midway through the clk_half period, where static timing already captured the crossing in release 1.2, and the queue pushes from the arrival stage at the next core edge with ``half_edge`` high, the edge at which release 1.2 pushed from the boundary register. A command's latency to the partition, the space flags, the drop counts and the order against a soft reset are unchanged. The entries no longer hold during a soft reset, because the count and ``cmd_valid`` are cleared then and the entries' content is unused, and ``cmd_data`` is defined only while ``cmd_valid`` is high. Each entry loads on a push into its slot or on a pop, both launched by clk_core registers and the partition's ``cmd_ready``. The crossing report pairs the boundary registers with the arrival stage, at one core period and without an exception.
+
+``rec_buffer`` no longer shifts its maps on a read. A read takes bit ``read_index`` of its buffer's map through a 256-to-1 selection, so a map bit loads only when a record write sets it or the buffer's open clears it, both launched in clk_core. Each map is held in 64 words of W = 4 bits. A word loads whole, on the clear of its buffer or on a write whose address falls in it, and is a bank behind one gate. The present flag keeps its two register stages after the selection, so it stays aligned with the read data.
+
+W follows from the gate's clock power against the register power that it saves, and from the load that a gate drives. On sign-off's workload an ungated map bit took 4.27 uW (R15: 4.37 mW for 1,024 bits), and a gate's clock pin takes about 1.9 uW (R17: 0.75 mW for the 389 gates of ``rec_buffer``). A word of W bits saves about W x 4.27 - 1.9 uW, so a gate pays from one bit, and the saving per bit grows from 3.8 uW at W = 4 to 4.0 uW at W = 8. Synthesis puts at most about six registers behind one gate, the load that a drive-1 gate carries within its slew limit, and splits a larger bank over several gates, so a word of eight would take two gates and save nothing more. W = 4 is the largest power of two within that load and at least N = 3, and it splits the address into word and bit without arithmetic. The 256 map gates take 7,895 um2.
+
 Registers and cells
 -------------------
 
-Cell counts and areas are synthesis's own and include the SRAMs, and at the top the four partition instances, at no area. Sign-off's ``synth_cells`` leaves these out, so it reads two fewer in the partition and eight fewer than the top's netlist (21,798 and 21,857 in release 1.2, 19,489 and 19,590 in release 2.0). Release 1.2's figures are those of its synthesis of the patched RTL (R11), and at the top those of the released top's synthesis (R12).
+Cell counts and areas are synthesis's own and include the SRAMs, and at the top the four partition instances, at no area. Sign-off's ``synth_cells`` leaves these out, so it reads two fewer in the partition and eight fewer than the top's netlist (21,798 and 21,857 in release 1.2, 19,479 and 17,149 in release 2.0). Release 1.2's figures are those of its synthesis of the patched RTL (R11), and at the top those of the released top's synthesis (R12). The partition of R17 is synthesized with its ``cmd_ready`` budget, so its netlist differs from R15's by a few cells.
 
 .. list-table:: Partition
    :header-rows: 1
 
    * - Quantity
+     - Release 2.0 (R17)
      - Release 2.0 (R15)
      - Release 1.2
      - Estimate
    * - registers
      - 4,624
      - 4,624
+     - 4,624
      -
    * - registers behind inferred gates
+     - 2,230 (48.2%)
      - 2,230 (48.2%)
      - 0
      -
    * - inferred gates
      - 537
+     - 537
      - 0
      -
    * - registers behind the history snapshot's gate
+     - 768 (16.6%)
      - 768 (16.6%)
      - 768
      -
    * - ungated, in all
      - 1,626
+     - 1,626
      - 3,856
      -
    * - ungated, load condition from the other clock domain (``u_cmd`` slot banks 324, ``u_writer.pending_*`` 90)
+     - 414
      - 414
      -
      -
    * - ungated, banks below three bits (staleness 256, and 13 bits of the receivers' states, the hop tracker, the lane's issue flags, the transmit valids, ``res_valid`` and ``command_write``)
      - 269
+     - 269
      -
      -
    * - ungated, loaded every cycle
      - 943
+     - 943
      -
      -
    * - synthesized cells
+     - 19,481
      - 19,491
      - 21,800
      - 16,000
    * - cell area
+     - 538,514 um2
      - 538,335 um2
      - 547,896 um2
      -
@@ -444,63 +464,79 @@ Cell counts and areas are synthesis's own and include the SRAMs, and at the top 
    :header-rows: 1
 
    * - Quantity
+     - Release 2.0 (R17)
      - Release 2.0 (R15)
      - Release 1.2
      - Estimate
    * - registers
+     - 4,426, with the 42 of the arrival stage
      - 4,384
      - 4,384
      -
    * - registers behind inferred gates
+     - 3,658 (82.6%), among them the queue entries (1,248) and the map words (1,024)
      - 1,386 (31.6%)
      - 0
      -
    * - inferred gates
+     - 738, 224 of them in ``cmd_dist`` and 389 in ``rec_buffer`` (256 on the map words)
      - 258
      - 0
      -
    * - ungated, in all
+     - 768
      - 2,998
      - 4,384
      -
-   * - ungated, load condition launched by clk_half (``u_cmd_dist`` queue entries 1,248, ``u_rec_buffer.sram_address`` 32, ``u_timebase.periodic_count`` 16)
+   * - ungated, load condition launched by clk_half (R17: ``u_cmd_dist`` drop counts 64, counts 16 and valid flags 4, ``u_rec_buffer.sram_address`` 32, ``u_timebase.periodic_count`` 16; R15 also the queue entries, 1,248)
+     - 132
      - 1,296
      -
      -
-   * - ungated, a condition for each bit (``map_even``, ``map_odd``)
+   * - ungated, a condition for each bit (the written maps of R15)
+     - 0
      - 1,024
      -
      -
-   * - ungated, the rest of ``cmd_dist`` (its drop counts)
+   * - ungated, the rest of ``cmd_dist`` in R15 (its drop counts)
+     - 0
      - 64
      -
      -
    * - ungated, ``clock_gen`` and ``reset_ctrl``
      - 24
+     - 24
      -
      -
    * - ungated, a condition of their own domain that synthesis did not take (``u_rec_buffer.record_count`` 16, ``u_axil_regs.read_index`` and ``write_index`` 10 each)
      - 36
+     - 36
      -
      -
-   * - ungated, banks below three bits (the record buffer's states, pointers and taken flags, ``vc_port``'s state, ``axi_bresp`` and 10 single flags)
+   * - ungated, banks below three bits (the record buffer's states, pointers and taken flags, ``vc_port``'s state, ``axi_bresp`` and single flags)
+     - 37
      - 26
      -
      -
    * - ungated, loaded every cycle
+     - 539
      - 528
      -
      -
    * - synthesized cells
+     - 17,165 in the units' runs, 17,157 in the joined netlist
      - 19,606 in the units' runs, 19,598 in the joined netlist
      - 21,865
      - 11,500
    * - cell area
+     - 540,074 um2, the sum of the units' runs
      - 547,747 um2, the sum of the units' runs
      - 562,075 um2
      -
 
-Every register of the top is also clocked through one of ``clock_gen``'s three gates, which make the clocks and are not counted above. The top's 261 gates are those three and the 258 inferred ones.
+In R17 the banks below three bits and those loaded every cycle are counted from the netlist by whether a register's D input reads its own Q, and ``cmd_dist``'s counts and valid flags are booked with the banks that clk_half's soft reset loads. The changed units take 4,976 cells and 104,363 um2 (``cmd_dist``) and 7,635 cells and 350,193 um2 with the SRAMs (``rec_buffer``), against 6,319 cells and 108,827 um2 and 8,733 cells and 353,402 um2 in R15.
+
+Every register of the top is also clocked through one of ``clock_gen``'s three gates, which make the clocks and are not counted above. The top's 741 gates are those three and the 738 inferred ones.
 
 Floorplan of release 2.0
 ------------------------
@@ -513,15 +549,15 @@ The partition's core is sized again from the gated netlist in the same way as be
    * - Quantity
      - Value
    * - standard cells, scan flip-flops and gates included
-     - 446,110 um2 (378,895 synthesized, 67,215 for 4,624 scan flip-flops)
+     - 446,290 um2 (R15: 446,110 um2)
    * - history SRAMs
      - 2 x 79,720 um2
    * - core at 53%
-     - 605,550 / 0.53 = 1,142,547 um2
+     - 605,730 / 0.53 = 1,142,886 um2
    * - core
-     - 133 rows x 4,735 sites, 2,272.80 x 502.74 um
+     - 133 rows x 4,736 sites, 2,273.28 x 502.74 um (R15: 4,735 sites)
    * - die
-     - 2,288.16 x 517.86 um, 1,184,947 um2 against 1,204,362 um2 in release 1.2
+     - 2,288.64 x 517.86 um, 1,185,195 um2 against 1,204,362 um2 in release 1.2
 
 The top keeps its arrangement. The four partitions stand along the west edge in ring order with 37.8 um channels and the 30.24 um strip, and the column along the east edge is sized from the top's own cells at 45%, its SRAMs with their halos and the keep-out:
 
@@ -531,7 +567,7 @@ The top keeps its arrangement. The four partitions stand along the west edge in 
    * - Quantity
      - Value
    * - top cells, scan flip-flops included
-     - 413,524 um2
+     - 406,466 um2 (R15: 413,524 um2)
    * - record SRAMs with halos
      - 242,388 um2
    * - keep-out
@@ -539,59 +575,103 @@ The top keeps its arrangement. The four partitions stand along the west edge in 
    * - stack height
      - 4 x 517.86 + 3 x 37.8 = 2,184.84 um
    * - column width
-     - (413,524 / 0.45 + 242,388 + 90,000) / 2,184.84 = 572.73 um
+     - (406,466 / 0.45 + 242,388 + 90,000) / 2,184.84 = 565.55 um
    * - core
-     - 2,891.13 x 2,184.84 um
+     - 2,884.43 x 2,184.84 um
    * - die
-     - 2,906.88 x 2,207.52 um (1.32:1), 6,416,996 um2 against 6,530,309 um2 in release 1.2
+     - 2,900.16 x 2,207.52 um (1.31:1), 6,402,161 um2 against 6,530,309 um2 in release 1.2 and 6,416,996 um2 in R15
 
-Pin sides and the pin order by interface are as in release 1.2.
+Pin sides and the pin order by interface are as in release 1.2. At the top ``timebase``, which sends ``tb_t0`` and ``tb_time`` to all four partitions, is fenced at mid-height above ``clock_gen`` in a 120 x 151.2 um region. With the larger record buffer it had settled at the column's top, 4.6 ns short into ``u_ring3`` at placement. The scan insertion rebuilds each flip-flop as its scan twin, and for the 2.0 top the twin keeps its flip-flop's fence, which release 1.2's top did not do for the register file and ``clock_gen``.
 
 Clock distribution of release 2.0
 ---------------------------------
 
-The placer puts each inferred gate by the registers that it drives, since it is connected to them. The tree is built to the gates' clock pins and from each gate to its registers, and the gated and ungated sinks of one domain are balanced together. At the top the inferred gates of each domain hang on a tree of their own beside the domain's ungated trees, and that tree's root is padded until the registers behind the gates, not the gates, reach the domain's target. The targets, those of release 1.2, are mean insertion at the slow corner on placement parasitics: 2.72 ns for the bulk of clk_core and for clk_half, 2.78 ns for the clk_core registers that face the partitions and 2.55 ns for clk_ring. The gated clk_core tree takes the bulk's target, so gated registers that face the partitions (the record buffer's result queue) are not late in the top's range. In the partition the tree builder builds below the gates.
+In the partition the placer puts each inferred gate by the registers that it drives, and the tree builder builds to the gates' clock pins and below each gate.
 
-Release 1.2's top sinks reached 2.894 ns against the 3.0 ns limit (R12), and a gate adds a cell on the way, so the top's insertion is budgeted again with the gate level in it, from the pin through ``clock_gen`` to the gates and the registers. Every top tree is padded to its target, so the gate's delay takes the place of some of the padding and the targets stay as they were. All figures are from the ``clk_core`` pin at the slow corner:
+At the top most registers sit behind gates (3,658 of 4,426), and the placer left a gate between its registers, its enable and its clock, up to 800 um from its registers. Before the tree is built, each gate is therefore moved to the middle of its registers. A gate whose registers lie within 60 um drives them itself, since six scan flip-flops' pins and 60 um of wire are about the load at which a drive-1 gate reaches its slew limit (design review row 23), and the tree builder's two buffer levels below such a gate would add about 0.3 ns to its registers. The other 143 gates drive their registers through one ``sg13g2_buf_4`` placed among them, about 0.2 ns. The tree is then built to the gates' clock pins. The gates hang on trees of their own beside the ungated trees of their domain, split by whether their registers face the partitions and by whether they drive through a buffer, and each tree's root is padded until a sample of its registers, not of its gates, reaches the tree's target. The top's clk_core trees share one ``sg13g2_buf_16`` at ``clock_gen``, so that the root gate's load, and with it the partitions' pins, stays as with release 1.2's four trees.
+
+The targets are mean insertion at the slow corner on placement parasitics, and they are set from where the routed sinks land. Routed, the gated trees spread over about 0.2 ns and the sinks land 0.1 to 0.2 ns after their placement figure, while the top's sinks must stay under the 3.0 ns limit and within 0.6 ns of the partitions' sinks, which reach 3.15 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Target (ns)
+     - Release 1.2 (ns)
+     - Routed, the project's clock report, R17 (ns)
+   * - clk_core, bulk, ungated
+     - 2.72
+     - 2.72
+     - 2.82 to 2.86
+   * - clk_core, facing the partitions, ungated
+     - 2.72
+     - 2.78
+     - 2.77 to 2.81
+   * - clk_core, gated, facing the partitions
+     - 2.70
+     -
+     - 2.83 to 2.94
+   * - clk_core, gated, the rest
+     - 2.60
+     -
+     - 2.62 to 2.76
+   * - gates that drive through a buffer
+     - 0.20 below their tree's
+     -
+     - 2.64 to 2.93
+   * - clk_half, ungated
+     - 2.64
+     - 2.72
+     - 2.77 to 2.79
+   * - clk_half, gated
+     - 2.60
+     -
+     - 2.67 to 2.74
+   * - clk_ring
+     - 2.55
+     - 2.55
+     - 2.74
+
+The gated trees hang from one chain stage at ``clock_gen`` rather than two and are padded in steps of about 0.1 ns (``sg13g2_buf_16``), against 0.14 ns for the ungated trees (``sg13g2_buf_4``). Release 1.2's top sinks reached 2.894 ns against the 3.0 ns limit (R12). Figures from the ``clk_core`` pin at the slow corner, routed:
 
 .. list-table::
    :header-rows: 1
 
    * - Point
      - Plan (ns)
-     - After the clock tree, placement parasitics (ns)
-     - Routed, the layout flow's extraction (ns)
+     - The layout flow's extraction, R17 (ns)
+     - The project's clock report, R17 (ns)
    * - ``clock_gen`` root mux input
      - 0.6
+     - 0.60
      -
-     - 0.59
-   * - clock-gate outputs of ``clock_gen``
+   * - clock-gate output of ``clock_gen`` (clk_core)
      - 1.1
+     - 1.23
      -
-     - 1.12 to 1.19
-   * - partition clock pins, all eight
+   * - partition clock pins, clk_core
      - 1.6
+     - 1.73
      -
-     - 1.61 to 1.65
    * - partition sinks
      - 3.0 to 3.4
-     - pin plus 1.10 to 1.29
-     - 2.77 to 3.00 (pin plus 1.12 to 1.35)
-   * - top sinks
+     - pin plus 1.13 to 1.36
+     - 2.92 to 3.15, mean 3.08
+   * - top sinks, clk_core
      - 2.4 to 3.0
-     - 2.50 to 2.81
-     - 2.67 to 2.97
-   * - top sinks facing the partitions
-     - late in the top's range
-     -
-     - 2.67 to 2.92
+     - 2.38 to 2.69
+     - 2.62 to 2.94
+   * - top sinks, clk_half
+     - 2.4 to 3.0
+     - 2.43 to 2.58
+     - 2.67 to 2.79
 
-The latest top sinks are registers behind inferred gates in ``arm_stats`` (2.97 ns), and the latest partition sinks are gated position banks of ``hist_writer`` (3.00 ns). Read with the same extraction, release 1.2's top sinks lie between 2.66 and 2.87 ns and its partition sinks between 2.86 and 3.02 ns, so the 2.0 top's latest sinks are 0.1 ns later and nearer the 3.0 ns limit.
+The latest top sinks are one gated bank of command queue entries, ``u_cmd_dist.g_queue[3].entry[1][12]`` to ``[17]`` at 2.935 ns, then the gated ``u_timebase.tb_t0`` registers at 2.928 ns, so the top's insertion has 0.065 ns to the limit at clk_core and 0.213 ns at clk_half (latest ``u_vc_port.stage2_index``). One ECO buffer on a clock path adds 0.12 to 0.21 ns at the slow corner (design review row 27), so an ECO that adds a clock buffer at the top must take it from the padding of the tree it joins. The worst register pair between the levels has 0.38 ns of skew against the 0.6 ns limit.
 
 Scan of release 2.0
 -------------------
 
-The chains are stitched again after placement, four in each partition (1,156 flip-flops each) and four at the top (1,096 each). The inferred gates' test enables join the flip-flops on the shift enable tree, 537 gates in the partition and 258 at the top. Shift runs through every chain with every gate held open by ``scan_en``.
+The chains are stitched again after placement, four in each partition (1,156 flip-flops each) and four at the top (1,106 or 1,107 each, 4,426 in all). The inferred gates' test enables join the flip-flops on the shift enable tree, 537 gates in the partition and 738 at the top. Shift runs through every chain with every gate held open by ``scan_en``.
 
 Power of release 2.0
 --------------------
