@@ -684,37 +684,51 @@ Power is measured as sign-off's figures on its workload: ``power_mw`` and its gr
    * - Figure (mW)
      - ``ring_conc``, release 1.2 (R12)
      - ``ring_conc``, release 2.0 (R15)
+     - ``ring_conc``, release 2.0 (R17)
      - ``vbc_hub``, release 1.2 (R12)
      - ``vbc_hub``, release 2.0 (R15)
+     - ``vbc_hub``, release 2.0 (R17)
    * - ``clock_power_mw``
      - 5.90
      - 5.85
+     - 5.92
      - 7.84
      - 7.61
+     - 7.13
    * - ``sequential_power_mw``
      - 14.34
      - 6.63
+     - 6.64
      - 19.79
      - 15.10
+     - 4.54
    * - clock and registers, goal
      - 20.24
      - 12.48, at most 13.5
+     - 12.56, at most 13.5
      - 27.63
      - 22.71, at most 18.4 (missed)
+     - 11.67, at most 18.4
    * - ``combinational_power_mw``
      - 0.87
      - 0.67
+     - 0.67
      - 1.35
      - 1.20
+     - 0.78
    * - ``macro_power_mw``
+     - 0.26
      - 0.26
      - 0.26
      - 86.30
      - 54.45
+     - 54.75
    * - ``power_mw``, goal
      - 21.38
      - 13.42, below 21.37
+     - 13.49, below 21.37
      - 115.27
      - 78.36, below 115.2
+     - 67.20, below 115.2
 
-At the top the SRAMs and the four partitions are booked as macros. The partition meets both goals. The top misses the goal on clock and registers, because most of its register power stays in ungated banks. Of its 15.10 mW of registers, the command queue entries of ``cmd_dist``, ungated because clk_half launches their load condition, take 6.42 mW and the written maps, with a condition for each bit, 4.38 mW, while all the registers behind inferred gates take 0.96 mW.
+At the top the SRAMs and the four partitions are booked as macros. Both levels meet both goals. In R15 the top missed the goal on clock and registers, because its command queue entries (6.42 mW) and written maps (4.38 mW) stayed ungated. In R17, with the entries and the map words behind gates, the entries take 0.01 mW, the map words 0.05 mW and the arrival stage 0.19 mW, and the 738 inferred gates take 1.46 mW of the clock network. By unit, from sign-off's power of each instance (``scripts/power_units.py``), the registers of ``cmd_dist`` fell from 6.99 to 0.76 mW with 0.40 mW for its 224 gates, and those of ``rec_buffer`` from 5.78 to 1.45 mW with 0.75 mW for its 389 gates. The top's other clock cells fell from 7.04 to 5.60 mW, because on every edge its trees now reach 738 gates and 768 ungated registers, against 258 gates and 2,998 ungated registers in R15.

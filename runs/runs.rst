@@ -197,3 +197,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 502,173 / 477,548
+   * - R17
+     - ``66eb3ad`` to ``158f48f``
+     - ring_conc_r2, vbc_hub_r2
+     - release 2.0 at the top: cmd_dist and rec_buffer changed and proved, the partition laid out again with its cmd_ready budget, the top's clock tree rebuilt around its gates, whole sign-offs (the partition passes, the top passes every check and goal and fails only on the stale pending row), own checks
+     - +0.095 / +0.475
+     - 0
+     - +0.100 / +0.059
+     - none
+     - 0
+     - 501,048 / 475,924
