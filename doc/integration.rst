@@ -7,7 +7,7 @@ The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies 
 Hand-off set
 ============
 
-``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Its top is not signed off: it misses its goal on clock network and register power, and passes every other check (run R16). The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
+``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Both are signed off (run R18). The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
 
 .. list-table::
    :header-rows: 1

@@ -67,7 +67,16 @@ Because the top's sign-off failed, make stopped ``signoff`` before its last two 
 
 Against release 1.2 in the same run, power fell from 21.38 to 13.42 mW in the partition and from 115.27 to 78.36 mW at the top (R16). Of the top's 15.10 mW of registers, the ungated command queue entries of ``cmd_dist`` (1,248 flip-flops) take 6.42 mW and the written maps (1,024) 4.38 mW, while the 1,386 gated registers take 0.96 mW. The queue entries load under a condition that clk_half launches, and the maps have a condition for each bit, cleared and shifted under clk_half's read request, so the gating rules keep both ungated. To meet 18.4 mW with these registers, the clock network would have to fall to 3.3 mW from 7.6 mW. A weight of power at the top, with the same exclusions, gated no further bank (R15).
 
-Three small top banks (36 bits, ``u_rec_buffer.record_count`` and ``u_axil_regs.read_index`` and ``write_index``) load under a condition of their own domain, but synthesis took no enable for them, so they stay ungated against the rule. Glitches on clocks and resets in the equivalence proofs are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R16). The top's clock network and register power goal is open.
+Three small top banks (36 bits, ``u_rec_buffer.record_count`` and ``u_axil_regs.read_index`` and ``write_index``) load under a condition of their own domain, but synthesis took no enable for them, so they stay ungated against the rule. Glitches on clocks and resets in the equivalence proofs are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R16). The top's clock network and register power goal stayed open at R16.
+
+Release 2.0 at the top
+----------------------
+
+Release 2.0 was completed at the top by changing two of its units (`spec.rst <spec.rst>`__, "Command queues and written maps"). ``cmd_dist`` takes the clk_half boundary registers into a clk_core arrival stage and pushes from it at the same clk_half edge as before, so the queue entries load under clk_core conditions and no longer hold during a soft reset. ``rec_buffer`` reads bit ``read_index`` of a written map through a selection in place of shifting the map, and holds each map in 4-bit words that load whole on the clear or a write into the word. The changed units are in ``release2/rtl`` and are copied over release 1.2's sources for the 2.0 top, so release 1.2 still builds as released. ``make prove-release2`` proves both units equal to release 1.2's at their ports by induction, ``rec_buffer`` together with ``vc_port``, and ``make prove-release2-broken`` sees damaged copies fail. The locked testbench passes unchanged on the 2.0 RTL and netlists. The partition's RTL is unchanged, and its ``cmd_ready`` has an output budget of its own, 6.2 ns, against the top's need of up to 6.07 ns (doc/constraints.rst).
+
+The top's 3,658 of 4,426 registers now sit behind 738 gates. Its clock tree was built again around them: each gate is placed by its registers and drives them itself or through one buffer, the gated registers hang on trees of their own split by whether they face the partitions, and the targets keep the routed top sinks under 3.0 ns (2.935 ns, a margin of 0.065 ns) and every register pair between the levels within 0.6 ns (0.38 ns) (`R17 <../runs/r17-release-2.0-top-gating.rst>`__). The top's clock network and registers take 7.13 + 4.54 = 11.67 mW against at most 18.4 mW, its power is 67.20 mW, and its die 6,402,161 um2. The partition takes 12.56 mW and 13.49 mW, with setup at +0.095 ns (R17).
+
+A fresh clone of commit ``158f48f`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all four configurations, with every project check passing (`R18 <../runs/r18-release-2.0-signed-off.rst>`__). Release 2.0 is signed off at both levels. The three small top banks still stay ungated, and the top's mutants 31 and 102 survive unproved.
 
 Release 1.2
 ===========

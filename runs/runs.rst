@@ -207,3 +207,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 501,048 / 475,924
+   * - R18
+     - ``158f48f``
+     - all four
+     - release 2.0 from a clean checkout: four whole sign-offs with the release bars, all SIGNOFF PASS, own checks, reports; make ci in 684 s at ``f5279d7``
+     - +0.095 / +0.475
+     - 0
+     - +0.100 / +0.059
+     - none
+     - 0
+     - 501,048 / 475,924

@@ -8,58 +8,58 @@ The top level as built, with the four partitions along the west edge, the four r
 
 ## Targets and results
 
-The figures are those of release 2.0, the current release, from run R15, whole sign-offs of both 2.0 levels and the project's own checks on their layouts. R16 gave every one of them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
+The figures are those of release 2.0, the current release, from run R17, whole sign-offs of both 2.0 levels and the project's own checks on their layouts, and R18 gave them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties.
 
 | Target | Limit | ring_conc | vbc_hub | Run |
 |---|---|---|---|---|
-| Setup slack, every mode | >= 0 | +0.370 ns | +0.458 ns | R15 |
-| Hold slack, every mode | >= 0 | +0.069 ns | +0.100 ns | R15 |
-| Flat setup / hold across the hierarchy | >= 0 | | +0.462 / +0.046 ns | R15 |
-| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.978 ns | R15 |
-| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.110 ns | | R15 |
-| Spread of one clock at one level, flat, every mode | <= 0.6 ns | 0.235 ns | 0.316 ns | R15 |
-| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.358 ns | R15 |
-| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.250 ns | R15 |
-| Divided-clock edges from the clk_core sinks, routed delays | <= 0.6 ns | 0.426 ns | 0.268 ns | R15 |
+| Setup slack, every mode | >= 0 | +0.095 ns | +0.475 ns | R17 |
+| Hold slack, every mode | >= 0 | +0.100 ns | +0.059 ns | R17 |
+| Flat setup / hold across the hierarchy | >= 0 | | +0.477 / +0.026 ns | R17 |
+| Insertion from the `clk_core` pin, top sinks | <= 3.0 ns | | 2.935 ns | R17 |
+| Insertion from the `clk_core` pin, partition sinks | <= 5.1 ns | 3.154 ns | | R17 |
+| Spread of one clock at one level, flat, every mode | <= 0.6 ns | 0.255 ns | 0.313 ns | R17 |
+| Skew at register pairs, flat, one domain | <= 0.6 ns | | 0.380 ns | R17 |
+| Skew at clk_core to divided-clock pairs, flat | <= 0.6 ns | | 0.394 ns | R17 |
+| Divided-clock edges from the clk_core sinks, routed delays | <= 0.6 ns | 0.522 ns | 0.248 ns | R17 |
 | Slot to history latency, with and without bank contention | <= 5 clk_ring cycles | 4 | | testbench, `latency` |
 | Strobe to last record write, every record | <= 300 clk_core cycles | 275 | | testbench, all runs |
 | Results of present submodules missing from their records | 0 | 0 | | testbench, all runs |
-| Die area, below release 1.2's | < 1,204,362 / 6,530,309 um2 | 1,184,947 um2 | 6,416,996 um2 | R15 |
-| Clock network and registers, two thirds of release 1.2's | <= 13.5 / 18.4 mW | 12.48 mW | 22.71 mW, missed | R15 |
-| Power, below release 1.2's | < 21.38 / 115.27 mW | 13.42 mW | 78.36 mW | R15 |
-| Registers behind inferred clock gates | every bank of 3 or more bits with a condition of its own domain | 2,230 of 4,624 | 1,386 of 4,384 | R15 |
-| Partition starting utilization | 53% | 53.0% | | R15 |
-| Channels between partitions | <= 40 um | | 37.8 um | R15 |
-| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.06% | R15 |
-| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R15 |
-| Mutants caught by the bench, all / control | >= 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | R15 |
-| Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 19,489 | 19,590 | R15 |
+| Die area, below release 1.2's | < 1,204,362 / 6,530,309 um2 | 1,185,195 um2 | 6,402,161 um2 | R17 |
+| Clock network and registers, two thirds of release 1.2's | <= 13.5 / 18.4 mW | 12.56 mW | 11.67 mW | R17 |
+| Power, below release 1.2's | < 21.38 / 115.27 mW | 13.49 mW | 67.20 mW | R17 |
+| Registers behind inferred clock gates | every bank of 3 or more bits with a condition of its own domain | 2,230 of 4,624 | 3,658 of 4,426 | R17 |
+| Partition starting utilization | 53% | 53.0% | | R17 |
+| Channels between partitions | <= 40 um | | 37.8 um | R17 |
+| Static IR drop per rail | <= 1.5% a level | 0.03% | 0.07% | R17 |
+| TopMetal2 wide-line spacing | 5 um | | no line over 5 um wide | R17 |
+| Mutants caught by the bench, all / control | >= 85% / 70% | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | R17 |
+| Cells (synthesized, the top's own) | estimate 16,000 / 11,500 | 19,479 | 17,149 | R17 |
 
 ## Releases
 
-Release 2.0 is the current release. It is built from release 1.2's sources with register clock gating at both levels, and is signed off in the partition only, because its top misses its goal on clock network and register power ([run R16](runs/r16-release-2.0.rst)). Release 1.2 is still built and signed off by every `make signoff`, with its GDS byte for byte as released, and release 1.1's layouts are still built as the start of the release 1.2 ECO. What each release holds and changed, how it was signed off, its figures and what it left open are in [doc/release_notes.rst](doc/release_notes.rst). Each release is named below by the commit that its clean run signed off, and by the commit that completed its records and documents.
+Release 2.0 is the current release. It is built from release 1.2's sources with register clock gating at both levels, and two top units, `cmd_dist` and `rec_buffer`, are changed (in `release2/rtl`) so that their command queue entries and written maps are gated too. Both levels are signed off ([run R18](runs/r18-release-2.0-signed-off.rst)). Release 1.2 is still built and signed off by every `make signoff`, with its GDS byte for byte as released, and release 1.1's layouts are still built as the start of the release 1.2 ECO. What each release holds and changed, how it was signed off, its figures and what it left open are in [doc/release_notes.rst](doc/release_notes.rst). Each release is named below by the commit that its clean run signed off, and by the commit that completed its records and documents.
 
 | Release | Signed off at | Records completed at | Run | What it holds |
 |---|---|---|---|---|
 | 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
 | 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
-| 2.0 | `bacc818`, partition only (the top misses its clock and register power goal) | the commit that adds R16's record | R16 | register clock gating at both levels, both levels laid out again in a smaller outline, with release 1.2 still built and signed off |
+| 2.0 | `158f48f` | the commit that adds R18's record | R18 | register clock gating at both levels, the top's command queues and written maps changed to be gated, both levels laid out again in a smaller outline, with release 1.2 still built and signed off (the top first failed its power goal at `bacc818`, R16) |
 
 ## Known weaknesses and open items
 
 - The partition restarts a running lane without clearing its pipeline, result queue and credits, as release 1.1 did. With the released top no strobe finds the lane running, and assertions at every start hold that in every run, so the partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle ([doc/spec.rst](doc/spec.rst), lane start; design review rows 18 to 20).
 - With one lane a slot write that has waited three cycles always finds its bank free, so the forced take of the new arbitration is never exercised, and the partition's mutant 90, which never forces a write, survives every run (design review row 12). It is proved equivalent only where every strobe finds the lane idle, which is the partition's condition of use. A bounded search shows its result port differing after a restart of a running lane.
-- Mutants of release 1.2 ([tests/mutants/README.rst](tests/mutants/README.rst)): in the partition 9, 12, 29 and 98 are proved equivalent on the patched RTL, and 90 as above. At the top 31 (an entry of a partition's result queue) and 100 (the record buffer's round robin) survive. The four partitions run in step, so the record buffer never holds a partition back and the order of its writes within a cycle never shows. Probe runs showed this in all 12 runs, but neither is proved. Sign-off, whose own analysis gives up after about a minute, counts all of these as survivors. At the top the long runs `command_count` and `drop_count` of the extra bench catch the long-count mutants, but do not count at a release.
+- Mutants ([tests/mutants/README.rst](tests/mutants/README.rst)): in the partition 9, 12, 29 and 98 are proved equivalent on the patched RTL, and 90 as above. At the top 31 (an entry of a partition's result queue) and 100 (the record buffer's round robin) survive on release 1.2, and on release 2.0 31 and 102, which like 100 changes only the order of the even record writes within a cycle (not examined in simulation). The four partitions run in step, so the record buffer never holds a partition back and the order of its writes within a cycle never shows. Probe runs showed this in all 12 runs, but neither is proved. Sign-off, whose own analysis gives up after about a minute, counts all of these as survivors. At the top the long runs `command_count` and `drop_count` of the extra bench catch the long-count mutants, but do not count at a release.
 - The ECO plan expected the slot latency to rise to 5 ring cycles. It stays at 4, because a write waits for the lane only while the lane runs, which ends at least 46 cycles before the next strobe.
-- The 2.0 top's insertion reaches 2.978 ns at the slow corner, 22 ps under its limit, and the flat design's worst hold is +0.046 ns at the fast corner (R15).
+- The 2.0 top's insertion reaches 2.935 ns at the slow corner, 65 ps under its limit, set by one gated bank of command queue entries, so an ECO buffer on a top clock path must come out of its tree's padding. The flat design's worst hold is +0.026 ns at the fast corner, and the partition's setup slack is +0.095 ns on its reset recovery path (R17).
+- The proof of the 2.0 `rec_buffer` lets its copy read release 1.2's value of each register that both copies have, each compared at every step. That this equals two separate copies rests on an argument, not on the tool ([tests/release2/README.rst](tests/release2/README.rst)).
 - No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
 - Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as it must, since release 1.1's RTL and bench are kept unchanged (run again at commit `26bc81e`: 43 or 44 results of each partition missing after four restarts, against 23 before them).
-- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors. `make ci` passed 22 of 22 steps in a fresh clone with an empty HOME in 480 s (R16), against 1,602 to 2,025 s with the long runs.
-- Release 2.0's top misses its goal on clock network and register power (22.71 mW against 18.4, in `signoff/pending`). The command queue entries of `cmd_dist` load under a condition that clk_half launches, and the written maps have a condition for each bit, cleared and shifted under clk_half's read request, so the rules keep both ungated. They draw 10.8 mW of the top's 15.10 mW of registers (R15).
-- Three small banks of the 2.0 top (36 bits: the record count and the AXI read and write indexes) load under a condition of their own domain, but synthesis took no enable for them, so they stay ungated against the rule.
-- The partition's output budget of 4.4 ns after the mean partition clock leaves the top's `cmd_dist` 0.16 ns short for `cmd_ready` if the partition used all of it. The partition drives the port from a register, and flat timing has +1.68 ns there ([doc/constraints.rst](doc/constraints.rst)).
+- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF, 95 in release 2.0's draw) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors. Since release 2.0's top changed, CI's mutant check runs on release 2.0's top (`vbc_hub_r2`). `make ci` passed 25 of 25 steps in a fresh clone with an empty HOME in 684 s (R18), against 1,602 to 2,025 s with the long runs.
+- Three small banks of the 2.0 top (36 bits: the record count and the AXI read and write indexes) load under a condition of their own domain, but synthesis took no enable for them, even with each written in a block of its own, so they stay ungated against the rule.
+- The 2.0 partition's `cmd_ready` budget, 6.2 ns, keeps 0.13 ns against the top's need on its R17 layout, 6.07 ns, which moved by up to 0.5 ns between layouts of the top ([doc/constraints.rst](doc/constraints.rst)).
 
 ## Building and checking
 
@@ -67,13 +67,13 @@ The sign-off command `signoff` is needed, as installed on the design machine, to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: release 1.1's lock, design and testbench, release 1.2's design, testbench and coverage at both levels with the top's mutants of the whole design (without the extra bench's long runs), the partition's flow through placement with its placed netlist's equivalence to the RTL, early sign-off of both levels, the floorplan and scan targets and the partition's ECO edit with its proof, and for release 2.0 the gated partition through placement with its equivalence proof, the gated top's synthesis, the gating check and early sign-off of both levels and the partition's floorplan and scan targets |
+| `make ci` | the landing checks: release 1.1's lock, design and testbench, release 1.2's design, testbench and coverage at both levels, the partition's flow through placement with its placed netlist's equivalence to the RTL, early sign-off of both levels, the floorplan and scan targets and the partition's ECO edit with its proof, and for release 2.0 the top's design, testbench and coverage with the mutants of the whole design (without the extra bench's long runs), the proofs of the changed top units (`make prove-release2`), the gated partition through placement with its equivalence proof, the gated top's synthesis, the gating check and early sign-off of both levels and the partition's floorplan and scan targets |
 | `make` | both levels of release 1.1 from RTL to GDS with their netlists, LEF and per-corner Liberty views (about 2 minutes on eight threads) |
 | `make eco` | the partition's release 1.2 ECO on a copy of its released database, with its proof, GDS and views, and `make eco-top` merges the released top with it |
-| `make release2` | both levels of release 2.0, with register clock gating, from the release 1.2 sources to GDS with their views, in `build/ring_conc_r2` and `build/vbc_hub_r2` |
+| `make release2` | both levels of release 2.0, with register clock gating, to GDS with their views, in `build/ring_conc_r2` and `build/vbc_hub_r2`: the partition from the release 1.2 sources, the top from them with the units of `release2/rtl` copied over (`make r2-sources`, into `build/r2/src`) |
 | `make signoff` | release 1.1's levels, the release 1.2 ECO and both release 2.0 levels from a clean checkout, the whole sign-offs of `ring_conc_eco`, `vbc_hub_eco`, `ring_conc_r2` and `vbc_hub_r2` in turn, then the project's own checks on the release 2.0 layouts and the generated documents under `runs/` |
-| `make project-checks` | the project's own checks on the release 2.0 layouts (scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, equivalence of the final netlists with the release 1.2 RTL and the gating check), then the ECO's own checks on release 1.2 (its final netlist against the patched RTL and its frozen exceptions against its patch) |
-| `make checks-broken` | every own check against a damaged input made from the release 2.0 layouts, each of which must fail |
+| `make project-checks` | the project's own checks on the release 2.0 layouts (scan shift through every chain, the four-state reset run, floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, equivalence of the final netlists with their release's RTL, the gating check and the proofs of the changed top units, about 2 minutes on 4 threads), then the ECO's own checks on release 1.2 (its final netlist against the patched RTL and its frozen exceptions against its patch) |
+| `make checks-broken` | every own check against a damaged input made from the release 2.0 layouts, each of which must fail, and the proofs of the changed top units against damaged copies (`make prove-release2-broken`, about 8 minutes) |
 | `make parasitics` | each level's release 2.0 final layout extracted at maximum, nominal and minimum RC |
 | `make handoff` | the hand-off set of each release 2.0 level under `build/handoff/` with its manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | the hand-off constraints timed in plain timing sessions against the slack of the release 2.0 sign-off |
@@ -95,6 +95,8 @@ Release 1.2 starts from release 1.1, whose frozen RTL, testbench and scripts are
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan and in the release 1.2 ECO and 2.0 plans, their fixes and the tests that cover them
 - [doc/release_notes.rst](doc/release_notes.rst): what each release holds and changed, how it was signed off, its figures and what it left open
 - [eco/](eco/): the release 1.2 patches of the partition's RTL and of the testbench
+- [release2/rtl/](release2/rtl/): the release 2.0 top units `cmd_dist` and `rec_buffer`, which the build copies over release 1.2's
+- [tests/release2/README.rst](tests/release2/README.rst): the proofs of those units against release 1.2's, with their assumptions
 - [runs/](runs/runs.rst): the runs table and the record of each run that decided something
 - [runs/crossings.rst](runs/crossings.rst): every register pair between clk_core and a divided clock, generated from the release 2.0 layouts
 - [runs/paths.rst](runs/paths.rst): the worst paths of each level, mode and corner, generated from the release 2.0 layouts
