@@ -174,6 +174,40 @@ Results
      - 28 / 30, 18 / 20
      - 28 / 30, 18 / 20
 
+Every power group of the top, from sign-off on its workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - release 1.2 (R12)
+     - release 2.0, R15
+     - release 2.0, R17
+   * - ``clock_power_mw``
+     - 7.84
+     - 7.61
+     - 7.13
+   * - ``sequential_power_mw``
+     - 19.79
+     - 15.10
+     - 4.54
+   * - ``combinational_power_mw``
+     - 1.35
+     - 1.21
+     - 0.78
+   * - ``macro_power_mw`` (four partitions and the record SRAMs)
+     - 86.30
+     - 54.45
+     - 54.75
+   * - ``leakage_power_mw``
+     - 0.006
+     - 0.006
+     - 0.006
+   * - ``power_mw``
+     - 115.27
+     - 78.36
+     - 67.20
+
 The power of the two changed units, from sign-off's power of each instance (``scripts/power_units.py``):
 
 .. list-table::
