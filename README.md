@@ -44,7 +44,7 @@ Release 2.0 is the current release. It is built from release 1.2's sources with 
 | 1.0 | `4286a18` | `8204bba` | R08 | both levels signed off, with the hand-off set |
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
 | 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
-| 2.0 | `158f48f` | the commit that adds R18's record | R18 | register clock gating at both levels, the top's command queues and written maps changed to be gated, both levels laid out again in a smaller outline, with release 1.2 still built and signed off (the top first failed its power goal at `bacc818`, R16) |
+| 2.0 | `158f48f` | `47a566c` | R18 | register clock gating at both levels, the top's command queues and written maps changed to be gated, both levels laid out again in a smaller outline, with release 1.2 still built and signed off (the top first failed its power goal at `bacc818`, R16) |
 
 ## Known weaknesses and open items
 
