@@ -32,7 +32,7 @@ Then ``make project-checks`` passed on the 2.0 layouts in the same run, and ``ma
    cmd_dist: PASS (k-induction, 2 steps, smtbmc yices, 72 s on 1 thread)
    rec_buffer: PASS (k-induction, 1 step, smtbmc yices, 38 s on 4 threads, even0 PASS odd0 PASS even1 PASS odd1 PASS)
 
-The final netlists were proved equal to their release's RTL, the top's to the release 2.0 RTL. ``make checks-broken`` passed on the same layouts in the working folder (R17's build, whose GDS equal these), every own check failing on its damaged input and the damaged units failing their proofs, in 10 minutes.
+The final netlists were proved equal to their release's RTL, the top's to the release 2.0 RTL. ``make handoff handoff-check`` then passed in the same clone in 6 minutes, with 36 figures of the hand-off constraints within 2% of their clock's period against the 2.0 sign-offs. ``make checks-broken`` passed on the same layouts in the working folder (R17's build, whose GDS equal these), every own check failing on its damaged input and the damaged units failing their proofs, in 10 minutes.
 
 Every GDS of this run is byte for byte that of the working build: release 1.1's and release 1.2's as in R16, and release 2.0's as in R17. SHA-256 of the GDS:
 
