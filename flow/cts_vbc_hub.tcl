@@ -195,6 +195,20 @@ foreach iterm $core_gates {
 lassign [split_gates [register_loads $gate_half $partitions]] half half_gates
 lassign [split_gates [register_loads $gate_ring $partitions]] ring ring_gates
 
+# A level may give the phase registers, which drive only their pins, an earlier tree.
+set half_phase {}
+if {[info exists clock_phase_registers]} {
+  set kept {}
+  foreach iterm $half {
+    if {[lsearch -exact $clock_phase_registers [[$iterm getInst] getName]] >= 0} {
+      lappend half_phase $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  set half $kept
+}
+
 # gates by their registers
 # The placer leaves a gate between its registers, its enable and its clock, up to 800 um
 # from its registers. Each gate goes to the middle of its registers, and drives them
@@ -286,6 +300,7 @@ set trees [list \
   clock_half_gated_buffered $gate_half $half_gates_buffered \
     [expr {$clock_target_half_gated - $clock_gate_drive_delay}] \
   clock_ring $gate_ring $ring $clock_target_ring \
+  clock_half_phase $gate_half $half_phase [expr {[info exists clock_target_half_phase] ? $clock_target_half_phase : 0.0}] \
   clock_ring_gated $gate_ring $ring_gates $clock_target_ring_gated]
 set samples [dict create]
 foreach {name gate loads target} $trees {
@@ -300,12 +315,25 @@ foreach iterm [concat $core_gates $half_gates $ring_gates] {
 }
 set y [expr {$clock_gen_y - 2 * $row_height}]
 set taps {}
+set chain_stages [dict create]
 foreach {name gate loads target} $trees {
   if {[llength $loads] == 0} {
     continue
   }
   set stages [expr {[string match *_gated* $name] ? $clock_chain_stages_gated : $clock_chain_stages}]
-  set tap [clock_chain $name $clock_delay_buffer $stages $gate $clock_gen_x $y $loads]
+  if {[info exists clock_chain_stage_length] && [lsearch -exact $clock_chain_long_trees $name] >= 0} {
+    set points [lmap iterm $loads {clock_point [$iterm getInst]}]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set span [expr {abs($centre_x - $clock_gen_x) + abs($centre_y - $y)}]
+    set stages [expr {max($stages, int(ceil($span / $clock_chain_stage_length)) + 1)}]
+  }
+  dict set chain_stages $name $stages
+  set chain_cell $clock_delay_buffer
+  if {[info exists clock_chain_long_cell] && [lsearch -exact $clock_chain_long_trees $name] >= 0} {
+    set chain_cell $clock_chain_long_cell
+  }
+  set tap [clock_chain $name $chain_cell $stages $gate $clock_gen_x $y $loads]
   move_loads $loads $tap
   lappend taps [$tap getName]
   set y [expr {$y - $row_height}]
@@ -341,8 +369,7 @@ foreach {name gate loads target} $trees {
   foreach iterm [lrange [dict get $samples $name] 0 [expr {$clock_sample_size - 1}]] {
     lappend sample [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
   }
-  set stages [expr {[string match *_gated* $name] ? $clock_chain_stages_gated : $clock_chain_stages}]
-  set root ${name}_${stages}_clock
+  set root ${name}_[dict get $chain_stages $name]_clock
   set pad_cell $clock_delay_buffer
   set step $clock_target_step
   if {[string match *_gated* $name]} {

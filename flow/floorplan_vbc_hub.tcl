@@ -121,6 +121,15 @@ if {[info exists timebase_size]} {
     [expr {$clock_gen_x0 + $timebase_width}] [expr {$timebase_y0 + $timebase_height}]]
 }
 
+# A level may hold reset_ctrl below clock_gen, so that its synchronizer and scan-mode
+# muxes stay by the rst_n pin's route and the partitions' reset pins.
+if {[info exists reset_ctrl_size]} {
+  lassign $reset_ctrl_size reset_ctrl_width reset_ctrl_height
+  set reset_ctrl_y1 [expr {$middle - $clock_gen_height / 2}]
+  fence reset_ctrl $reset_ctrl_cells [list $clock_gen_x0 [expr {$reset_ctrl_y1 - $reset_ctrl_height}] \
+    [expr {$clock_gen_x0 + $reset_ctrl_width}] $reset_ctrl_y1]
+}
+
 set register_area 0.0
 foreach inst [$block getInsts] {
   if {[string match $register_file_cells [$inst getName]]} {
@@ -170,7 +179,16 @@ foreach name $west {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   place_pin -pin_name $name -layer Metal3 -location [list [expr {$width / 2}] $y] -pin_size [list $width $height]
 }
-set_io_pin_constraint -pin_names $west_free -region left:*
+
+# A level may take one west port out by the middle channel, where a clock branch along the
+# channel can reach the register beside it.
+if {[info exists phase_west_port] && [lsearch -exact $west_free $phase_west_port] >= 0} {
+  set west_free [lsearch -all -inline -not -exact $west_free $phase_west_port]
+  place_pin -pin_name $phase_west_port -layer Metal3 -location [list 0.36 $middle] -pin_size {0.72 0.2}
+}
+if {[llength $west_free] > 0} {
+  set_io_pin_constraint -pin_names $west_free -region left:*
+}
 set_io_pin_constraint -pin_names $east -region right:[expr {$keepout_y1 + 20}]-[expr {$core_y1}]
 set_io_pin_constraint -pin_names $north -region top:$column_x0-$core_x1
 
@@ -212,3 +230,16 @@ set_io_pin_constraint -pin_names $south_partition -region bottom:$corner_x1-[exp
 set_io_pin_constraint -pin_names $south_column -region bottom:$column_x0-[expr {$keepout_x0 - 20}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 \
   -exclude bottom:$keepout_x0-$die_x1 -exclude right:0-$keepout_y1
+
+# phase registers beside their pins, so that only their clocks cross the die
+if {[info exists phase_registers]} {
+  lassign $phase_fence_size fence_width fence_height
+  foreach {port register} $phase_registers {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x0 [expr {min(max($x - $fence_width / 2, $core_x0), $core_x1 - $fence_width)}]
+    set y0 [expr {min(max($y - $fence_height / 2, $core_y0), $core_y1 - $fence_height)}]
+    fence phase_$port $register [list $x0 $y0 [expr {$x0 + $fence_width}] [expr {$y0 + $fence_height}]]
+  }
+}
