@@ -508,3 +508,4 @@ include handoff.mk
 # release 2.0 with register clock gating
 include release2.mk
 include tests/release2/proofs.mk
+include release21.mk

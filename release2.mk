@@ -49,19 +49,19 @@ cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
 gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
-$(BUILD)/$(1)/synth.md5: $(SRC_$(1))/applied $(SDC_$(1)) tools/synth.tcl scripts/merge_netlist.py flow/settings.tcl flow/$(2).tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/synth.md5: $(SRC_$(1))/applied $(SDC_$(1)) tools/synth.tcl scripts/merge_netlist.py flow/settings.tcl flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl FORCE
 	@mkdir -p $$(@D)
-	@cat $$(sort $$(wildcard $(SRC_$(1))/rtl/*.sv)) $(SDC_$(1)) tools/synth.tcl scripts/merge_netlist.py flow/settings.tcl flow/$(2).tcl flow/$(1).tcl | md5sum > $$@.new
+	@cat $$(sort $$(wildcard $(SRC_$(1))/rtl/*.sv)) $(SDC_$(1)) tools/synth.tcl scripts/merge_netlist.py flow/settings.tcl flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	$$(call $(SYNTHESIS_$(1)),$(1),$(BUILD)/$(1),$(SRC_$(1))/rtl)
 
-$(eval $(call content_stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(2).tcl $(HOOKS) $(EXTRA_$(1))))
-$(eval $(call content_stamp,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/pdn.tcl $(EXTRA_$(1))))
-$(eval $(call content_stamp,$(1),place,$(BUILD)/$(1)/pdn.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/place.tcl flow/report.tcl $(HOOKS) $(EXTRA_$(1))))
-$(eval $(call content_stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/cts.tcl flow/summary.tcl $(wildcard flow/cts_$(2).tcl) $(EXTRA_$(1))))
-$(eval $(call content_stamp,$(1),route,$(BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/route.tcl flow/summary.tcl $(EXTRA_$(1))))
-$(eval $(call content_stamp,$(1),finish,$(BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/finish.tcl $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),floorplan,$(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(2).tcl $(HOOKS) $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),pdn,$(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/pdn.tcl $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),place,$(BUILD)/$(1)/pdn.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/place.tcl flow/report.tcl $(HOOKS) $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),cts,$(BUILD)/$(1)/place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/cts.tcl flow/summary.tcl $(wildcard flow/cts_$(2).tcl) $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),route,$(BUILD)/$(1)/cts.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/route.tcl flow/summary.tcl $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),finish,$(BUILD)/$(1)/route.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/finish.tcl $(EXTRA_$(1))))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
 	$$(call run_layout,$(1),floorplan,floorplan)
@@ -85,7 +85,7 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.lefs $(BUILD)/
 
 # the level's views, one session a corner
 views-$(1): $(BUILD)/$(1)/$(2).lef $(BUILD)/$(1)/$(2)_slow.lib $(BUILD)/$(1)/$(2)_typ.lib $(BUILD)/$(1)/$(2)_fast.lib
-$(eval $(call content_stamp,$(1),abstract,$(BUILD)/$(1)/finish.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl flow/$(1).tcl flow/abstract.tcl $(EXTRA_$(1))))
+$(eval $(call content_stamp,$(1),abstract,$(BUILD)/$(1)/finish.odb $(SDC_$(1)) $(FLOW_COMMON) flow/$(2).tcl $(FLOW_EXTRA_$(1)) flow/$(1).tcl flow/abstract.tcl $(EXTRA_$(1))))
 $(BUILD)/$(1)/$(2).lef: $(BUILD)/$(1)/abstract.md5
 	$$(call run_layout,$(1),abstract,abstract_lef,VIEW=lef)
 $(BUILD)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/abstract.md5
