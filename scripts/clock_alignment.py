@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--corrupt", choices=["ring-enable"], help="simulate a damaged copy of the top netlist")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period", type=float, default=8.333, help="clk_core period in ns")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
@@ -139,6 +140,8 @@ def main():
     for name, instance in GATES.items():
         _, pins = find_cell(text, instance)
         nets[name.replace("clk_", "").upper() + "_NET"] = pins["GCLK"]
+    with open(os.path.join(args.work, "clock_period.svh"), "w") as handle:
+        handle.write("localparam real CORE_PERIOD = %s;\n" % repr(args.period))
     with open(os.path.join(args.work, "clock_nets.svh"), "w") as handle:
         for macro, net in sorted(nets.items()):
             handle.write("`define %s %s\n" % (macro, reference(net)))

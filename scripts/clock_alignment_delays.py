@@ -431,6 +431,8 @@ def run_corner(args, corner, netlists, texts, opened, derate, shifted):
         give_up(str(failure))
     sinks = pick_sinks(session)
     del session
+    with open(os.path.join(folder, "clock_period.svh"), "w") as handle:
+        handle.write("localparam real CORE_PERIOD = %s;\n" % repr(args.period))
     with open(os.path.join(folder, "clock_sinks.svh"), "w") as handle:
         handle.write("localparam int SINKS = %d;\nwire [SINKS-1:0] sink;\n" % len(sinks))
         for number, sink in enumerate(sinks):
@@ -493,6 +495,7 @@ def main():
     parser.add_argument("--delay-gate", metavar="GATE=NS", help="raise the output delay of one clock gate "
                         "(core, half or ring) in a copy of the delay file")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period", type=float, default=8.333, help="clk_core period in ns")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     corners = args.corner or list(CORNERS)

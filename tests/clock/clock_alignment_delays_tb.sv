@@ -7,7 +7,8 @@ module clock_alignment_delays_tb;
 
   // The precision of 1 fs keeps the half period of 4.1665 ns and the delay file's
   // 0.1 ps steps exact.
-  localparam real CORE_PERIOD = 8.333;
+  // CORE_PERIOD, the root period of the release under test
+  `include "clock_period.svh"
   localparam int  RESET_CYCLES = 4;
   localparam int  ROOT_CYCLES = 80;
 

@@ -5,7 +5,8 @@ module clock_alignment_tb;
   // root and gate output nets of the netlist under test
   `include "clock_nets.svh"
 
-  localparam real CORE_PERIOD = 8.333;
+  // CORE_PERIOD, the root period of the release under test
+  `include "clock_period.svh"
   localparam int  RESET_CYCLES = 4;
   localparam int  ROOT_CYCLES = 80;
 
