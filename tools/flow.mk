@@ -144,14 +144,17 @@ CLOCK_SIMULATOR = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)
 
 .PHONY: clock-alignment clock-alignment-broken
 
+# the root period of the release under test
+CLOCK_PERIOD ?= 8.333
+
 clock-alignment:
 	python3 scripts/clock_alignment.py --netlist $(CLOCK_NETLIST_vbc_hub) --partition $(CLOCK_NETLIST_ring_conc) \
-	  --work $(CHECK_DIR)/clock_alignment --simulator "$(CLOCK_SIMULATOR)"
+	  --work $(CHECK_DIR)/clock_alignment --period $(CLOCK_PERIOD) --simulator "$(CLOCK_SIMULATOR)"
 
 # passes only when the damaged copy is reported as misaligned (exit 3)
 clock-alignment-broken:
 	python3 scripts/clock_alignment.py --netlist $(CLOCK_NETLIST_vbc_hub) --partition $(CLOCK_NETLIST_ring_conc) \
-	  --work $(CHECK_DIR)/clock_alignment_broken --corrupt ring-enable --simulator "$(CLOCK_SIMULATOR)"; \
+	  --work $(CHECK_DIR)/clock_alignment_broken --corrupt ring-enable --period $(CLOCK_PERIOD) --simulator "$(CLOCK_SIMULATOR)"; \
 	  test $$? -eq 3
 
 # the same with the routed delays of each corner, written by one timing session a corner
@@ -159,12 +162,14 @@ clock-alignment-broken:
 # would otherwise write as zero. The simulator takes the late delays, as the clock report
 # judges late arrivals.
 CLOCK_DELAY_CORNERS ?= slow fast
+CLOCK_DELAY_SDC ?= constraints/vbc_hub.func.sdc
 CLOCK_DELAY_TIMER = $(PNR) -threads $(CHECK_THREADS) -exit
 CLOCK_DELAY_SDF_OPTIONS = -compute_unused_arcs
 CLOCK_DELAY_SIMULATOR = $(SIMULATOR) sim --threads $(CHECK_THREADS) -sdf max:clock_alignment_delays_tb.dut={sdf} -tchk_report {checks}
 clock_delay_command = python3 scripts/clock_alignment_delays.py \
 	  --netlist $(FINAL_NETLIST_vbc_hub) --partition $(FINAL_NETLIST_ring_conc) \
 	  --spef "$(MEASURE)/{level}/{corner}.spef" --clock-report "$(MEASURE)/clock_report/vbc_hub_func_{corner}.tsv" \
+	  --sdc $(abspath $(CLOCK_DELAY_SDC)) --period $(CLOCK_PERIOD) \
 	  --timer "$(CLOCK_DELAY_TIMER)" --sdf-options="$(CLOCK_DELAY_SDF_OPTIONS)" --simulator "$(CLOCK_DELAY_SIMULATOR)"
 
 .PHONY: clock-alignment-delays clock-alignment-delays-broken
