@@ -82,6 +82,23 @@ if {[llength $balanced_clocks] > 1} {
   estimate_parasitics -placement
 }
 
+# A level may clock capture registers one buffer later than their tree, where they take
+# a memory's read data and the paths from them have room.
+if {[info exists late_capture_registers]} {
+  set leaves [dict create]
+  foreach pattern $late_capture_registers {
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock"] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $late_capture_cell -load_pins $pins -buffer_name late_capture -net_name late_capture
+  }
+  puts "late capture: [dict size $leaves] leaf nets, [llength [concat {*}[dict values $leaves]]] registers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # setup and hold at both corners
 set start [clock seconds]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
