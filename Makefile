@@ -406,8 +406,9 @@ check-cases:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, then the sign-offs of releases 1.2 and 2.0 one
-# after another, the project's own checks on the release 2.0 layouts and the documents
+# every level from a clean checkout to GDS, then the sign-offs of releases 1.2, 2.0 and 2.1
+# one after another, the project's own checks on the release 2.0 and 2.1 layouts and the
+# documents of both
 # Release 1.1's layouts are still built, as the start of the 1.2 ECO, and its own sign-off
 # targets remain for a run by hand.
 .PHONY: signoff-ring_conc_eco signoff-vbc_hub_eco signoff-ring_conc_r2 signoff-vbc_hub_r2 equivalence-ring_conc_eco
@@ -498,10 +499,19 @@ $(IMAGES)/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out
 
+.PHONY: signoff-ring_conc_133 signoff-vbc_hub_133
+signoff-ring_conc_133: release21 signoff-vbc_hub_r2
+	signoff run signoff/ring_conc_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-vbc_hub_133: signoff-ring_conc_133
+	signoff run signoff/vbc_hub_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # The checks and documents follow the last sign-off in turn, so that none runs beside it.
-signoff: signoff-vbc_hub_r2
+signoff: signoff-vbc_hub_133
 	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory project-checks-133
 	$(MAKE) --no-print-directory reports
+	$(MAKE) --no-print-directory reports-133
 
 include handoff.mk
 

@@ -125,9 +125,11 @@ floorplan-check-vbc_hub_r2: $(BUILD)/vbc_hub_r2/place.odb
 
 # passes only when a gate whose enable a clk_ring register launches into clk_core is refused
 .PHONY: gating-check-broken
-gating-check-broken: $(R2_PARTITION)/synth.v
+GATING_BROKEN_PARTITION ?= $(R2_PARTITION)
+GATING_BROKEN_SDC ?= $(SDC_ring_conc_r2)
+gating-check-broken: $(GATING_BROKEN_PARTITION)/synth.v
 	@mkdir -p $(MEASURE)/broken/gating
 	python3 tests/cases/gating_bad/edit_netlist.py $< $(MEASURE)/broken/gating/synth.v
-	! { LEVEL=ring_conc CORNER=slow SDC=$(SDC_ring_conc_r2) PARTITION_NETLIST=$(MEASURE)/broken/gating/synth.v \
+	! { LEVEL=ring_conc CORNER=slow SDC=$(GATING_BROKEN_SDC) PARTITION_NETLIST=$(MEASURE)/broken/gating/synth.v \
 	  OUTPUT=$(MEASURE)/broken/gating/gates.tsv $(GATING_CHECK) > $(MEASURE)/broken/gating/gating_check.log 2>&1; }
 	grep "has an enable launched by clk_ring" $(MEASURE)/broken/gating/gating_check.log

@@ -67,3 +67,39 @@ floorplan-check-ring_conc_133: $(R21_PARTITION)/place.odb
 floorplan-check-vbc_hub_133: $(BUILD)/vbc_hub_133/place.odb
 	python3 scripts/check_floorplan.py vbc_hub $(BUILD)/vbc_hub_133/place.def \
 	  --floorplan $(BUILD)/vbc_hub_133/floorplan.def --chains $(BUILD)/vbc_hub_133/scan_chains.txt
+
+# the project's own checks on the release 2.1 layouts, in folders of their own
+R21_CHECKS := RELEASE_ring_conc=$(R21_PARTITION) RELEASE_vbc_hub=$(BUILD)/vbc_hub_133 \
+  RELEASE_SIGNOFF_ring_conc=ring_conc_133 RELEASE_SIGNOFF_vbc_hub=vbc_hub_133 \
+  RELEASE_RTL_ring_conc=$(R21_RTL_DIR) RELEASE_RTL_vbc_hub=$(R21_RTL_DIR) \
+  RELEASE_SOURCES_ring_conc=r21-sources RELEASE_SOURCES_vbc_hub=r21-sources \
+  RELEASE_CONSTRAINTS_ring_conc=ring_conc_133 RELEASE_CONSTRAINTS_vbc_hub=vbc_hub_133 \
+  CHECK_LEVEL_ring_conc=$(R21_PARTITION) CHECK_LEVEL_vbc_hub=$(BUILD)/vbc_hub_133 \
+  MEASURE=$(BUILD)/measure_133 CHECK_DIR=$(BUILD)/checks_133 REPORTS=$(BUILD)/reports_133 \
+  DOCUMENTS=$(BUILD)/documents_133 CLOCK_PERIOD=7.5 CLOCK_DELAY_SDC=$(SDC_vbc_hub_133) \
+  GATING_BROKEN_PARTITION=$(R21_PARTITION) GATING_BROKEN_SDC=$(SDC_ring_conc_133)
+
+.PHONY: project-checks-133 checks-broken-133
+project-checks-133: release21
+	$(MAKE) --no-print-directory scan-checks CHECK_STAGE=final CHECK_NETLIST=final $(R21_CHECKS)
+	$(MAKE) --no-print-directory measure-checks clock-alignment clock-alignment-delays \
+	  equivalence-final-ring_conc equivalence-final-vbc_hub gating-check-ring_conc_133 gating-check-vbc_hub_133 \
+	  $(R21_CHECKS)
+
+checks-broken-133:
+	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
+	  clock-alignment-delays-broken equivalence-final-ring_conc-broken gating-check-broken $(R21_CHECKS)
+
+# the generated documents and pictures of release 2.1, beside release 2.0's in runs/
+.PHONY: reports-133 handoff-133
+reports-133:
+	$(MAKE) --no-print-directory report-crossings report-paths report-density pictures $(R21_CHECKS) IMAGES=$(BUILD)/documents_133
+	cp $(BUILD)/documents_133/crossings.rst runs/crossings_133.rst
+	cp $(BUILD)/documents_133/paths.rst runs/paths_133.rst
+	cp $(BUILD)/documents_133/density.rst runs/density_133.rst
+	cp $(BUILD)/documents_133/ring_conc_layout.png runs/images/ring_conc_133_layout.png
+	cp $(BUILD)/documents_133/vbc_hub_layout.png runs/images/vbc_hub_133_layout.png
+
+# the hand-off set of release 2.1 and its check against sign-off
+handoff-133:
+	$(MAKE) --no-print-directory handoff handoff-check $(R21_CHECKS) HANDOFF=$(BUILD)/handoff_133

@@ -61,7 +61,7 @@ output_ns = [0.0, 17.0]
 against = "pin"
 
 [[timing.port]]
-name = ["tb_*", "cmd_*", "res_*", "stat_*"]
+name = ["tb_*", "cmd_*", "res_valid", "res_data*", "stat_*"]
 modes = ["func"]
 input_ns = [-0.2, 3.9]
 output_ns = [0.0, 3.95]
