@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Rows 26 and 27 come from a review of the plan that completes release 2.0 at the top. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Rows 26 and 27 come from a review of the plan that completes release 2.0 at the top, and rows 28 to 31 from a review of the release 2.1 plan. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +179,38 @@ The plan that completes release 2.0 at the top changes ``cmd_dist`` and ``rec_bu
      - The target stays the specification's 3.0 ns, and the run record gives the margin and the sinks that set it.
      - The project's clock report on the 2.0 layouts: run R17 gives the top's latest sinks, 2.935 ns (clk_core) and 2.787 ns (clk_half), a margin of 0.065 ns, and the registers that set it.
 
+
+Release 2.1 at 133 MHz
+======================
+
+The plan for the 133 MHz speed grade closes release 2.0 at a 7.5 ns core period with the same function, ports and limits in nanoseconds. Its review was given the requirements and the whole plan. It found no fault in the period arithmetic (7.25 ns against 8.08 ns for core paths, 6.5 ns for a core-to-ring crossing less its tree difference), in the port figures at the new periods, in the power goals (16.5 and 82.1 mW), in the insertion split against the unchanged limits, or in scan shift at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The plan has no fix for the phase outputs. Their bound against clk_core is the 2.0 top's worst path (+0.475 ns), so at 7.5 ns it stands near -0.36 ns. The launch side (insertion, clock to output, the route to the pin) does not change with the period, and a phase output is a register driving its pin, with no logic to pipeline.
+     - high
+     - The outside's 3.5 ns capture figure stays. ``ring_phase``'s pin leaves by the middle channel on the west edge, its register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages along the channel clocks it. ``vc_phase`` and ``axi_phase`` hang on a clk_half tree of their own, padded to 2.3 ns, within clk_half's 0.6 ns spread at the top. ``reset_ctrl`` is held below ``clock_gen``, since its synchronizer otherwise follows ``ring_phase`` west and the ``rst_n`` input bound fails.
+     - The phase outputs' setup and hold against clk_core at both corners in the 2.1 sign-off, and their rows in the worst-path report.
+   * - 29
+     - The plan's fallback for the history SRAM read does not exist. The macro's clock-to-output is 6.38 to 6.60 ns at the slow corner, so 7.5 - 0.25 - 6.45 x 1.05 leaves about 0.48 ns for setup, wire and the clock difference. The data is registered at the macro's pins already, and a register on the address, which the arbitration drives, would delay every slot write by a core cycle against the 5 clk_ring cycle latency limit.
+     - high
+     - The budget is stated in the specification and closed in layout. No register is added on the path.
+     - The history read rows of each bank in the 2.1 worst-path report at the slow corner, and the slot latency figure of the 2.1 sign-off.
+   * - 30
+     - An 830-cycle proof depth never reaches a partition readout. That depth is the top's record readout, while a partition result needs two samples of its submodule, and one direction writes one slot per eight core cycles, so the second sample of the last submodule comes about 1,024 cycles after the first.
+     - high
+     - The depth is derived for each level (for the partition, two frames with their sync words, a strobe and the last result at the port, about 2,350 core cycles from reset), or the proof is an induction with any memory shared by both copies stated as an assumption. Release 2.1 changes no RTL, so it has no unit proof. An RTL change would need one.
+     - The 2.1 run record, which lists the RTL changes (none) and so the proofs owed (none).
+   * - 31
+     - A plain reset stage in the partition breaks scan shift. It would be stitched into a chain, and in shift its output, which drives the asynchronous reset of every partition register, would clear the chains at the first 0 through it. It would also delay assertion to a clock edge.
+     - high
+     - Such a stage would be a synchronizer stage, cleared asynchronously by ``rst_n``, released through the register and bypassed while ``scan_mode`` is high, with its release one core cycle later stated in the specification. Release 2.1 needs none, because the top drives ``rst_n`` from a register beside each partition and the partition's ``rst_n`` budget is derived from that (``doc/constraints.rst``).
+     - The scan shift simulation through every 2.1 chain and the four-state reset run on the 2.1 netlists, in the 2.1 project checks.
