@@ -474,12 +474,14 @@ eco-frozen-list-broken: $(ECO_DIR)/patch.tcl
 equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
 	$(call run_equivalence,ring_conc,$(ECO_DIR)/final.v,equiv_final,equal,$(ECO_RTL),$(ECO_DIR))
 
-# every own check against its damaged input, from the release 2.0 layouts
+# every own check against its damaged input, from the release 2.0 layouts and then from
+# the release 2.1 layouts
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
 	  clock-alignment-delays-broken equivalence-final-ring_conc-broken report-density-broken eco-frozen-list-broken \
 	  bench-released-restart gating-check-broken prove-release2-broken $(RELEASE_LEVELS)
+	$(MAKE) --no-print-directory checks-broken-133
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 # The three are copied into runs/ together, once all of them are written, so that a generator

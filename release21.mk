@@ -88,7 +88,7 @@ project-checks-133: release21
 
 checks-broken-133:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
-	  clock-alignment-delays-broken equivalence-final-ring_conc-broken gating-check-broken $(R21_CHECKS)
+	  clock-alignment-delays-broken equivalence-final-ring_conc-broken report-density-broken gating-check-broken $(R21_CHECKS)
 
 # the generated documents and pictures of release 2.1, beside release 2.0's in runs/
 .PHONY: reports-133 handoff-133

@@ -355,3 +355,109 @@ Scan chains
 -----------
 
 In functional mode each ``scan_out`` is timed against the clock of the register that launches it, with half that clock's period. The chains are therefore stitched from the fastest clock to the slowest. In the partition each of the four chains holds a clk_core segment, a lockup latch and a clk_ring segment. At the top each chain holds a clk_core segment, a lockup latch and a clk_half segment, and chain 19 ends on the one clk_ring register (``ring_phase``) behind a second lockup latch. ``scan_out[19]`` is timed against clk_half with the other top chains, which is the tighter check. The partition chains cannot reach their pins within half a clk_core period, because a partition's sinks are clocked 3.2 ns after the ``clk_core`` pin and ``u_ring0`` lies about 1.5 mm from the south edge. ``scan_in`` stays on clk_core, since the first register of every chain is a clk_core register.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 closed at a 7.5 ns core period (133.33 MHz). Its functional constraints stand in ``constraints/ring_conc_133.func.sdc`` and ``constraints/vbc_hub_133.func.sdc``. Each takes its periods from one variable, ``core_period``, and every figure that follows from the period is computed from it in the file. Shift and capture keep the release 2.0 files, because clk_scan stays at 40 ns and no figure of theirs follows from the core period. Port delays, uncertainties, derates and drives are release 2.0's in nanoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0 (ns)
+     - Release 2.1 (ns)
+     - Setup uncertainty (ns)
+   * - clk_core
+     - 8.333
+     - 7.5
+     - 0.25
+   * - clk_half
+     - 16.666
+     - 15.0
+     - 0.5
+   * - clk_ring
+     - 33.332
+     - 30.0
+     - 1.0
+   * - clk_scan
+     - 40
+     - 40
+     - 1.0
+
+Budgets at the 2.1 periods
+--------------------------
+
+Each figure below is the time left for a path at the slow corner, from the launching clock edge at its register to the capturing edge, less the capture's setup uncertainty. The 5% late derate applies to every cell and wire in it. Insertion is taken from the ``clk_core`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Time (ns)
+   * - core to core
+     - 7.5 - 0.25
+     - 7.25, against 8.08 in release 2.0
+   * - core to clk_half, core to clk_ring
+     - one core period less the capture's uncertainty, less the divided tree's lag
+     - 7.0 and 6.5
+   * - clk_half or clk_ring to core
+     - one core period less 0.25
+     - 7.25
+   * - history SRAM read
+     - 7.25 less the macro's clock-to-output (6.38 to 6.60 ns, derated about 6.75 ns), the capture register's setup (about 0.32 ns) and the clock difference between macro and capture register
+     - about 0.2 with equal clocks
+   * - record SRAM read
+     - 7.25 less the 256x32 macro's clock-to-output (5.13 ns) and setup
+     - about 1.6
+   * - AXI4-Lite in, out
+     - 15.0 - 8.3, less 0.5 and the insertion to the boundary register (up to 3.0)
+     - 3.2 each way
+   * - valve controller in, out
+     - 15.0 - 7.5 and 15.0 - 6.7, less 0.5 and up to 3.0
+     - 4.0 and 4.8
+   * - ring ports in, out (top)
+     - 30.0 - 16.7 and 30.0 - 15.0, less 1.0 and the insertion
+     - 12.3 and 14.0, less insertion
+   * - phase outputs against clk_core
+     - 7.5 - 0.25 - 3.5
+     - 3.75 from the clk_core edge to the pin, insertion included
+   * - ``rst_n`` at the top
+     - input delay of half a period and a bound of one period
+     - 3.75 from the pin to the synchronizer and the scan-mode muxes
+
+The history read cannot take a register: its data is registered at the macro's pins, and a register on the address, which the bank arbitration drives, would delay every slot write by one core cycle against the 5 clk_ring cycle latency limit. The 2.1 partition therefore clocks the 64 capture registers one buffer later than the macros' tree (``flow/ring_conc_133.tcl``), since the lane stage after them has more than 1.5 ns to spare.
+
+The phase outputs keep the outside's 3.5 ns capture figure, so that the outside captures each toggle at the clk_core edge after its divided clock's edge at every corner. With 3.75 ns from the edge to the pin, a phase register clocked at 2.3 ns has 1.45 ns for its clock-to-output and route, so each register must stand at its pin and take an early tap (``doc/spec.rst``, release 2.1).
+
+Partition budgets of release 2.1
+--------------------------------
+
+The partition's clk_core budgets follow release 1.2's rule at the new period. The top's and the partition's needs stay as derived above in nanoseconds (top 1.4 ns in and 1.75 ns out, partition 0.85 ns in and 1.1 ns out), and the rest of the period is shared equally. The top's needs were measured again on the 2.0 top (R18 layout, the layout flow's extraction, slow corner, mean partition sink M at 3.01 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top's need on the 2.0 layout (ns after M)
+     - Derivation at 7.5 ns
+     - Budget (ns)
+   * - ``tb_*``, ``cmd_valid``, ``cmd_data`` in
+     - 2.97 (``tb_time`` into ``u_ring3``), 2.11 (``tb_t0``), 1.93 (``cmd_data``)
+     - 1.4 + (7.5 - 0.25 - 1.4 - 0.85) / 2
+     - 3.9
+   * - ``rst_n``, ``res_ready`` in
+     - 0.57 and 0.67
+     - the top's share, 1.4
+     - 1.4
+   * - ``res_valid``, ``res_data``, ``stat_*`` out
+     - within 1.75
+     - 1.75 + (7.5 - 0.25 - 1.1 - 1.75) / 2
+     - 3.95
+   * - ``cmd_ready`` out
+     - 5.42 to 6.07 on the 2.0 top, 4.94 to 5.56 on the 2.1 top
+     - 7.5 - 0.25 - 1.1 - 0.55
+     - 5.6
+
+The top drives ``rst_n`` and ``res_ready`` from registers beside each partition (``reset_ctrl``'s partition resets and the record buffer's result queue), so these two inputs take the top's share alone and leave the rest of the period to the partition, whose paths from them are long: ``rst_n`` fans out to the recovery check of every partition register through a buffer tree of about 16 cells, and ``res_ready`` passes through the result queue's logic and a hold buffer before ``queue_owed``. At 3.9 ns ``res_ready`` missed by 0.056 ns on the first 2.1 partition. ``cmd_ready`` keeps a budget of its own for the top's queue logic, and the partition's launch keeps its 1.1 ns need and 0.55 ns more. On the 2.1 top, synthesized at 7.5 ns, the worst path from a partition's ``cmd_ready`` pin takes 4.62 ns to ``u_cmd_dist.cmd_dropped[30]``, so the top needs ``cmd_ready`` 5.56 ns before the next edge at M, with M at 3.01 ns (the partition pins at 1.78 ns and the partition's mean sink 1.23 ns behind them, the layout flow's extraction). The 2.1 partition brings ``cmd_ready`` to its pin 0.9 to 1.1 ns after M. The ring budgets, ``scan_out`` (half the clk_ring period, 15.0 ns) and the scan inputs (half the core period, 3.75 ns) are derived as in release 2.0.

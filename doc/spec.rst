@@ -732,3 +732,44 @@ Power is measured as sign-off's figures on its workload: ``power_mw`` and its gr
      - 67.20, below 115.2
 
 At the top the SRAMs and the four partitions are booked as macros. Both levels meet both goals. In R15 the top missed the goal on clock and registers, because its command queue entries (6.42 mW) and written maps (4.38 mW) stayed ungated. In R17, with the entries and the map words behind gates, the entries take 0.01 mW, the map words 0.05 mW and the arrival stage 0.19 mW, and the 738 inferred gates take 1.46 mW of the clock network. By unit, from sign-off's power of each instance (``scripts/power_units.py``), the registers of ``cmd_dist`` fell from 6.99 to 0.76 mW with 0.40 mW for its 224 gates, and those of ``rec_buffer`` from 5.78 to 1.45 mW with 0.75 mW for its 389 gates. The top's other clock cells fell from 7.04 to 5.60 mW, because on every edge its trees now reach 738 gates and 768 ungated registers, against 258 gates and 2,998 ungated registers in R15.
+
+Release 2.1
+===========
+
+Release 2.1 is the 133 MHz speed grade of release 2.0: the same RTL, ports, memories, modes, floorplan arrangement and limits in nanoseconds, closed at a core period of 7.5 ns (clk_half 15.0 ns, clk_ring 30.0 ns). clk_scan stays at 40 ns in shift and capture. Both levels are laid out again from release 2.0's sources and scripts, with the settings of ``flow/ring_conc_133.tcl`` and ``flow/vbc_hub_133.tcl`` on top, into ``build/ring_conc_133`` and ``build/vbc_hub_133``. No RTL changed, so each level's netlists are proved equal to release 2.0's RTL. The budgets at the new periods are derived in ``doc/constraints.rst`` (release 2.1).
+
+Closing at 7.5 ns
+-----------------
+
+Every path of release 2.0 with less than 0.83 ns of slack fails at 7.5 ns as it stands. On the first 2.1 layouts, synthesized at 7.5 ns with release 2.0's settings, three classes failed or came close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - First 2.1 layout
+     - Cause
+     - Fix
+   * - ``ring_phase`` to its pin against clk_core (top)
+     - -0.657 ns after the tree
+     - the register stood by ``clock_gen``, 2.5 mm from its pin on the west edge, and reached it through ten inverters (1.1 ns), on a tree padded to 2.70 ns
+     - the pin leaves by the middle channel, the register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages of ``sg13g2_buf_16`` along the channel clocks it at about 2.25 ns
+   * - ``vc_phase``, ``axi_phase`` against clk_core (top)
+     - +0.25 and +0.35 ns
+     - clk_half's tree padded to about 2.65 ns
+     - a clk_half tree of their own padded to 2.3 ns, which keeps clk_half's top sinks within 0.6 ns
+   * - ``res_ready`` to ``queue_owed`` (partition)
+     - -0.056 ns
+     - a 3.9 ns input budget against the result queue's logic and a hold buffer on the input
+     - the budget follows the top's measured need (``doc/constraints.rst``)
+   * - history SRAM read (partition)
+     - +0.158 ns at sign-off
+     - the capture registers stood at the macros' pins but were clocked 0.07 ns before the macros
+     - the 64 capture registers take their clock one buffer later than the macros
+
+Moving ``ring_phase`` west first pulled ``reset_ctrl``'s synchronizer and its scan-mode muxes with it, since the synchronized reset drives ``ring_phase``'s reset pin directly, and ``rst_n`` then missed its 3.75 ns bound by 0.59 ns across the die. ``reset_ctrl`` is therefore fenced below ``clock_gen`` (60 x 75.6 um). No path needed an RTL change, so release 2.1 has no unit proof and no reset stage in the partition (design review rows 30 and 31).
+
+Clock distribution of release 2.1
+---------------------------------
+
+The trees keep release 2.0's targets but for the phase registers, because the insertion limits stay 3.0 ns for top sinks and 5.1 ns for partition sinks. ``ring_phase`` is the only clk_ring register of the top, so its early tap changes no spread or pair skew of its domain. The clk_ring chain to it starts at ``clock_gen`` and runs along the middle channel in stages of at most 400 um, so it reaches its target without padding. ``vc_phase`` and ``axi_phase`` drive only their own toggles and pins.

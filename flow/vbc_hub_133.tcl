@@ -33,9 +33,21 @@ set reset_ctrl_size {60.0 75.6}
 set clock_chain_stage_length 400.0
 set clock_chain_long_trees {clock_ring}
 set clock_chain_long_cell sg13g2_buf_16
-set clock_target_ring 2.3
+set clock_target_ring 2.45
 
-# vc_phase and axi_phase drive their pins alone, so they hang on a clk_half tree of their own
-# padded only to the earliest point that keeps clk_half's top sinks within the 0.6 ns spread.
+# vc_phase and axi_phase drive their pins alone, so they hang on a clk_half tree of their own.
+# The phase registers are padded only to the earliest point that keeps them within 0.6 ns of
+# the latest top sinks, which the clock alignment check and the shift spread ask for.
 set clock_phase_registers {vc_phase$_DFF_PN0_ axi_phase$_DFF_PN0_}
-set clock_target_half_phase 2.3
+set clock_target_half_phase 2.45
+
+# The 2.1 trees landed about 0.15 ns later than release 2.0's, with the latest top sinks at
+# 3.085 ns against the 3.0 ns limit, so every clk_core and clk_half target comes down. The
+# partition-facing trees stay within 0.6 ns of the 2.1 partition's sinks, which reach
+# 3.34 ns at the late history capture registers.
+set clock_target_core 2.64
+set clock_target_core_late 2.62
+set clock_target_core_gated 2.52
+set clock_target_core_gated_late 2.55
+set clock_target_half 2.58
+set clock_target_half_gated 2.52
