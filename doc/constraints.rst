@@ -429,7 +429,7 @@ Each figure below is the time left for a path at the slow corner, from the launc
 
 The history read cannot take a register: its data is registered at the macro's pins, and a register on the address, which the bank arbitration drives, would delay every slot write by one core cycle against the 5 clk_ring cycle latency limit. The 2.1 partition therefore clocks the 64 capture registers one buffer later than the macros' tree (``flow/ring_conc_133.tcl``), since the lane stage after them has more than 1.5 ns to spare.
 
-The phase outputs keep the outside's 3.5 ns capture figure, so that the outside captures each toggle at the clk_core edge after its divided clock's edge at every corner. With 3.75 ns from the edge to the pin, a phase register clocked at 2.3 ns has 1.45 ns for its clock-to-output and route, so each register must stand at its pin and take an early tap (``doc/spec.rst``, release 2.1).
+The phase outputs keep the outside's 3.5 ns capture figure, so that the outside captures each toggle at the clk_core edge after its divided clock's edge at every corner. With 3.75 ns from the edge to the pin, a phase register clocked at 2.5 ns has 1.25 ns for its clock-to-output and route, so each register must stand at its pin and take an early tap (``doc/spec.rst``, release 2.1).
 
 Partition budgets of release 2.1
 --------------------------------

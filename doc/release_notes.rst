@@ -4,6 +4,19 @@ Release notes
 
 The hub is delivered as the top level ``vbc_hub``, which holds four copies of the hardened partition ``ring_conc``, in IHP SG13G2. A release is named by the commit at which one ``make signoff`` from a clean checkout, with the release bars (``SIGNOFF_FLAGS=--release``), signed it off. Each figure below names the run that made it, and the record of every run is in ``runs/`` (`runs.rst <../runs/runs.rst>`__). Setup is timed at the slow corner and hold at the fast corner.
 
+Release 2.1
+===========
+
+Release 2.1 is the 133 MHz speed grade of release 2.0: the same RTL, ports, memories, modes, floorplan arrangement, testbench and limits in nanoseconds, closed at a 7.5 ns core period (clk_half 15.0 ns, clk_ring 30.0 ns, clk_scan 40 ns). The functional constraints of both levels take their periods from one variable, and every budget that follows from the period is derived again in ``doc/constraints.rst``. Shift and capture keep release 2.0's files. The configurations are ``signoff/ring_conc_133.toml`` and ``signoff/vbc_hub_133.toml``, each with its locked limits at the 2.1 periods, built in ``build/ring_conc_133`` and ``build/vbc_hub_133`` by ``make release21``. Release 2.0 is still built and signed off by ``make signoff``, its GDS byte for byte as in R18.
+
+No RTL changed. Both levels were synthesized at 7.5 ns and laid out again with release 2.0's scripts and the settings of ``flow/ring_conc_133.tcl`` and ``flow/vbc_hub_133.tcl`` (`spec.rst <spec.rst>`__, release 2.1):
+
+- The partition's ``rst_n`` and ``res_ready`` budgets follow the top's need, measured on the 2.0 top, since the top drives both from registers beside each partition. ``cmd_ready`` keeps a budget of its own, 5.6 ns, against the 2.1 top's need of up to 5.56 ns.
+- The partition clocks its 64 history capture registers one buffer later than the history SRAMs, which closes the read's 0.5 ns budget in layout (design review row 29).
+- At the top, ``ring_phase``'s pin leaves by the middle channel with its register fenced in the west strip, on a clk_ring chain along the channel. ``vc_phase`` and ``axi_phase`` hang on a clk_half tree of their own, and every phase register takes an early tap at 2.45 ns (row 28). ``reset_ctrl`` is fenced below ``clock_gen``, and every clk_core and clk_half target of the top is 0.06 to 0.15 ns lower than release 2.0's, so that the top's sinks stay under 3.0 ns.
+
+No reset stage was added to the partition, so the scan chains are unchanged in kind (row 31), and no unit proof is owed (row 30). The 2.1 netlists are proved equal to the release 2.0 RTL, and the locked testbench passes unchanged on the 2.1 RTL and netlists with its clock at 7.5 ns.
+
 Release 2.0
 ===========
 

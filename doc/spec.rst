@@ -753,11 +753,11 @@ Every path of release 2.0 with less than 0.83 ns of slack fails at 7.5 ns as it 
    * - ``ring_phase`` to its pin against clk_core (top)
      - -0.657 ns after the tree
      - the register stood by ``clock_gen``, 2.5 mm from its pin on the west edge, and reached it through ten inverters (1.1 ns), on a tree padded to 2.70 ns
-     - the pin leaves by the middle channel, the register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages of ``sg13g2_buf_16`` along the channel clocks it at about 2.25 ns
+     - the pin leaves by the middle channel, the register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages of ``sg13g2_buf_16`` along the channel clocks it, padded to 2.45 ns
    * - ``vc_phase``, ``axi_phase`` against clk_core (top)
      - +0.25 and +0.35 ns
      - clk_half's tree padded to about 2.65 ns
-     - a clk_half tree of their own padded to 2.3 ns, which keeps clk_half's top sinks within 0.6 ns
+     - a clk_half tree of their own, padded to 2.45 ns
    * - ``res_ready`` to ``queue_owed`` (partition)
      - -0.056 ns
      - a 3.9 ns input budget against the result queue's logic and a hold buffer on the input
@@ -772,4 +772,37 @@ Moving ``ring_phase`` west first pulled ``reset_ctrl``'s synchronizer and its sc
 Clock distribution of release 2.1
 ---------------------------------
 
-The trees keep release 2.0's targets but for the phase registers, because the insertion limits stay 3.0 ns for top sinks and 5.1 ns for partition sinks. ``ring_phase`` is the only clk_ring register of the top, so its early tap changes no spread or pair skew of its domain. The clk_ring chain to it starts at ``clock_gen`` and runs along the middle channel in stages of at most 400 um, so it reaches its target without padding. ``vc_phase`` and ``axi_phase`` drive only their own toggles and pins.
+The insertion limits stay 3.0 ns for top sinks and 5.1 ns for partition sinks. With release 2.0's targets the first 2.1 top's sinks landed about 0.15 ns later than release 2.0's, up to 3.085 ns (``u_timebase.tb_t0``) in the project's clock report, so release 2.1 lowers every clk_core and clk_half target of the top. The partition-facing trees keep within 0.6 ns of the 2.1 partition's sinks, which reach 3.34 ns at the history capture registers that are clocked one buffer late.
+
+The phase registers take the earliest tap that the other limits leave them. ``ring_phase`` is the top's only clk_ring register, and ``vc_phase`` and ``axi_phase`` drive only their own toggles and pins, so no register pair of theirs limits them. The divided-clock edges must still lie within 0.6 ns of the clk_core sinks, and in shift every top register is one clk_scan domain whose spread is held to 0.6 ns. Phase trees padded to 2.3 ns put ``vc_phase`` 0.634 ns before ``u_timebase.tb_t0`` and shift's spread at 0.666 ns, so they are padded to 2.45 ns. The clk_ring chain to ``ring_phase`` starts at ``clock_gen`` and runs along the middle channel in stages of at most 400 um of ``sg13g2_buf_16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Release 2.0 target (ns)
+     - Release 2.1 target (ns)
+   * - clk_core, bulk, ungated
+     - 2.72
+     - 2.64
+   * - clk_core, facing the partitions, ungated
+     - 2.72
+     - 2.62
+   * - clk_core, gated, facing the partitions
+     - 2.70
+     - 2.55
+   * - clk_core, gated, the rest
+     - 2.60
+     - 2.52
+   * - clk_half, ungated
+     - 2.64
+     - 2.58
+   * - clk_half, gated
+     - 2.60
+     - 2.52
+   * - ``vc_phase`` and ``axi_phase``
+     - 2.60 or 2.64, with clk_half
+     - 2.45
+   * - clk_ring (``ring_phase``)
+     - 2.55
+     - 2.45

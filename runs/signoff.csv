@@ -13,6 +13,21 @@ ring_conc,setup_slack_ns,0.284818
 ring_conc,synth_cells,21612
 ring_conc,timed_endpoints,42486
 ring_conc,wire_length_um,1.39333e+06
+ring_conc_133,bench_interp_cycles,275
+ring_conc_133,bench_missed_results,0
+ring_conc_133,bench_slot_latency_ring_cycles,4
+ring_conc_133,cell_area_um2,499408
+ring_conc_133,core_area_um2,1.1448e+06
+ring_conc_133,die_area_um2,1.18718e+06
+ring_conc_133,excepted_endpoints,0
+ring_conc_133,exceptions,3
+ring_conc_133,hold_slack_ns,0.083754
+ring_conc_133,period_ns,7.5
+ring_conc_133,power_mw,15.2874
+ring_conc_133,setup_slack_ns,0.257488
+ring_conc_133,synth_cells,19600
+ring_conc_133,timed_endpoints,44091
+ring_conc_133,wire_length_um,1.33133e+06
 ring_conc_eco,bench_interp_cycles,275
 ring_conc_eco,bench_missed_results,0
 ring_conc_eco,bench_slot_latency_ring_cycles,4
