@@ -79,6 +79,22 @@ vbc_hub,setup_slack_ns,0.462778
 vbc_hub,synth_cells,21857
 vbc_hub,timed_endpoints,42901
 vbc_hub,wire_length_um,1.7258e+06
+vbc_hub_133,bench_interp_cycles,275
+vbc_hub_133,bench_missed_results,0
+vbc_hub_133,bench_slot_latency_ring_cycles,4
+vbc_hub_133,cell_area_um2,474571
+vbc_hub_133,core_area_um2,6.31017e+06
+vbc_hub_133,die_area_um2,6.40958e+06
+vbc_hub_133,excepted_endpoints,17750
+vbc_hub_133,exceptions,12
+vbc_hub_133,hold_slack_ns,0.066072
+vbc_hub_133,max_delays_ns,47.5
+vbc_hub_133,period_ns,7.5
+vbc_hub_133,power_mw,76.0919
+vbc_hub_133,setup_slack_ns,0.323874
+vbc_hub_133,synth_cells,17156
+vbc_hub_133,timed_endpoints,45400
+vbc_hub_133,wire_length_um,2.00148e+06
 vbc_hub_eco,bench_interp_cycles,275
 vbc_hub_eco,bench_missed_results,0
 vbc_hub_eco,bench_slot_latency_ring_cycles,4
