@@ -100,6 +100,7 @@ set_output_delay -clock clk_ring -max [expr {$ring_period / 2}] [get_ports $part
 # The top's own chains end on clk_half flops, so their scan_out bits are timed against
 # clk_half.
 set_output_delay -clock clk_half -min 0.0 [get_ports $top_scan_outputs]
-# Chain 19 ends on the ring_phase register behind its clk_half segment. Its bit is held to
-# half the clk_half period all the same, which is tighter than half the clk_ring period.
+# One of the top's chains ends on the ring_phase register behind its clk_half segment. Its
+# bit is held to half the clk_half period all the same, which is tighter than half the
+# clk_ring period.
 set_output_delay -clock clk_half -max [expr {$half_period / 2}] [get_ports $top_scan_outputs]
