@@ -197,13 +197,13 @@ The plan for the 133 MHz speed grade closes release 2.0 at a 7.5 ns core period 
    * - 28
      - The plan has no fix for the phase outputs. Their bound against clk_core is the 2.0 top's worst path (+0.475 ns), so at 7.5 ns it stands near -0.36 ns. The launch side (insertion, clock to output, the route to the pin) does not change with the period, and a phase output is a register driving its pin, with no logic to pipeline.
      - high
-     - The outside's 3.5 ns capture figure stays. ``ring_phase``'s pin leaves by the middle channel on the west edge, its register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages along the channel clocks it. ``vc_phase`` and ``axi_phase`` hang on a clk_half tree of their own, padded to 2.3 ns, within clk_half's 0.6 ns spread at the top. ``reset_ctrl`` is held below ``clock_gen``, since its synchronizer otherwise follows ``ring_phase`` west and the ``rst_n`` input bound fails.
-     - The phase outputs' setup and hold against clk_core at both corners in the 2.1 sign-off, and their rows in the worst-path report.
+     - The outside's 3.5 ns capture figure stays. ``ring_phase``'s pin leaves by the middle channel on the west edge, its register is fenced in the west strip beside it, and a clk_ring chain of 400 um stages along the channel clocks it. ``vc_phase`` and ``axi_phase`` hang on a clk_half tree of their own. The phase trees are padded to 2.45 ns, the earliest that keeps shift's spread and the divided-clock edges within 0.6 ns of the latest top sinks. ``reset_ctrl`` is held below ``clock_gen``, since its synchronizer otherwise follows ``ring_phase`` west and the ``rst_n`` input bound fails.
+     - The phase outputs' setup and hold against clk_core at both corners in the 2.1 sign-off (``ring_phase`` +0.517 ns at the slow corner, R19), and their rows in the worst-path report.
    * - 29
      - The plan's fallback for the history SRAM read does not exist. The macro's clock-to-output is 6.38 to 6.60 ns at the slow corner, so 7.5 - 0.25 - 6.45 x 1.05 leaves about 0.48 ns for setup, wire and the clock difference. The data is registered at the macro's pins already, and a register on the address, which the arbitration drives, would delay every slot write by a core cycle against the 5 clk_ring cycle latency limit.
      - high
      - The budget is stated in the specification and closed in layout. No register is added on the path.
-     - The history read rows of each bank in the 2.1 worst-path report at the slow corner, and the slot latency figure of the 2.1 sign-off.
+     - The history read rows of each bank in the 2.1 worst-path report at the slow corner, and the slot latency figure of the 2.1 sign-off (4 ring cycles, R19). The 64 capture registers are clocked one buffer later than the macros, which took the read from +0.158 to the partition's +0.257 ns worst setup slack (R19).
    * - 30
      - An 830-cycle proof depth never reaches a partition readout. That depth is the top's record readout, while a partition result needs two samples of its submodule, and one direction writes one slot per eight core cycles, so the second sample of the last submodule comes about 1,024 cycles after the first.
      - high

@@ -7,7 +7,7 @@ The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies 
 Hand-off set
 ============
 
-``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Both are signed off (run R18). The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
+``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Both are signed off (run R18). ``make handoff-133`` collects the same set for the 133 MHz grade, release 2.1, from ``build/ring_conc_133`` and ``build/vbc_hub_133`` under ``build/handoff_133/``, with its constraints at the 7.5 ns core period and its crossing report from the 2.1 layouts (``runs/crossings_133.rst``). A chip takes one grade's set whole. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 u
 Clocks and phase
 ================
 
-The chip drives ``clk_core`` at 120 MHz (8.333 ns) and, in scan test, ``clk_scan`` at 25 MHz (40 ns). The constraints take every input, both clock pins included, as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF. Their clock uncertainty (0.25 ns for setup and 0.05 ns for hold on clk_core, 1.0 ns and 0.05 ns on clk_scan) must cover the jitter of the chip's clocks.
+The chip drives ``clk_core`` at 120 MHz (8.333 ns) for release 2.0 or at 133.33 MHz (7.5 ns) for release 2.1 and, in scan test, ``clk_scan`` at 25 MHz (40 ns). The constraints take every input, both clock pins included, as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF. Their clock uncertainty (0.25 ns for setup and 0.05 ns for hold on clk_core, 1.0 ns and 0.05 ns on clk_scan) must cover the jitter of the chip's clocks.
 
 The block divides ``clk_core`` internally. Every port budget counts against an ideal division of ``clk_core`` at the block's pin, so the logic outside times every port against ``clk_core`` edges at that pin. The budgets stand in the table of top interfaces in the constraints chapter. The outside cannot see which ``clk_core`` edges are ``clk_half`` or ``clk_ring`` edges, and must find them from the phase outputs. ``ring_phase`` toggles at every rising edge of clk_ring, and ``vc_phase`` and ``axi_phase`` at every rising edge of clk_half, each from 0 after reset. The outside must register a phase output at the ``clk_core`` edge that follows the divided clock's edge, and at no other. The constraints hold each toggle to the pin between that divided clock's edge and 3.5 ns before the capturing ``clk_core`` edge, at every corner.
 
@@ -102,4 +102,6 @@ The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each starts on clk_cor
      - clk_core, lockup latch, clk_half, lockup latch, ``ring_phase``'s clk_ring register
      - against clk_half, 0 / 8.333 ns
 
-``scan_in`` is timed against clk_core with 4.1665 ns of input delay in functional mode, since the first register of every chain is a clk_core register.
+The table gives release 2.0's chains and figures. In release 2.1 the partitions' ``scan_out`` bits are timed against clk_ring with 0 / 15.0 ns and the top's against clk_half with 0 / 7.5 ns, and ``ring_phase``'s register ends chain 17 in place of chain 19, which then holds clk_core and clk_half segments alone.
+
+``scan_in`` is timed against clk_core with half the core period of input delay in functional mode (4.1665 ns in release 2.0, 3.75 ns in release 2.1), since the first register of every chain is a clk_core register.

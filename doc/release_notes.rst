@@ -17,6 +17,65 @@ No RTL changed. Both levels were synthesized at 7.5 ns and laid out again with r
 
 No reset stage was added to the partition, so the scan chains are unchanged in kind (row 31), and no unit proof is owed (row 30). The 2.1 netlists are proved equal to the release 2.0 RTL, and the locked testbench passes unchanged on the 2.1 RTL and netlists with its clock at 7.5 ns.
 
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_conc_r2`` (R17)
+     - ``ring_conc_133`` (R19)
+     - ``vbc_hub_r2`` (R17)
+     - ``vbc_hub_133`` (R19)
+   * - core clock
+     - 8.333 ns
+     - 7.5 ns
+     - 8.333 ns
+     - 7.5 ns
+   * - setup / hold slack
+     - +0.095 / +0.100 ns
+     - +0.257 / +0.084 ns
+     - +0.475 / +0.059 ns
+     - +0.324 / +0.066 ns
+   * - worst setup path
+     - ``rst_n`` recovery
+     - history SRAM read
+     - phase outputs against clk_core
+     - record SRAM data into ``u_arm_stats``
+   * - flat setup / hold
+     -
+     -
+     - +0.477 / +0.026 ns
+     - +0.257 / +0.033 ns
+   * - latest sinks, margin to the limit
+     - 3.154 ns (5.1)
+     - 3.282 ns (5.1)
+     - 2.935 ns, 0.065 ns
+     - 2.920 ns, 0.080 ns
+   * - pair skew, flat
+     -
+     -
+     - 0.380 ns
+     - 0.390 ns
+   * - power, goal
+     - 13.49 mW
+     - 15.29 mW, at most 16.5
+     - 67.20 mW
+     - 76.09 mW, at most 82.1
+   * - cells, cell area, die area
+     - 19,479, 501,048 um2, 1,185,195 um2
+     - 19,600, 499,408 um2, 1,187,184 um2
+     - 17,149, 475,924 um2, 6,402,161 um2
+     - 17,156, 474,571 um2, 6,409,578 um2
+   * - missed results, fill, slot latency
+     - 0, 275, 4
+     - 0, 275, 4
+     - 0, 275, 4
+     - 0, 275, 4
+   * - mutants caught, all / control
+     - 27 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
 Release 2.0
 ===========
 

@@ -806,3 +806,75 @@ The phase registers take the earliest tap that the other limits leave them. ``ri
    * - clk_ring (``ring_phase``)
      - 2.55
      - 2.45
+
+The routed 2.1 sinks, from the ``clk_core`` pin at the slow corner in the project's clock report (R19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Release 2.0, R17 (ns)
+     - Release 2.1, R19 (ns)
+   * - partition sinks, clk_core
+     - 2.92 to 3.15
+     - 2.94 to 3.28
+   * - partition sinks, clk_ring
+     -
+     - 3.07 to 3.22
+   * - top sinks, clk_core
+     - 2.62 to 2.94
+     - 2.64 to 2.92
+   * - top sinks, clk_half
+     - 2.67 to 2.79
+     - 2.52 to 2.75
+   * - ``ring_phase``
+     - 2.74
+     - 2.67
+
+The top's insertion has 0.080 ns to the limit at clk_core (``u_axil_regs.ring_word[45]``) and 0.252 ns at clk_half. The partition's latest sinks are its history capture registers, one buffer behind their tree.
+
+Scan of release 2.1
+-------------------
+
+The chains are stitched by location after placement as in release 2.0. In the 2.1 top ``ring_phase`` stands in the west strip, and it ends chain 17, behind the chain's clk_core and clk_half segments and a second lockup latch, in place of chain 19. ``scan_out[17]`` is timed against clk_half with the other top chains.
+
+Power of release 2.1
+--------------------
+
+On sign-off's workload, with the testbench's clock at 7.5 ns (R19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - ``ring_conc``, 2.0 (R17)
+     - ``ring_conc``, 2.1
+     - ``vbc_hub``, 2.0 (R17)
+     - ``vbc_hub``, 2.1
+   * - ``clock_power_mw``
+     - 5.92
+     - 6.88
+     - 7.13
+     - 8.14
+   * - ``sequential_power_mw``
+     - 6.64
+     - 7.38
+     - 4.54
+     - 5.05
+   * - ``combinational_power_mw``
+     - 0.67
+     - 0.74
+     - 0.78
+     - 0.87
+   * - ``macro_power_mw``
+     - 0.26
+     - 0.29
+     - 54.75
+     - 62.02
+   * - ``power_mw``, 2.1 goal
+     - 13.49
+     - 15.29, at most 16.5
+     - 67.20
+     - 76.09, at most 82.1
+
+Both levels rose by about 13%, against the clock ratio's 11.1%. The gating is release 2.0's: 2,230 of the partition's 4,624 registers and 3,658 of the top's 4,426 sit behind gates.

@@ -217,3 +217,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 501,048 / 475,924
+   * - R19
+     - ``f67761b``
+     - ring_conc_133, vbc_hub_133
+     - release 2.1 at 7.5 ns in the working folder: both whole sign-offs passed every check but the partition's first record of figures, own checks on the 2.1 layouts, make ci in 863 s at ``4e64f90``
+     - +0.257 / +0.324
+     - 0
+     - +0.084 / +0.066
+     - none
+     - 0
+     - 499,408 / 474,571
