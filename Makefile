@@ -450,10 +450,12 @@ equivalence-final-vbc_hub: $(FINAL_NETLIST_vbc_hub) $(RELEASE_SOURCES_vbc_hub)
 
 # the partition's final netlist with the data inputs of one multiplexer swapped must fail
 # The multiplexer is taken outside the clock gates, whose registers the checker does not pair.
+# A release may name another cell and its two inputs in SWAP_FLAGS.
+SWAP_FLAGS ?=
 .PHONY: equivalence-final-ring_conc-broken
 $(EQUIVALENCE_DIR)/ring_conc/final_swapped.v: $(FINAL_NETLIST_ring_conc) scripts/swap_pins.py
 	@mkdir -p $(@D)
-	python3 scripts/swap_pins.py $< $@ --outside-gates
+	python3 scripts/swap_pins.py $< $@ --outside-gates $(SWAP_FLAGS)
 equivalence-final-ring_conc-broken: $(EQUIVALENCE_DIR)/ring_conc/final_swapped.v eco-sources
 	$(call run_equivalence,ring_conc,$<,equiv_final_swapped,different,$(ECO_RTL),$(EQUIVALENCE_DIR)/ring_conc)
 

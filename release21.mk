@@ -69,6 +69,8 @@ floorplan-check-vbc_hub_133: $(BUILD)/vbc_hub_133/place.odb
 	  --floorplan $(BUILD)/vbc_hub_133/floorplan.def --chains $(BUILD)/vbc_hub_133/scan_chains.txt
 
 # the project's own checks on the release 2.1 layouts, in folders of their own
+# The 2.1 partition has no multiplexer outside the clock gates whose loads are all data pins
+# of registers, so its damaged netlist swaps the inputs of a nand2b.
 R21_CHECKS := RELEASE_ring_conc=$(R21_PARTITION) RELEASE_vbc_hub=$(BUILD)/vbc_hub_133 \
   RELEASE_SIGNOFF_ring_conc=ring_conc_133 RELEASE_SIGNOFF_vbc_hub=vbc_hub_133 \
   RELEASE_RTL_ring_conc=$(R21_RTL_DIR) RELEASE_RTL_vbc_hub=$(R21_RTL_DIR) \
@@ -77,7 +79,8 @@ R21_CHECKS := RELEASE_ring_conc=$(R21_PARTITION) RELEASE_vbc_hub=$(BUILD)/vbc_hu
   CHECK_LEVEL_ring_conc=$(R21_PARTITION) CHECK_LEVEL_vbc_hub=$(BUILD)/vbc_hub_133 \
   MEASURE=$(BUILD)/measure_133 CHECK_DIR=$(BUILD)/checks_133 REPORTS=$(BUILD)/reports_133 \
   DOCUMENTS=$(BUILD)/documents_133 CLOCK_PERIOD=7.5 CLOCK_DELAY_SDC=$(SDC_vbc_hub_133) \
-  GATING_BROKEN_PARTITION=$(R21_PARTITION) GATING_BROKEN_SDC=$(SDC_ring_conc_133)
+  GATING_BROKEN_PARTITION=$(R21_PARTITION) GATING_BROKEN_SDC=$(SDC_ring_conc_133) \
+  SWAP_FLAGS="--cell sg13g2_nand2b_1 --pins A_N B"
 
 .PHONY: project-checks-133 checks-broken-133
 project-checks-133: release21

@@ -58,11 +58,14 @@ class Netlist:
         return source is not None and self.cells[source][0].startswith(GATES)
 
     def outside_gates(self, name):
-        """A multiplexer that reads no register behind a clock gate and loads only data pins of others."""
+        """A cell that reads no register behind a clock gate and loads only data pins of others."""
         _, pins = self.cells[name]
-        if any(self.gated_flop(self.source(pins[pin])) for pin in ("A0", "A1", "S")):
+        if any(self.gated_flop(self.source(net)) for pin, net in pins.items() if pin not in OUTPUTS):
             return False
-        ends = self.ends(pins["X"])
+        outputs = [pins[pin] for pin in OUTPUTS if pin in pins]
+        if len(outputs) != 1:
+            return False
+        ends = self.ends(outputs[0])
         return bool(ends) and all(self.cells[end][0].startswith(FLOPS) and pin == "D" and not self.gated_flop(end)
                                   for end, pin in ends)
 
@@ -75,7 +78,7 @@ def main():
     parser.add_argument("--pins", nargs=2, default=["A0", "A1"])
     parser.add_argument("--instance")
     parser.add_argument("--outside-gates", action="store_true",
-                        help="take a multiplexer whose inputs and loads are registers outside the clock gates")
+                        help="take a cell whose inputs and loads are registers outside the clock gates")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
