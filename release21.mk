@@ -1,5 +1,3 @@
-# release 2.1: release 2.0 closed at a 7.5 ns core period, both levels laid out again in
-# folders of their own from release 2.0's scripts with the 2.1 settings on top
 R21_LEVELS := ring_conc_133 vbc_hub_133
 BASE_ring_conc_133 := ring_conc
 BASE_vbc_hub_133 := vbc_hub
