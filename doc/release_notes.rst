@@ -17,6 +17,10 @@ No RTL changed. Both levels were synthesized at 7.5 ns and laid out again with r
 
 No reset stage was added to the partition, so the scan chains are unchanged in kind (row 31), and no unit proof is owed (row 30). The 2.1 netlists are proved equal to the release 2.0 RTL, and the locked testbench passes unchanged on the 2.1 RTL and netlists with its clock at 7.5 ns.
 
+A fresh clone of commit ``74ef232`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all six configurations, ``ring_conc_eco``, ``vbc_hub_eco``, ``ring_conc_r2``, ``vbc_hub_r2``, ``ring_conc_133`` and ``vbc_hub_133``, with every project check passing on the release 2.0 and 2.1 layouts (`R20 <../runs/r20-release-2.1-signed-off.rst>`__). Every GDS came out byte for byte as in the working build, releases 1.1 to 2.0 as in R18. Release 2.1 is signed off at both levels. ``make checks-broken`` and both hand-off checks passed in the same clone, and ``make ci`` passed 33 of 33 steps in 863 to 952 s in fresh clones (R19, R20).
+
+The 2.1 top's insertion keeps 0.080 ns to its limit, its flat hold is +0.033 ns, and the partitions' clk_ring edges lie 0.548 ns from the top's earliest clk_core sinks against 0.6 ns. ``cmd_ready``'s 5.6 ns budget keeps 0.04 ns against the 2.1 top's need. Release 2.0's open items stand for release 2.1 too: the three small ungated top banks, the top's unproved mutants 31 and 102, no fill and no glitch check.
+
 .. list-table:: Release 2.1 against release 2.0
    :header-rows: 1
 

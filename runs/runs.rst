@@ -227,3 +227,13 @@ Each run that decided something has a record beside this table. The RTL was froz
      - none
      - 0
      - 499,408 / 474,571
+   * - R20
+     - ``74ef232``
+     - all six
+     - releases 1.2, 2.0 and 2.1 from a clean checkout: six whole sign-offs with the release bars, all SIGNOFF PASS, own checks of 2.0 and 2.1, reports, hand-off sets
+     - +0.257 / +0.324
+     - 0
+     - +0.084 / +0.066
+     - none
+     - 0
+     - 499,408 / 474,571

@@ -4,11 +4,11 @@ Othrys-VBC is the submodule link hub of an HVDC valve-base controller ASIC. One 
 
 ![vbc_hub layout, rendered from its GDS](runs/images/vbc_hub_layout.png)
 
-The top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)).
+The release 2.0 top level as built, with the four partitions along the west edge, the four record SRAMs in the east column above the keep-out, and the TopMetal1 and TopMetal2 supply straps ([ring_conc alone](runs/images/ring_conc_layout.png)). Release 2.1 keeps the arrangement, with `ring_phase` leaving by the middle channel ([its top](runs/images/vbc_hub_133_layout.png), [its partition](runs/images/ring_conc_133_layout.png)).
 
 ## Targets and results
 
-Release 2.1, the current release, is release 2.0 closed at 133.33 MHz (clk_core 7.5 ns). Its figures are from run R19, whole sign-offs of both 2.1 levels and the project's own checks on their layouts in the working folder. Release 2.0's are from R17, and R18 gave them again from a clean checkout. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties. Every limit in nanoseconds is the same for both releases.
+Release 2.1, the current release, is release 2.0 closed at 133.33 MHz (clk_core 7.5 ns). Its figures are from run R19, whole sign-offs of both 2.1 levels and the project's own checks on their layouts in the working folder, and R20 gave them again from a clean checkout ([runs/r20-release-2.1-signed-off.rst](runs/r20-release-2.1-signed-off.rst)). Release 2.0's are from R17, and R18 and R20 gave them again. Release 1.2's figures (R12, and again R14 at commit `3016e38`) are in [runs/r12-release-1.2.rst](runs/r12-release-1.2.rst), and release 1.1's (R10) in [runs/r10-release-1.1.rst](runs/r10-release-1.1.rst). Timing is at the slow corner (1.08 V, 125 C, maximum RC) for setup and the fast corner (1.32 V, -40 C, minimum RC) for hold, with 5% on-chip variation and the specification's uncertainties. Every limit in nanoseconds is the same for both releases.
 
 | Target | Limit | ring_conc 2.0 | ring_conc 2.1 | vbc_hub 2.0 | vbc_hub 2.1 |
 |---|---|---|---|---|---|
@@ -46,6 +46,7 @@ Release 2.1 is the current release: release 2.0 closed at a 7.5 ns core period (
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
 | 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
 | 2.0 | `158f48f` | `47a566c` | R18 | register clock gating at both levels, the top's command queues and written maps changed to be gated, both levels laid out again in a smaller outline, with release 1.2 still built and signed off (the top first failed its power goal at `bacc818`, R16) |
+| 2.1 | `74ef232` | | R20 | release 2.0 closed at 133.33 MHz: budgets derived at the 7.5 ns period, the history capture registers clocked late, the phase registers at their pins on early taps, lower top tree targets, with releases 1.2 and 2.0 still built and signed off |
 
 ## Known weaknesses and open items
 
@@ -60,7 +61,7 @@ Release 2.1 is the current release: release 2.0 closed at a 7.5 ns core period (
 - No fill is added. The kit's density deck finds Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 below their global minimums at both levels ([runs/density.rst](runs/density.rst)). Fill is left to the chip.
 - Not checked: glitches on clocks and resets in the equivalence proofs.
 - Release 1.1's own testbench still fails `make bench-misses` on its frozen RTL, as it must, since release 1.1's RTL and bench are kept unchanged (run again at commit `26bc81e`: 43 or 44 results of each partition missing after four restarts, against 23 before them).
-- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF, 95 in release 2.0's draw) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors. Since release 2.0's top changed, CI's mutant check runs on release 2.0's top (`vbc_hub_r2`), whose RTL release 2.1 keeps. `make ci` passed 33 of 33 steps in a fresh clone with an empty HOME in 863 s with the release 2.1 steps (R19), and 25 of 25 in 684 s before them (R18), against 1,602 to 2,025 s with the long runs.
+- `make ci` leaves the extra bench's long runs `command_count` and `drop_count` out of the top's mutant check. There they ran four times in a row and held CI at 27 to 34 minutes ([run R13](runs/r13-ci-mutant-time.rst)). Without them the check catches 28 of 30 and 18 of 20, the release figures. Mutants 12 (bit 14 of ring 2's sent-command count in the RING_CMD read) and 94 (REC_DROPS wrapping past 16'hFFFF, 95 in release 2.0's draw) are caught only by the long runs, which CI still runs once in the top's coverage check and `make signoff` runs in the whole sign-off of the top. Under the release bars the extra bench does not count, so there both are survivors. Since release 2.0's top changed, CI's mutant check runs on release 2.0's top (`vbc_hub_r2`), whose RTL release 2.1 keeps. `make ci` passed 33 of 33 steps in a fresh clone with an empty HOME in 863 s and 952 s with the release 2.1 steps (R19, R20), and 25 of 25 in 684 s before them (R18), against 1,602 to 2,025 s with the long runs.
 - Three small banks of the 2.0 top (36 bits: the record count and the AXI read and write indexes) load under a condition of their own domain, but synthesis took no enable for them, even with each written in a block of its own, so they stay ungated against the rule.
 - The 2.0 partition's `cmd_ready` budget, 6.2 ns, keeps 0.13 ns against the top's need on its R17 layout, 6.07 ns, which moved by up to 0.5 ns between layouts of the top ([doc/constraints.rst](doc/constraints.rst)).
 
