@@ -46,7 +46,7 @@ Release 2.1 is the current release: release 2.0 closed at a 7.5 ns core period (
 | 1.1 | `b88bdb9` | `4b5775e` | R10 | the layouts of 1.0 and a stronger testbench |
 | 1.2 | `3016e38` | `10ec627` | R14 | the partition's functional ECO for bank contention and lane restart, with the testbench's reset fixed for random starts (first signed off at `c5f44a5` in R12) |
 | 2.0 | `158f48f` | `47a566c` | R18 | register clock gating at both levels, the top's command queues and written maps changed to be gated, both levels laid out again in a smaller outline, with release 1.2 still built and signed off (the top first failed its power goal at `bacc818`, R16) |
-| 2.1 | `74ef232` | | R20 | release 2.0 closed at 133.33 MHz: budgets derived at the 7.5 ns period, the history capture registers clocked late, the phase registers at their pins on early taps, lower top tree targets, with releases 1.2 and 2.0 still built and signed off |
+| 2.1 | `74ef232` | `d38e1c3` | R20 | release 2.0 closed at 133.33 MHz: budgets derived at the 7.5 ns period, the history capture registers clocked late, the phase registers at their pins on early taps, lower top tree targets, with releases 1.2 and 2.0 still built and signed off |
 
 ## Known weaknesses and open items
 
