@@ -523,3 +523,4 @@ include handoff.mk
 include release2.mk
 include tests/release2/proofs.mk
 include release21.mk
+include release22.mk

@@ -24,6 +24,11 @@ if {[llength $synchronizer_nets] > 0} {
   unset_dont_touch [get_nets $synchronizer_nets]
 }
 
+# spare cells, ahead of the chains and the tree
+if {[info exists spare_plan] && $spare_plan} {
+  source $flow_dir/spares.tcl
+}
+
 # chains are stitched by location once the flops have places
 if {[file exists $flow_dir/scan_stitch.tcl]} {
   source $flow_dir/scan_stitch.tcl

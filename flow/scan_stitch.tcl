@@ -120,7 +120,7 @@ proc scan_split {points fanout} {
 set flops {}
 set domain_of [dict create]
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
     dict set domain_of [$inst getName] [scan_clock_domain [$inst findITerm CLK]]
   }
