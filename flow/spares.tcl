@@ -1,12 +1,14 @@
 # group contents
-# Every input is tied low, and a register's reset high, through ties of the group's own,
-# none driving more than the kit's fanout limit of eight. The tie high also serves a fix
-# that needs a constant one.
+# The a22oi_1 is the commonest gate of the release 1.2 partition ECO and of the release 2.0
+# units after the inverter. Every input is tied low, and a register's reset high, through
+# ties of the group's own, none driving more than the kit's fanout limit of eight. The tie
+# high also serves a fix that needs a constant one.
 set spare_mix {
   sg13g2_nand2_1 2
   sg13g2_nor2_1 2
   sg13g2_inv_1 2
   sg13g2_a21oi_1 1
+  sg13g2_a22oi_1 1
   sg13g2_o21ai_1 1
   sg13g2_xor2_1 1
   sg13g2_mux2_1 1
