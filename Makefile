@@ -311,10 +311,12 @@ check-clocks-ring_conc: $(ring_conc_clock_report_sessions)
 # the generated documents, which make reports copies to runs/
 DOCUMENTS ?= $(BUILD)/documents
 
-# the crossing report of the release layouts
+# the crossing report of the release layouts, against the functional constraints that their
+# sessions read
+CROSSING_SDC = $(firstword $(wildcard constraints/$(RELEASE_CONSTRAINTS_vbc_hub).func.sdc) constraints/vbc_hub.func.sdc)
 report-crossings: $(vbc_hub_clock_report_sessions)
 	@mkdir -p $(DOCUMENTS)
-	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report $(DOCUMENTS)/crossings.rst
+	python3 scripts/crossing_report.py vbc_hub $(MEASURE)/clock_report $(DOCUMENTS)/crossings.rst --constraints $(CROSSING_SDC)
 
 check-slew: $(vbc_hub_clock_slew_sessions)
 check-slew-ring_conc: $(ring_conc_clock_slew_sessions)

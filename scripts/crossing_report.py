@@ -84,9 +84,10 @@ def main():
     parser.add_argument("level")
     parser.add_argument("session_dir")
     parser.add_argument("output")
+    parser.add_argument("--constraints", required=True, help="the functional constraints that the sessions read")
     args = parser.parse_args()
     level = args.level
-    sdc = os.path.join("constraints", "%s.func.sdc" % level)
+    sdc = os.path.relpath(os.path.join(ROOT, args.constraints), ROOT)
 
     sessions = {corner: Session(os.path.join(args.session_dir, "%s_func_%s.tsv" % (level, corner)), level, "func",
                                 corner) for corner in ("slow", "fast")}
