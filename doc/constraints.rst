@@ -289,7 +289,7 @@ The 2.0 top is 2,891 um wide against 2,922 um, and its partitions' pins and sink
 
 Two ports do not fit the derivation's shares, in release 1.2 as in release 2.0. ``tb_t0`` and ``tb_time`` come from one register each in ``timebase`` for all four partitions, and reach ``u_ring3`` 3.89 ns after M (3.33 ns in release 1.2). That is inside the 4.3 ns input budget, so the partition's own timing covers it. ``cmd_ready`` feeds about 4 ns of ``cmd_dist`` logic before its register, so the top needs it 4.56 ns before the next edge at M (5.27 ns in release 1.2), against the 4.4 ns output budget. The partition's register brings it to the pin 1.85 ns after M, and the flat timing of the top covers the path with 1.68 ns of slack. A partition that delivered ``cmd_ready`` at its budget's limit would miss by 0.16 ns.
 
-Completing release 2.0 at the top changed the command queue entries into gated banks whose enable and pop read ``cmd_ready``, so the top's need for ``cmd_ready`` was derived again on the top's layout, timed at the slow corner with the layout flow's extraction (R17). The worst path from each partition's ``cmd_ready`` runs through the pop into a queue's drop count or into an entry gate's enable, about 4.7 ns of ``cmd_dist`` logic, which synthesis builds within the 60% of the period that the unit's ports leave it. The top needs ``cmd_ready`` between 5.42 ns (``u_ring1``) and 6.07 ns (``u_ring2``) before the next edge at M, with M at 3.01 ns (partition pins at 1.73 ns and the partition's mean sink 1.28 ns behind them). The release 2.0 partition therefore gives ``cmd_ready`` an output budget of its own, 6.2 ns, in ``constraints/ring_conc_r2.func.sdc``, which keeps 0.13 ns against the worst need for later changes to the top. The partition's register brings ``cmd_ready`` to its pin 0.94 to 1.09 ns after M, at least 1.04 ns inside that budget. Every other budget stays as above. On the R17 layouts ``tb_time`` reaches ``u_ring3`` 2.97 ns after M, inside the 4.3 ns input budget. The other figures of the table were not measured again on the R17 layouts.
+Completing release 2.0 at the top changed the command queue entries into gated banks whose enable and pop read ``cmd_ready``, so the top's need for ``cmd_ready`` was derived again on the top's layout, timed at the slow corner with the layout flow's extraction (R17). The worst path from each partition's ``cmd_ready`` runs through the pop into a queue's drop count or into an entry gate's enable, about 4.7 ns of ``cmd_dist`` logic, which synthesis builds within the 60% of the period that the unit's ports leave it. The top needs ``cmd_ready`` between 5.42 ns (``u_ring1``) and 6.07 ns (``u_ring2``) before the next edge at M, with M at 3.01 ns (partition pins at 1.73 ns and the partition's mean sink 1.28 ns behind them). The release 2.0 partition therefore gives ``cmd_ready`` an output budget of its own, 6.2 ns, in ``constraints/ring_conc_r2.func.sdc``, which keeps 0.13 ns against the worst need for later changes to the top. The need moved by up to 0.5 ns between the top's layouts in R17. The partition's register brings ``cmd_ready`` to its pin 0.94 to 1.09 ns after M, at least 1.04 ns inside that budget. Every other budget stays as above. On the R17 layouts ``tb_time`` reaches ``u_ring3`` 2.97 ns after M, inside the 4.3 ns input budget. The other figures of the table were not measured again on the R17 layouts.
 
 The lag of the ring ports reaches 1.65 ns at the slow corner, so their input minimum would read 15.05 ns there. The minimum matters for hold alone, and at the fast corner the lag is 0.69 to 0.71 ns, so the ring budgets stay as well.
 

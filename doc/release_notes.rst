@@ -7,7 +7,7 @@ The hub is delivered as the top level ``vbc_hub``, which holds four copies of th
 Release 2.1
 ===========
 
-Release 2.1 is the 133 MHz speed grade of release 2.0: the same RTL, ports, memories, modes, floorplan arrangement, testbench and limits in nanoseconds, closed at a 7.5 ns core period (clk_half 15.0 ns, clk_ring 30.0 ns, clk_scan 40 ns). The functional constraints of both levels take their periods from one variable, and every budget that follows from the period is derived again in ``doc/constraints.rst``. Shift and capture keep release 2.0's files. The configurations are ``signoff/ring_conc_133.toml`` and ``signoff/vbc_hub_133.toml``, each with its locked limits at the 2.1 periods, built in ``build/ring_conc_133`` and ``build/vbc_hub_133`` by ``make release21``. Release 2.0 is still built and signed off by ``make signoff``, its GDS byte for byte as in R18.
+Release 2.1 is the 133 MHz speed grade of release 2.0: the same RTL, ports, memories, modes, floorplan arrangement, testbench and limits in nanoseconds, closed at a 7.5 ns core period (clk_half 15.0 ns, clk_ring 30.0 ns, clk_scan 40 ns). The functional constraints of both levels take their periods from one variable, and every budget that follows from the period is derived again in ``doc/constraints.rst``. Shift and capture keep release 2.0's files. ``make release21`` builds both levels in ``build/ring_conc_133`` and ``build/vbc_hub_133`` from release 2.0's sources, which ``make r21-sources`` copies to ``build/r21/src``. The sign-off configurations are ``signoff/ring_conc_133.toml`` and ``signoff/vbc_hub_133.toml``, each with its locked limits at the 2.1 periods. Release 2.0 is still built and signed off by ``make signoff``, its GDS byte for byte as in R18.
 
 No RTL changed. Both levels were synthesized at 7.5 ns and laid out again with release 2.0's scripts and the settings of ``flow/ring_conc_133.tcl`` and ``flow/vbc_hub_133.tcl`` (`spec.rst <spec.rst>`__, release 2.1):
 
@@ -17,9 +17,11 @@ No RTL changed. Both levels were synthesized at 7.5 ns and laid out again with r
 
 No reset stage was added to the partition, so the scan chains are unchanged in kind (row 31), and no unit proof is owed (row 30). The 2.1 netlists are proved equal to the release 2.0 RTL, and the locked testbench passes unchanged on the 2.1 RTL and netlists with its clock at 7.5 ns.
 
-A fresh clone of commit ``74ef232`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all six configurations, ``ring_conc_eco``, ``vbc_hub_eco``, ``ring_conc_r2``, ``vbc_hub_r2``, ``ring_conc_133`` and ``vbc_hub_133``, with every project check passing on the release 2.0 and 2.1 layouts (`R20 <../runs/r20-release-2.1-signed-off.rst>`__). Every GDS came out byte for byte as in the working build, releases 1.1 to 2.0 as in R18. Release 2.1 is signed off at both levels. ``make checks-broken`` and both hand-off checks passed in the same clone, and ``make ci`` passed 33 of 33 steps in 863 to 952 s in fresh clones (R19, R20).
+A fresh clone of commit ``74ef232`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all six configurations, ``ring_conc_eco``, ``vbc_hub_eco``, ``ring_conc_r2``, ``vbc_hub_r2``, ``ring_conc_133`` and ``vbc_hub_133``, with every project check passing on the release 2.0 and 2.1 layouts (`R20 <../runs/r20-release-2.1-signed-off.rst>`__). Every GDS came out byte for byte as in the working build, releases 1.1 to 2.0 as in R18. Release 2.1 is signed off at both levels. ``make checks-broken`` and both hand-off checks passed in the same clone.
 
-The 2.1 top's insertion keeps 0.080 ns to its limit, its flat hold is +0.033 ns, and the partitions' clk_ring edges lie 0.548 ns from the top's earliest clk_core sinks against 0.6 ns. ``cmd_ready``'s 5.6 ns budget keeps 0.04 ns against the 2.1 top's need. Release 2.0's open items stand for release 2.1 too: the three small ungated top banks, the top's unproved mutants 31 and 102, no fill and no glitch check.
+``make project-checks-133`` runs the project's own checks on the 2.1 layouts with the 2.1 constraints and period, in ``build/checks_133`` and ``build/measure_133``. ``make checks-broken`` ends with ``make checks-broken-133``, which runs them against damaged inputs made from the 2.1 layouts. ``make reports-133`` writes the generated documents and pictures of the 2.1 layouts (``runs/*_133.rst``, ``runs/images/*_133_layout.png``), and ``make handoff-133`` collects and checks the 2.1 hand-off set (`integration.rst <integration.rst>`__). For release 2.1 the landing checks take the partition through placement with its equivalence proof, synthesize the top, and run the gating check, early sign-off of both levels and the partition's floorplan and scan targets. With them ``make ci`` passed all 33 steps in fresh clones with an empty HOME, in 863 s (R19) and 952 s (R20).
+
+The 2.1 top's insertion keeps 0.080 ns to its limit, and its flat hold is +0.033 ns at the fast corner. The partitions' clk_ring edges lie 0.548 ns after the top's earliest clk_core sink (``u_rec_buffer.drops_at_close[29]``, 2.64 ns) against the 0.6 ns limit, because the top's tree targets came down for its insertion limit while the partitions' clk_ring sinks stay at up to 3.21 ns (R19). ``cmd_ready``'s 5.6 ns budget keeps 0.04 ns against the 2.1 top's need, so a top that is laid out again must be timed against it. Release 2.0's open items stand for release 2.1 too: the three small ungated top banks, the top's unproved mutants 31 and 102, no fill and no glitch check.
 
 .. list-table:: Release 2.1 against release 2.0
    :header-rows: 1
@@ -93,6 +95,8 @@ The release was first built and signed off in the working folder between commits
 
 Because the top's sign-off failed, make stopped ``signoff`` before its last two steps, and ``make project-checks`` and ``make reports`` were run in the same clone. Every project check passed, in 14 minutes. ``make checks-broken`` passed in 134 s, and ``make handoff handoff-check`` passed with 36 figures within 2% of their clock's period. The GDS of releases 1.1 and 1.2 came out byte for byte as the working build of release 1.2 kept from before release 2.0, and both 2.0 GDS as those of R15. Every figure of release 2.0 equals R15's. The record lists the SHA-256 of all six GDS for later runs to compare. ``make ci`` passed 22 of 22 steps in 480 s in a fresh clone of ``ad14c6f`` with an empty HOME (R16).
 
+Since commit ``cd4788f``, made after release 1.2, the top's mutant check in ``make ci`` leaves out the extra bench's long runs ``command_count`` and ``drop_count``. In that check they ran four times in a row and held the landing checks at 27 to 34 minutes, 1,602 to 2,025 s (`R13 <../runs/r13-ci-mutant-time.rst>`__). Without them the check catches 28 of 30 and 18 of 20, the release figures. CI still runs the long runs once in the top's coverage check, and ``make signoff`` runs them in the top's whole sign-off. They alone catch the top's mutants 12 and 94 (95 in release 2.0's draw), so both are survivors under the release bars, where the extra bench does not count.
+
 .. list-table:: Release 2.0
    :header-rows: 1
 
@@ -148,20 +152,20 @@ Three small top banks (36 bits, ``u_rec_buffer.record_count`` and ``u_axil_regs.
 Release 2.0 at the top
 ----------------------
 
-Release 2.0 was completed at the top by changing two of its units (`spec.rst <spec.rst>`__, "Command queues and written maps"). ``cmd_dist`` takes the clk_half boundary registers into a clk_core arrival stage and pushes from it at the same clk_half edge as before, so the queue entries load under clk_core conditions and no longer hold during a soft reset. ``rec_buffer`` reads bit ``read_index`` of a written map through a selection in place of shifting the map, and holds each map in 4-bit words that load whole on the clear or a write into the word. The changed units are in ``release2/rtl`` and are copied over release 1.2's sources for the 2.0 top, so release 1.2 still builds as released. ``make prove-release2`` proves both units equal to release 1.2's at their ports by induction, ``rec_buffer`` together with ``vc_port``, and ``make prove-release2-broken`` sees damaged copies fail. The locked testbench passes unchanged on the 2.0 RTL and netlists. The partition's RTL is unchanged, and its ``cmd_ready`` has an output budget of its own, 6.2 ns, against the top's need of up to 6.07 ns (doc/constraints.rst).
+Release 2.0 was completed at the top by changing two of its units (`spec.rst <spec.rst>`__, "Command queues and written maps"). ``cmd_dist`` takes the clk_half boundary registers into a clk_core arrival stage and pushes from it at the same clk_half edge as before, so the queue entries load under clk_core conditions and no longer hold during a soft reset. ``rec_buffer`` reads bit ``read_index`` of a written map through a selection in place of shifting the map, and holds each map in 4-bit words that load whole on the clear or a write into the word. The changed units are in ``release2/rtl`` and are copied over release 1.2's sources for the 2.0 top (``make r2-sources``, into ``build/r2/src``), so release 1.2 still builds as released. ``make prove-release2`` proves both units equal to release 1.2's at their ports by induction, ``rec_buffer`` together with ``vc_port``, and ``make prove-release2-broken`` sees damaged copies fail. The proof of ``rec_buffer`` lets the 2.0 copy read release 1.2's value of every register that both copies have, each compared at every step, and that this model stands for two separate copies rests on an argument rather than on the proof tool (`tests/release2/README.rst <../tests/release2/README.rst>`__). The locked testbench passes unchanged on the 2.0 RTL and netlists. The partition's RTL is unchanged, and its ``cmd_ready`` has an output budget of its own, 6.2 ns, against the top's need of up to 6.07 ns (doc/constraints.rst).
 
 The top's 3,658 of 4,426 registers now sit behind 738 gates. Its clock tree was built again around them: each gate is placed by its registers and drives them itself or through one buffer, the gated registers hang on trees of their own split by whether they face the partitions, and the targets keep the routed top sinks under 3.0 ns (2.935 ns, a margin of 0.065 ns) and every register pair between the levels within 0.6 ns (0.38 ns) (`R17 <../runs/r17-release-2.0-top-gating.rst>`__). The top's clock network and registers take 7.13 + 4.54 = 11.67 mW against at most 18.4 mW, its power is 67.20 mW, and its die 6,402,161 um2. The partition takes 12.56 mW and 13.49 mW, with setup at +0.095 ns (R17).
 
-A fresh clone of commit ``158f48f`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all four configurations, with every project check passing (`R18 <../runs/r18-release-2.0-signed-off.rst>`__). Release 2.0 is signed off at both levels. The three small top banks still stay ungated, and the top's mutants 31 and 102 survive unproved.
+A fresh clone of commit ``158f48f`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all four configurations, with every project check passing (`R18 <../runs/r18-release-2.0-signed-off.rst>`__). Release 2.0 is signed off at both levels. The three small top banks still stay ungated, and the top's mutants 31 and 102 survive unproved. Because the top changed, CI's mutant check now runs on release 2.0's top (``vbc_hub_r2``), whose RTL release 2.1 keeps. ``make ci`` passed 25 of 25 steps in 684 s in a fresh clone of ``f5279d7`` with an empty HOME (R18).
 
 Release 1.2
 ===========
 
 Release 1.2 fixes two functional defects of release 1.1 in the partition (design review rows 16 and 17). Under bank contention, where both directions of a ring write one history bank in the same ring cycles, release 1.1 missed 22 or 23 of each partition's 128 results in the record window. Strobes closer than 89 ring cycles then restarted a running lane, which counted results twice in the trailer and slowed the lane until the partition's reset. In release 1.2 the history writer lets a slot write take a bank only in a cycle that no lane requests, or once it has waited three cycles, and assertions at every lane start hold the lane, its pipeline and the result queue idle. Every present submodule's result is now in its record, under contention and with the closest strobes. The ports, clocks, memories, outline, pins and macro places of both levels are as released, and so are the top's netlist, placement and wiring.
 
-The change is a functional ECO on the released routed partition. The frozen RTL, testbench and scripts of release 1.1 are unchanged, and the RTL and testbench changes are patches in ``eco/``, applied to copies under ``build/eco/src``. ``make eco`` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL and reroutes the touched nets (`R11 <../runs/r11-partition-eco.rst>`__). The released top is merged again with the ECO partition's GDS and timed with its new views. Each level has an ECO sign-off configuration, ``signoff/ring_conc_eco.toml`` and ``signoff/vbc_hub_eco.toml``, with the same locked limits and a ``[frozen]`` table against its released database. Sign-off's frozen check gives the ECO's size as 322 cells added, 196 removed, none resized or moved and 740 nets rerouted, and at the top nothing was added or removed (`R12 <../runs/r12-release-1.2.rst>`__).
+The change is a functional ECO on the released routed partition. The frozen RTL, testbench and scripts of release 1.1 are unchanged, so ``make`` still rebuilds release 1.1's layouts, from which the ECO starts. The RTL and testbench changes are patches in ``eco/``, applied to copies under ``build/eco/src``. ``make eco`` finds the changed logic at every compare point of the released and the resynthesized netlist, edits a copy of the released partition database, proves the edited netlist equal to the patched RTL, reroutes the touched nets and writes the partition's GDS and views (`R11 <../runs/r11-partition-eco.rst>`__). ``make eco-top`` merges the released top again with the ECO partition's GDS, and the top is timed with the partition's new views. Each level has an ECO sign-off configuration, ``signoff/ring_conc_eco.toml`` and ``signoff/vbc_hub_eco.toml``, with the same locked limits and a ``[frozen]`` table against its released database. Sign-off's frozen check gives the ECO's size as 322 cells added, 196 removed, none resized or moved and 740 nets rerouted, and at the top nothing was added or removed (`R12 <../runs/r12-release-1.2.rst>`__).
 
-The release was first signed off at commit ``c5f44a5``. A fresh clone ran ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in 58 minutes, and sign-off passed all four configurations, release 1.1's ``ring_conc`` (30 items) and ``vbc_hub`` (32) and release 1.2's ``ring_conc_eco`` (31) and ``vbc_hub_eco`` (33). Every project check passed on the release 1.2 layouts, and ``make checks-broken`` and ``make handoff handoff-check`` passed (R12). The testbench then stopped on the partition's start assertion at the first clk_core edge when the simulator started from random values, because the hub reset was held low from time zero and no asynchronous reset acted before that edge. At ``3016e38`` the testbench starts ``rst_n`` high and lowers it at 1 ps. A fresh clone of ``3016e38`` ran the same ``make signoff`` in 64 minutes, and sign-off again passed all four configurations with the same counts. Every GDS is byte for byte that of R12 and every figure equals R12's (`R14 <../runs/r14-release-1.2-random-start.rst>`__). Release 1.1's layouts came out byte for byte as in R10. The commits after ``3016e38`` add run records, generated documents, notes and proofs outside sign-off, none of which is an input to a layout or a sign-off.
+The release was first signed off at commit ``c5f44a5``. A fresh clone ran ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in 58 minutes, and sign-off passed all four configurations, release 1.1's ``ring_conc`` (30 items) and ``vbc_hub`` (32) and release 1.2's ``ring_conc_eco`` (31) and ``vbc_hub_eco`` (33). Every project check passed on the release 1.2 layouts, and ``make checks-broken`` and ``make handoff handoff-check`` passed (R12). Release 1.1's own sign-off configurations have since left ``make signoff``, because release 1.2 supersedes it, and ``make signoff-ring_conc`` and ``make signoff-vbc_hub`` still sign its layouts off by hand. The testbench then stopped on the partition's start assertion at the first clk_core edge when the simulator started from random values, because the hub reset was held low from time zero and no asynchronous reset acted before that edge. At ``3016e38`` the testbench starts ``rst_n`` high and lowers it at 1 ps. A fresh clone of ``3016e38`` ran the same ``make signoff`` in 64 minutes, and sign-off again passed all four configurations with the same counts. Every GDS is byte for byte that of R12 and every figure equals R12's (`R14 <../runs/r14-release-1.2-random-start.rst>`__). Release 1.1's layouts came out byte for byte as in R10. The commits after ``3016e38`` add run records, generated documents, notes and proofs outside sign-off, none of which is an input to a layout or a sign-off.
 
 .. list-table:: Release 1.2
    :header-rows: 1
@@ -201,14 +205,14 @@ The release was first signed off at commit ``c5f44a5``. A fresh clone ran ``make
 
 Under bank contention and with strobe pairs 77 to 80 ring cycles apart, every record holds every present result and a correct trailer (``FIGURE missed_results 0``, 275 fill cycles), against 22 or 23 missing results per partition and 300 fill cycles in release 1.1 (R11). The ECO plan expected the slot latency to rise to 5 ring cycles. It stays at 4, because a write waits for the lane only while the lane runs, and the lane ends its reads at least 46 cycles before the next strobe (R11).
 
-The restart of a running lane is not changed. The partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle, and the start assertions hold this in every run (spec.rst, lane start). With one lane the forced take after three cycles never happens, so no run exercises it and the partition's mutant 90 survives (R11). At the release the bench alone leaves the partition's mutants 9, 12 and 29 and, in the control draw, 90 and 98. At the top 12 and 31 survive, and 94 and 100 in the control draw. 12 and 94 of the top are the long counters that the extra bench catches, which does not count at a release (R12). The partition's 9, 12, 29 and 98 were later proved equivalent on the patched RTL (`tests/mutants/README.rst <../tests/mutants/README.rst>`__). With no fill, the density report finds the same layers below the kit's global minimums as in R10 (R12). Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R14). Release 1.2 has nothing in a pending list.
+The restart of a running lane is not changed. The partition may only be used where strobes are at least 304 clk_core cycles apart and its result port is taken every cycle, and the start assertions hold this in every run (spec.rst, lane start, and design review rows 18 to 20). With one lane the forced take after three cycles never happens, so no run exercises it and the partition's mutant 90 survives (R11, design review row 12). At the release the bench alone leaves the partition's mutants 9, 12 and 29 and, in the control draw, 90 and 98. At the top 12 and 31 survive, and 94 and 100 in the control draw. 12 and 94 of the top are the long counters that the extra bench catches, which does not count at a release (R12). The partition's 9, 12, 29 and 98 were later proved equivalent on the patched RTL (`tests/mutants/README.rst <../tests/mutants/README.rst>`__). With no fill, the density report finds the same layers below the kit's global minimums as in R10 (R12). Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R14). Release 1.2 has nothing in a pending list.
 
 Release 1.1
 ===========
 
 Release 1.1 keeps the layouts of release 1.0 and adds a stronger testbench. Its ``resets`` run ends with four pairs of one-shot strobes under bank contention, the second strobe of each pair 77 to 80 ring cycles after the first, so that it restarts every partition's lane. Each record of these pairs must hold, for every submodule, its result or the missing word, and the rings that lose one result more of each parity must be neighbours in round-robin order. This shows the top's mutants 24 and 100, which had survived every run (`R09 <../runs/r09-restart-records.rst>`__). The release also holds the proof of mutant 29 under ``tests/mutants/`` and the layer density report, which ``make signoff`` writes with the other generated documents (`R10 <../runs/r10-release-1.1.rst>`__).
 
-A fresh clone of commit ``b88bdb9`` ran ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` in 44 minutes and 20 seconds, 16 of them in the density deck. Both levels were rebuilt from RTL to GDS, byte for byte the GDS of R09. Sign-off passed ``ring_conc`` with 30 items and ``vbc_hub`` with 32, and every project check passed. ``make checks-broken`` passed in 122 s, the density report among the checks that failed on their damaged inputs. ``make bench-misses`` failed, as it must while the restart defect of design review row 17 stands (R10).
+A fresh clone of commit ``b88bdb9`` ran ``make signoff THREADS=10 SIGNOFF_FLAGS=--release`` in 44 minutes and 20 seconds, 16 of them in the density deck. Both levels were rebuilt from RTL to GDS, byte for byte the GDS of R09. Sign-off passed ``ring_conc`` with 30 items and ``vbc_hub`` with 32, and every project check passed. ``make checks-broken`` passed in 122 s, the density report among the checks that failed on their damaged inputs. ``make bench-misses`` failed, as it must while the restart defect of design review row 17 stands (R10), and it keeps failing, because release 1.1's RTL and bench are kept unchanged.
 
 .. list-table:: Release 1.1
    :header-rows: 1
@@ -234,7 +238,7 @@ A fresh clone of commit ``b88bdb9`` ran ``make signoff THREADS=10 SIGNOFF_FLAGS=
      - 29 of 30 / 19 of 20
      - R10
 
-Every figure equals R09's and R08's (R10). The new records showed two defects of the frozen RTL, fixed in release 1.2. Under bank contention each partition misses 22 or 23 of its 128 results in the record window. A strobe that finds the lane running restarts it, so its pipeline's results are counted twice in the trailer and the lane issues more slowly after each restart, and after four restarts 43 or 44 results of each partition are missing, against 23 before them (R09, R11). Release 1.1 therefore required strobes at least 89 ring cycles apart under bank contention (spec.rst). With no fill, every layer but GatPoly and LBE is below the kit's global minimum at both levels, and fill is left to the chip. Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R10).
+Every figure equals R09's and R08's (R10). The new records showed two defects of the frozen RTL, fixed in release 1.2. Under bank contention each partition misses 22 or 23 of its 128 results in the record window. A strobe that finds the lane running restarts it, so its pipeline's results are counted twice in the trailer and the lane issues more slowly after each restart, and after four restarts 43 or 44 results of each partition are missing, against 23 before them (R09, R11, and ``make bench-misses`` again at commit ``26bc81e``). Release 1.1 therefore required strobes at least 89 ring cycles apart under bank contention (spec.rst). With no fill, every layer but GatPoly and LBE is below the kit's global minimum at both levels, and fill is left to the chip. Glitches on clocks and resets are not checked, and sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells (R10).
 
 Release 1.0
 ===========

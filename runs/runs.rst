@@ -4,6 +4,8 @@ Runs
 
 Each run that decided something has a record beside this table. The RTL was frozen at commit ``3766b99``, and later commits change only the testbench's cases, the flow, the checks and the documents. Release 1.2 (R11 on) changes the partition's RTL and the testbench by the patches in ``eco/``, applied to copies, and its layout by an ECO on the released partition database. Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with the specification's uncertainties and 5% derates. Up to R06 sign-off timed the cells with the flow platform's copy of their Liberty (revision 0.1.3), and from R07 with the kit's own (revision 0.1.4), which the flow reads. Placed figures use ideal clocks and placement parasitics.
 
+The own checks are the project's checks beside sign-off. ``make project-checks`` runs them on the release 2.0 layouts, in about 2 minutes on 4 threads: the scan shift through every chain, the four-state reset run, the floorplan targets, clock insertion, skew and flat timing, clock slew, TopMetal2 spacing, clock alignment at the gate level without and with the routed delays, the final netlists' equivalence with their release's RTL, the gating check and the proofs of the changed top units. It then runs the ECO's own checks on release 1.2, which hold its final netlist against the patched RTL and its frozen exceptions against its patch. ``make checks-broken`` runs every own check against a damaged input made from the release 2.0 layouts, each of which must fail. ``make reports`` writes the crossings, worst paths and layer densities of the release 2.0 layouts under ``build/documents/``, copies them into ``runs/`` and renders the layout pictures. The first line of each generated document names the commit it was made at and any files of the checkout outside ``runs/`` that differed from it.
+
 .. list-table::
    :header-rows: 1
 
