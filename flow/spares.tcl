@@ -35,8 +35,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # grid
-# A tile's centre lies within half its perimeter of every point of the tile. The tile
-# count is the least that keeps that under the grid's share of the spread distance.
+# A tile's centre lies within half its width and height together of every point of the
+# tile. The tile count is the least that keeps that under the grid's share of the spread
+# distance.
 set grid_best {}
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
@@ -171,23 +172,14 @@ proc group_rows {spans first origin width rows_needed row_pitch} {
   return [lsort -integer [lmap item [lrange [lsort -integer -index 1 $candidates] 0 [expr {$rows_needed - 1}]] {lindex $item 0}]]
 }
 
-# registers of the spare clock's domain, gated or not, before the tree
+# the domain's ungated registers before the tree, which the spare registers share leaves with
 set clock_net [spare_clock_net]
-set domain_nets [list $clock_net]
+set domain_points {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $spare_clock_gate_cell} {
-    lappend domain_nets [[$inst findITerm GCLK] getNet]
-  }
-}
-set domain_points {}
-foreach net $domain_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $spare_clock_gate_cell && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend domain_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+  if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $spare_clock_gate_cell && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend domain_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 
@@ -209,8 +201,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set centre_x [expr {($x0 + $x1) / 2}]
     set centre_y [expr {($y0 + $y1) / 2}]
 
-    # A register joins the group only where the tile already holds a leaf cluster of
-    # the domain's registers.
+    # A register joins the group only where the tile already holds a leaf cluster of the
+    # domain's ungated registers, so that the tree builder gives it a leaf of theirs.
     set sinks 0
     foreach sink $domain_points {
       lassign $sink sx sy
