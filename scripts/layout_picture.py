@@ -30,6 +30,8 @@ LABEL_PX = 9
 BLOCK_LABEL_PX = 13
 LANE_PX = 10 + int(TEXT_HEIGHT * LABEL_PX)
 LEGEND_ROW_PX = 18
+SPARE_PX = 5
+SPARE_NAME = re.compile(r"spare_[a-z0-9_]+?_(g\d{3,})_")
 
 STYLE = {
     "density0": (0xe6e6e6, 0xe6e6e6, 0, 0),
@@ -41,6 +43,7 @@ STYLE = {
     "Metal5": (0x8a7d00, 0x8a7d00, 0, 0),
     "TopMetal1": (0x2f8f5b, 0x2f8f5b, 0, 0),
     "TopMetal2": (0x8e3fa8, 0x8e3fa8, 0, 0),
+    "spare": (0x00a3b5, 0x005f6a, 0, 1),
     "keepout": (0xd02020, 0xd02020, 5, 2),
     "die": (0x000000, 0x202020, 1, 2),
     "backdrop": (0xffffff, 0xffffff, 0, 0),
@@ -51,7 +54,7 @@ STYLE = {
 LABEL_PLACEMENT = {"W": (db.Trans.R90, db.VAlign.VAlignBottom), "E": (db.Trans.R90, db.VAlign.VAlignTop),
                    "N": (db.Trans.R0, db.VAlign.VAlignBottom), "S": (db.Trans.R0, db.VAlign.VAlignTop)}
 ORDER = ("density0", "density1", "density2", "partition", "partition_sram", "sram",
-         "Metal5", "TopMetal1", "TopMetal2", "keepout", "die", "pin", "lane", "backdrop", "label")
+         "Metal5", "TopMetal1", "TopMetal2", "spare", "keepout", "die", "pin", "lane", "backdrop", "label")
 
 
 def fail(message):
@@ -219,6 +222,22 @@ def find_blocks(layout, top, boundary, stdcells, srams):
                 placed = box.transformed(item.trans() * item.inst_trans())
                 sram_boxes.append(("", placed.transformed(instance.cplx_trans), False))
     return cells, sram_boxes, partitions
+
+
+def spare_groups(layout, top, boundary):
+    # the level's own groups only, as the partitions' spares sit inside their cells
+    groups = {}
+    cache = {}
+    for instance in top.each_inst():
+        match = SPARE_NAME.match(str(instance.property(NAME_PROPERTY) or ""))
+        if match is None:
+            continue
+        index = instance.cell_index
+        if index not in cache:
+            cache[index] = outline(layout, instance.cell, boundary)
+        box = cache[index].transformed(instance.cplx_trans)
+        groups[match.group(1)] = groups.get(match.group(1), db.Box()) + box
+    return groups
 
 
 def density(cells, logic, die, bin_size):
@@ -427,7 +446,7 @@ def draw_groups(layer, groups, die, scale):
                  rotation, valign=valign)
 
 
-def legend_items(strap_layers, supplies, has_partitions, keep_outs, unit):
+def legend_items(strap_layers, supplies, has_partitions, keep_outs, unit, spare_count):
     items = [("density1", "standard cell density"), ("sram", "SRAM")]
     if has_partitions:
         items.append(("partition", "partition"))
@@ -436,6 +455,8 @@ def legend_items(strap_layers, supplies, has_partitions, keep_outs, unit):
         if name in strap_layers:
             items.append((name, "%s %s" % (name, nets)))
     items.append(("pin", "pins"))
+    if spare_count:
+        items.append(("spare", "spare group (%d)" % spare_count))
     for box in keep_outs:
         items.append(("keepout", "keep-out, empty %.0f x %.0f um" % (box.width() * unit, box.height() * unit)))
     return items
@@ -515,6 +536,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("image")
     parser.add_argument("--keep-out", action="store_true", help="fail unless a keep-out is found")
+    parser.add_argument("--spares", action="store_true", help="mark the spare groups, and fail unless some are found")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT"))
     args = parser.parse_args()
     if not args.pdk_root:
@@ -539,6 +561,9 @@ def main():
     keep_outs = keep_out(layout, top, boundary, die)
     if args.keep_out and not keep_outs:
         fail("no keep-out found in %s" % top.name)
+    spares = spare_groups(layout, top, boundary) if args.spares else {}
+    if args.spares and not spares:
+        fail("no spare_* instances named in %s" % top.name)
 
     # scale and margins
     groups = port_groups(found, die)
@@ -558,7 +583,7 @@ def main():
         for name in sorted(pin_layers - set(strap_layers)):
             fail("%s pin of %s is on %s, which holds no supply straps" % (net, top.name, name))
     title = "%s final layout, %.2f x %.2f um" % (top.name, die.width() * layout.dbu, die.height() * layout.dbu)
-    items = legend_items(strap_layers, supplies, bool(partitions), keep_outs, layout.dbu)
+    items = legend_items(strap_layers, supplies, bool(partitions), keep_outs, layout.dbu, len(spares))
     rows = legend_rows(items, title)
     legend_px = LEGEND_ROW_PX * len(rows) + 6
     height = int(round(die.height() / scale)) + space["N"] + space["S"] + legend_px
@@ -591,6 +616,9 @@ def main():
 
     for name, region in strap_layers.items():
         layer(name).insert(region)
+    half = int(SPARE_PX * scale / 2)
+    for box in spares.values():
+        layer("spare").insert(db.Box(box.center(), box.center()).enlarged(half, half))
     for box in keep_outs:
         layer("keepout").insert(box)
         block_label(layer, "keep-out", box, scale)
@@ -599,9 +627,9 @@ def main():
     draw_legend(layer, rows, die.left - space["W"] * scale + 10 * scale, die.bottom - space["S"] * scale, scale)
 
     size = render(picture, layers, frame.to_dtype(picture.dbu), WIDTH, height, args.image)
-    print("layout_picture: %s, %d x %d px, %d bytes, %d partitions, %d SRAMs, straps on %s, %d port groups, %d keep-outs"
+    print("layout_picture: %s, %d x %d px, %d bytes, %d partitions, %d SRAMs, straps on %s, %d port groups, %d keep-outs%s"
           % (args.image, WIDTH, height, size, len(partitions), len(own), " ".join(sorted(strap_layers)),
-             len(groups), len(keep_outs)))
+             len(groups), len(keep_outs), ", %d spare groups" % len(spares) if args.spares else ""))
 
 
 if __name__ == "__main__":
