@@ -5,6 +5,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_JOBS ?= 3
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CHECK_CORNERS ?= slow typ fast
+HANDOFF_SPARES ?=
 CROSSING_REPORT ?= $(REPORTS)/crossings_vbc_hub
 
 .PHONY: handoff handoff-ring_conc handoff-vbc_hub handoff-check
@@ -65,9 +66,11 @@ $(HANDOFF)/work/$(1)/sdc.list: FORCE $(HANDOFF_CONFIG_$(1)) $(wildcard constrain
 	python3 scripts/handoff_sdc.py $(1) $(HANDOFF)/$(1) --toml $(HANDOFF_CONFIG_$(1)) --work $(HANDOFF)/work/$(1) \
 	  --jobs $(HANDOFF_JOBS) $(HANDOFF_SDC_FLAGS)
 
+# A release with spare cells lists them in the manifest.
 $(HANDOFF)/$(1)/manifest.txt: FORCE $$(HANDOFF_FILES_$(1)) $(HANDOFF)/work/$(1)/sdc.list scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) $$(HANDOFF_FILES_$(1)) \
-	  $$$$(sed 's|^|$(HANDOFF)/$(1)/|' $(HANDOFF)/work/$(1)/sdc.list)
+	  $$$$(sed 's|^|$(HANDOFF)/$(1)/|' $(HANDOFF)/work/$(1)/sdc.list) \
+	  $(if $(HANDOFF_SPARES),--spares $(HANDOFF_LEVEL_$(1))/final.def)
 endef
 $(foreach level,ring_conc vbc_hub,$(eval $(call handoff_rules,$(level))))
 

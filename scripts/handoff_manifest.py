@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from def_reader import read_def  # noqa: E402
 
 
 def fail(message):
@@ -28,10 +31,24 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def spare_lines(def_path):
+    design = read_def(def_path)
+    spares = sorted((name, component) for name, component in design.components.items() if name.startswith("spare_"))
+    if not spares:
+        fail(f"{def_path} holds no spare cells")
+    groups = {match.group(1) for match in (re.search(r"_(g\d+)_", name) for name, _ in spares) if match}
+    lines = [f"# spare cells of {def_path}: {len(spares)} in {len(groups)} groups, as instance, cell, "
+             "and x and y of its origin in um"]
+    for name, component in spares:
+        lines.append(f"spare {name} {component.master} {component.x / design.dbu:.2f} {component.y / design.dbu:.2f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="manifest of one level's hand-off folder")
     parser.add_argument("folder")
     parser.add_argument("files", nargs="+")
+    parser.add_argument("--spares", help="the level's final DEF, whose spare cells the manifest lists")
     arguments = parser.parse_args()
 
     folder = Path(arguments.folder)
@@ -61,6 +78,8 @@ def main():
     for name in sorted(listed):
         path = folder / name
         lines.append(f"{digest(path)} {path.stat().st_size} {name}")
+    if arguments.spares:
+        lines.extend(spare_lines(arguments.spares))
     manifest.write_text("\n".join(lines) + "\n")
     print(f"handoff_manifest: wrote {manifest}, {len(listed)} files, work tree {state}")
 
