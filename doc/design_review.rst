@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Rows 26 and 27 come from a review of the plan that completes release 2.0 at the top, and rows 28 to 31 from a review of the release 2.1 plan. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
+The plan was reviewed against the requirements before design work, and again for four further cases. Rows 16 and 17 were found later by test development, and release 1.2 fixes them by an ECO of the routed partition. Rows 18 to 20 come from a review of that ECO before it was made, given the requirements, the proposed change, and the released specification and RTL of ``hist_writer``, ``interp_lane`` and ``ring_conc``. That review also found the new bank arbitration sound at one lane, a forced wait of three cycles both needed and enough, one pending write for each direction enough, the write wait bounded at two and three lanes, and the arbitration's path to the SRAM pins no deeper than before. The release 2.0 plan, which gates the registers' clocks, was reviewed the same way before its synthesis, and rows 21 to 25 come from that review. Rows 26 and 27 come from a review of the plan that completes release 2.0 at the top, rows 28 to 31 from a review of the release 2.1 plan, and rows 32 to 36 from a review of the release 2.2 plan, which adds spare cells, made the same way. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Runs named here are the testbench's runs (``+test=NAME``) or flow and sign-off steps recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,43 @@ The plan for the 133 MHz speed grade closes release 2.0 at a 7.5 ns core period 
      - high
      - Such a stage would be a synchronizer stage, cleared asynchronously by ``rst_n``, released through the register and bypassed while ``scan_mode`` is high, with its release one core cycle later stated in the specification. Release 2.1 needs none, because the top drives ``rst_n`` from a register beside each partition and the partition's ``rst_n`` budget is derived from that (``doc/constraints.rst``).
      - The scan shift simulation through every 2.1 chain and the four-state reset run on the 2.1 netlists, in the 2.1 project checks.
+
+Release 2.2 spare cells
+=======================
+
+The release 2.2 plan lays out both 133 MHz levels again with groups of spare cells, for a function fix that changes metal and via layers only. Its review found the five cases below, T1 to T5. The group's mix, which lacked ``a22oi_1``, was corrected by the check against the release 1.2 ECO and the release 2.0 units that the plan itself asked for, and is noted in the specification instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32 (T1)
+     - A spare register in one of the top's channel groups is a clk_core sink about 2 mm west of ``clock_gen``. The top kept only 0.080 ns under its 3.0 ns insertion limit in release 2.1, so one such sink lands 0.2 to 0.4 ns over the limit, or about 40 of them widen the clk_core spread toward 1.0 ns against 0.6 ns.
+     - high
+     - Spare registers stand only among a level's existing clk_core leaves, which are the partition's core and the top's east column. The channel and west-strip groups hold gates only.
+     - The top's insertion with its spares against release 2.1's 2.920 ns, in the 2.2 run record and the project's clock report, and the spare check's register rule.
+   * - 33 (T2)
+     - With one ``sg13g2_tielo`` a group, each tie drives 25 inputs. Sign-off holds every driver to the kit's fanout limit of 8, and every group fails the electrical check. If a repair buffers the tie nets instead, the spares leave their group's ties.
+     - high
+     - Four ``sg13g2_tielo`` and one ``sg13g2_tiehi`` in each group, none driving more than eight inputs, all held against the repairs (dont_touch) with their nets.
+     - The electrical check of the 2.2 sign-offs and the spare check's tie fanout.
+   * - 34 (T3)
+     - The plan's top grid covers the east column and the channels, but the ring-port buffers and ``ring_phase`` stand in the 20 um west strip with no group within 150 um. The nearest channel group is about 230 um away beside the middle of ``u_ring1`` and about 460 um at the north end of ``u_ring0``.
+     - medium
+     - The top's groups cover every row that the top's cells use, the west strip included, where they hold gates only.
+     - The spare check's worst distance at the top.
+   * - 35 (T4)
+     - A top fix that feeds a spare gate from a partition has no antenna diode. The top needs a diode beside each gate that a partition drives, and a metal-only fix cannot add one, so a spare ``nand2_1`` that masks ``cmd_ready`` 150 um from the partition's edge would break the kit's antenna rule in the GDS while sign-off passes.
+     - high
+     - Two ``sg13g2_antennanp`` in each group on a tie net, for a fix to move onto its new net, and the strict antenna deck run once on each 2.2 GDS as the baseline.
+     - The spare check's group contents and the recorded strict antenna run.
+   * - 36 (T5)
+     - The plan's reach of 0.3 ns counts one wire leg. A spare gate put into a path adds two legs and its own delay, about 0.7 ns at the slow corner, so a fix chosen for a path with 0.3 to 0.7 ns of slack fails setup, and a metal-only change cannot resize or buffer to recover.
+     - medium
+     - The reach is stated as about 0.7 ns, and the run record lists each level's paths with less slack.
+     - That list in the 2.2 run record.

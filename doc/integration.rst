@@ -105,3 +105,68 @@ The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each starts on clk_cor
 The table gives release 2.0's chains and figures. In release 2.1 the partitions' ``scan_out`` bits are timed against clk_ring with 0 / 15.0 ns and the top's against clk_half with 0 / 7.5 ns, and ``ring_phase``'s register ends chain 17 in place of chain 19, which then holds clk_core and clk_half segments alone.
 
 ``scan_in`` is timed against clk_core with half the core period of input delay in functional mode (4.1665 ns in release 2.0, 3.75 ns in release 2.1), since the first register of every chain is a clk_core register.
+
+Spare cells of release 2.2
+==========================
+
+Release 2.2 carries groups of spare cells at both levels, so that a function fix after tape-out can be made in the metal and via layers alone. Their rules are specified in the specification's release 2.2 chapter. As delivered, every spare output is open, every spare input is on a tie net of its own group, and every spare cell is placed LOCKED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - With a register
+     - Where
+   * - ``ring_conc``, in each of ``u_ring0`` to ``u_ring3``
+     - 60
+     - 37
+     - over the whole core but four tiles at the history SRAMs
+   * - ``vbc_hub``
+     - 128
+     - 24
+     - the east column (48 groups, every one of the 24 registers), the three channels between the partitions (66) and the west strip (14)
+
+The chip therefore holds 368 groups, 172 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
+
+Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Pins as delivered
+   * - ``nand2_1``, ``nor2_1``, ``inv_1``
+     - 2 each
+     - every input on a low tie net, output open
+   * - ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``buf_4``
+     - 1 each
+     - every input on a low tie net, output open
+   * - ``antennanp``
+     - 2
+     - on a low tie net
+   * - ``sdfrbp_1``
+     - 1, in a group with a register
+     - CLK on a clk_core leaf net, D, SCD and SCE low, RESET_B on the high tie net, Q and Q_N open
+   * - ``tielo``
+     - 4
+     - each drives a low tie net of at most eight inputs
+   * - ``tiehi``
+     - 1
+     - drives the high tie net, which holds the register's RESET_B or, in a group of gates, nothing
+
+The antenna diodes are physical-only cells, so ``<level>.logic.v`` leaves them out with the fill and decap cells.
+
+A fix with spare cells
+----------------------
+
+A spare gate is put into use by moving each input that the fix needs from its low tie net onto the new net and connecting its output to the loads. Inputs that the fix does not use stay on their ties, and a constant one is taken from the group's high tie net. No cell is added or moved, so only metal and vias change. The spare gate is drive-1 (but for ``buf_4``) and cannot be resized by the fix.
+
+An antenna diode is moved from its tie net onto a net of the fix where the fix makes a new long net, or where a new gate at the top is driven by a partition. The top's layout puts a diode beside every gate that a partition drives, and a new gate of that kind needs one as well, which a metal-only fix can only take from a group.
+
+A spare register is clocked from a clk_core leaf net, behind no clock gate. For a register of another domain the fix moves its CLK pin from that leaf net to a leaf net of the domain that it needs, since the clk_half and clk_ring registers of the top and the clk_ring registers of the partition hang on other trees. D, RESET_B, SCD and SCE are moved off their ties as the fix needs. Both leaf nets then carry a different load, and the insertion and skew of both trees must be timed again.
+
+A spare register is on no scan chain, and it stays off the chains when the fix uses it, so it is not scan-tested. The logic in its fan-in can no longer be observed through it, and the logic in its fan-out can no longer be controlled through it, so faults reached only through the new register are lost from scan coverage.
+
+A spare gate put into a path adds about 0.7 ns at the slow corner, for two wire legs from the driver to the group and back to the load (up to 150 um and about 30 fF each on a drive-1 output) and the gate's own delay. A path with less setup slack cannot take a spare gate, since a metal-only fix cannot resize or buffer to recover. The 2.2 run record lists those paths of each level by unit.

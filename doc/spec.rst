@@ -878,3 +878,202 @@ On sign-off's workload, with the testbench's clock at 7.5 ns (R19):
      - 76.09, at most 82.1
 
 Both levels rose by about 13%, against the clock ratio's 11.1%. The gating is release 2.0's: 2,230 of the partition's 4,624 registers and 3,658 of the top's 4,426 sit behind gates.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 laid out again with spare cells, so that a function fix after tape-out can be made in the metal and via layers alone. The RTL, ports, memories, modes, periods, constraints, limits, floorplan arrangement, outlines and testbench are release 2.1's. Both levels are built with release 2.1's settings, and ``flow/ring_conc_22.tcl`` and ``flow/vbc_hub_22.tcl`` on top of them turn on the spare step (``flow/spares.tcl``) and name the net that clocks the spare registers. The layouts are built into ``build/ring_conc_22`` and ``build/vbc_hub_22``, and the 2.2 top holds the 2.2 partition. The spare cells drive nothing, and each level's netlist is proved against the release 2.1 RTL. The counts in this chapter are those of the first 2.2 layouts. The sign-off figures are given in the 2.2 run record.
+
+Spare groups
+------------
+
+Spare cells stand in groups, at most one in each tile of a grid over the core (`Spread and grid`_). Every group holds the same gates, diodes and ties. A group also holds a scan flip-flop where its tile already holds a leaf cluster of the level's ungated clk_core registers (`Spare registers`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - Inputs on the group's ties
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 4
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 4
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 4
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``sg13g2_antennanp``
+     - 2
+     - 2
+   * - ``sg13g2_sdfrbp_1``
+     - 1, in a tile with a leaf cluster of ungated clk_core registers
+     - D, SCD and SCE low, RESET_B high
+   * - ``sg13g2_tielo``
+     - 4
+     -
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+   * - a group of gates
+     - 19 cells
+     - 28 low
+   * - a group with a register
+     - 20 cells
+     - 31 low, 1 high
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - With a register
+     - Spare cells
+   * - ``ring_conc``
+     - 60
+     - 37
+     - 1,177
+   * - ``vbc_hub``
+     - 128
+     - 24
+     - 2,456
+
+Mix of a group
+--------------
+
+The mix follows the cells that the design's earlier fixes used. ``runs/spare_mix_22.rst``, written by ``scripts/spare_mix.py``, counts the cell types that the release 1.2 partition ECO created (``build/ring_conc_eco/patch.tcl``) and the cell types of release 2.0's changed units (``build/vbc_hub_r2/synth.cmd_dist.v`` and ``synth.rec_buffer.v``) against one group, with flip-flops, clock gates, buffers, ties and memories counted apart from the logic gates. The ECO's 173 new cells are mostly ``a22oi_1`` (30), ``o21ai_1`` (27), ``inv_1`` (25), ``nand2_1`` (16), ``nor2_1`` (15) and ``a21oi_1`` (11). The logic gates of ``cmd_dist`` and ``rec_buffer`` are mostly ``inv_1`` (1,177 and 1,411), ``a22oi_1`` (995 and 920), ``a21oi_1``, ``o21ai_1``, ``nor2_1`` and ``nand2_1``. Of the ECO's cells 133 are of a type that a group holds, and of the units' logic gates 90.7% and 92.0%. ``mux2_1`` is used by the ECO (5) and by neither unit.
+
+Note that the plan's mix had no ``a22oi_1``, although it is the commonest gate of the ECO and, after the inverter, of the two units together. The check above found this, and one ``a22oi_1`` was added to every group.
+
+Spread and grid
+---------------
+
+Every standard cell of a level's own logic has a spare group within 150 um (Manhattan). The grid is derived from that rule. A point of a tile of w x h lies at most (w + h)/2 from the tile's centre. Of the 150 um, 12.5 um are kept for a group's own width and its place in the rows, so (w + h)/2 may be at most 137.5 um, and w + h at most 275 um. With r tile rows over a core of height H, a tile is at most 275 - H/r wide, and the core's width over that, rounded up, gives the columns. The flow takes the r that gives the fewest tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``ring_conc``
+     - ``vbc_hub``
+   * - core
+     - 2,277.12 x 502.74 um
+     - 2,888.16 x 2,184.84 um
+   * - tiles, columns x rows
+     - 16 x 4 = 64
+     - 21 x 16 = 336
+   * - tile
+     - 142.32 x 125.69 um
+     - 137.53 x 136.55 um
+   * - farthest point from the tile's centre, (w + h)/2
+     - 134.00 um
+     - 137.04 um
+   * - next fewest tiles
+     - 22 x 3 = 66
+     - 20 x 17 = 340
+   * - tiles with a group
+     - 60
+     - 128
+
+Four tiles of the partition have no rows free of the history SRAMs and their halos. The other 60 hold a group each, 37 of them with a register. At the top only the tiles that hold rows take a group, and no group stands in the keep-out, a macro halo or a partition, because the rows leave them out. The top's groups cover the east column (48 groups, 24 with a register), the three channels between the partitions (66) and the west strip of ring-port buffers and ``ring_phase`` (14), whose rows are 20.16 um wide.
+
+Each group is packed widest cell first into 20.16 um (42 sites) of the fewest nearby rows that hold it, three for a group of gates and four for a group with a register. It stands at sites that no other group takes, at the point of its tile's rows nearest the tile's centre. A fence too small for ten groups (the phase register's, in the west strip) is left to its own cells, and a larger fence takes a group like any other rows (at the top ``g079`` stands in the ``timebase`` fence). The spare cells are placed LOCKED. The detailed placer moves other cells around them and never moves them.
+
+Spare registers
+---------------
+
+A group holds a register only where its tile already holds eight or more ungated clk_core registers of the level after global placement, one leaf cluster of the tree (the tree builder's cluster size). Such tiles lie over most of the partition core and, at the top, in the east column alone. The channel and west-strip groups hold gates only, because a clk_core sink out there, up to about 2.3 mm west of ``clock_gen``, would break the top's insertion limit or its clk_core spread (design review row 32).
+
+The register's CLK is connected to the domain's root net ahead of the tree, which in the partition is the ``clk_core`` port net and at the top the output of ``clock_gen``'s clk_core gate ``u_clock_gen.u_gate_core.u_cell``, the net that the top's ungated clk_core registers share. The tree builder then takes the register as a sink of the ungated clk_core tree, behind no register-bank clock gate, puts it on a leaf net near it and balances it with the others. At the top the spare registers join the bulk clk_core tree. A tile counted with its gated registers too would let a spare register stand where no ungated sink is near, and the tree builder then gives it a leaf net shared with other spare registers only. A first 2.2 build counted them so, and 6 of the partition's 51 spare registers and 10 of the top's 44 had such leaves. With the ungated count every spare register shares its leaf net with the level's own registers, which the spare check measures.
+
+The scan stitcher skips every instance named ``spare_*``, and the spare registers are on no chain and not on the shift enable tree. Their clock pins load the clk_core leaves, so their clock power is part of each level's power goal, which stays release 2.1's (16.5 mW for the partition, 82.1 mW for the top).
+
+Ties and diodes
+---------------
+
+Every spare input is tied through the group's own ties, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The low inputs are shared out over the four tielo in turn, and no tie drives more than eight inputs, the kit's fanout limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie net
+     - Group of gates
+     - Group with a register
+   * - ``low_0`` to ``low_3``
+     - 7 inputs each
+     - 8, 8, 8 and 7 inputs
+   * - ``high``
+     - none, kept for a fix that needs a constant one
+     - the register's RESET_B
+
+The top's flow puts an antenna diode beside every gate that a partition drives, since the antenna check of either level does not see a wire that crosses a partition's edge whole. Because a metal-only fix cannot add a cell, each group holds two ``sg13g2_antennanp`` on its low tie nets, for a fix to move onto a new net that needs one (design review row 35). The kit's antenna deck is run once in its strict form on each 2.2 GDS, outside ``make signoff``, as the baseline against which the GDS of a metal-only fix is compared. The 2.2 run record gives its result.
+
+Timing reach
+------------
+
+A spare gate put into a path adds two wire legs, from the driver to the group and from the group back to the load, of up to 150 um each. Each leg is about 30 fF on a drive-1 output, and with the gate's own delay the spare adds about 0.7 ns at the slow corner. A metal-only change cannot resize a cell or add a buffer, so a path with less setup slack than that cannot take a spare gate. The 2.2 run record lists those paths of each level by unit.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - spare cell
+     - ``spare_<level>_<group>_<cell>_<k>``
+     - ``spare_ring_conc_g017_nand2_1_1``
+   * - low tie net
+     - ``spare_<level>_<group>_low_<k>``, k from 0 to 3
+     - ``spare_vbc_hub_g004_low_2``
+   * - high tie net
+     - ``spare_<level>_<group>_high``
+     - ``spare_vbc_hub_g004_high``
+
+``<level>`` is ``ring_conc`` or ``vbc_hub``. ``<group>`` is ``g000`` upwards, numbered by tile from the southwest corner, west to east along each tile row and then row by row northwards, over the tiles that hold a group. ``<cell>`` is the kit's cell name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group from 0. No other instance or net of either level begins with ``spare``, and a sign-off ``[frozen]`` table can name every spare cell and tie net with ``spare*``.
+
+Spares in the flow
+------------------
+
+The spare step runs in placement. It follows global placement, because a group's register depends on where the clk_core registers were placed, and it comes ahead of scan stitching, port buffering, ``repair_design`` and the clock tree. The gates, ties and tie nets are marked dont_touch, and every spare cell is placed LOCKED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Spares
+   * - scan stitching
+     - skips ``spare_*``, so no spare register is stitched or joins the shift enable tree
+   * - port buffering and ``repair_design``
+     - neither size, buffer nor remove the dont_touch gates, ties and tie nets
+   * - clock tree
+     - takes each spare register as a clk_core sink
+   * - ``repair_timing``, setup and hold
+     - as ``repair_design``. The register has no data path to repair.
+   * - detailed placement, at every stage
+     - moves no spare cell, since all are LOCKED
+
+The register is not marked dont_touch, because the tree builder stops at a register that may not be touched.
+
+``scripts/spare_check.py`` reads each 2.2 level's final layout and fails on a group count or group contents other than the above, a standard cell of the level's own logic over 150 um from a group, a tie driving more than eight inputs, a loaded spare output, a spare input off its group's ties, a spare register off the clk_core leaves, behind a gate or on a chain, a spare in the keep-out, a macro halo or a partition, and a name outside the rule. It runs in ``make project-checks-22``, and ``make checks-broken-22`` shows it failing on damaged layouts.
