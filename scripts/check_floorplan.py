@@ -202,8 +202,16 @@ def synchronizer_first_stages(names):
     return stages
 
 
+def is_spare(name):
+    # spare registers stay off the chains and the shift enable, and the spare check covers them
+    return name.startswith("spare_")
+
+
 def check_chains(report, design, chains, targets):
-    flops = {name for name, component in design.components.items() if component.master.startswith(FLOP_MASTERS)}
+    flops = {name for name, component in design.components.items()
+             if component.master.startswith(FLOP_MASTERS) and not is_spare(name)}
+    spares = sum(1 for name, component in design.components.items()
+                 if component.master.startswith(FLOP_MASTERS) and is_spare(name))
     plain = sorted(name for name in flops if not design.components[name].master.startswith("sg13g2_sdf"))
     first_stages = synchronizer_first_stages(flops)
     problems = []
@@ -247,6 +255,8 @@ def check_chains(report, design, chains, targets):
     summary = ", ".join("%d: %d (%s)" % (chain, lengths[chain], "+".join(domains[chain])) for chain in sorted(lengths))
     if first_stages:
         summary += ", %d synchronizers inside chains" % len(first_stages)
+    if spares:
+        summary += ", %d spare registers left out" % spares
     report.check("chains", not problems, "; ".join(problems[:6]) if problems else summary)
 
 
@@ -265,7 +275,7 @@ def check_shift_enable(report, design, macros):
     depths = set()
     tree = set()
     for name, component in design.components.items():
-        if not component.master.startswith("sg13g2_sdf"):
+        if not component.master.startswith("sg13g2_sdf") or is_spare(name):
             continue
         net = nets_of.get((name, "SCE"))
         depth = 0
