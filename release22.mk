@@ -10,8 +10,8 @@ SYNTHESIS_vbc_hub_22 := run_synthesis_apart
 R22_PARTITION := $(BUILD)/ring_conc_22
 R22_PARTITION_VIEWS := $(R22_PARTITION)/ring_conc.lef \
   $(R22_PARTITION)/ring_conc_slow.lib $(R22_PARTITION)/ring_conc_typ.lib $(R22_PARTITION)/ring_conc_fast.lib
-EXTRA_ring_conc_22 := flow/spares.tcl
-EXTRA_vbc_hub_22 := $(R22_PARTITION_VIEWS) flow/spares.tcl
+EXTRA_ring_conc_22 := flow/spares.tcl flow/spare_clocks.tcl
+EXTRA_vbc_hub_22 := $(R22_PARTITION_VIEWS) flow/spares.tcl flow/spare_clocks.tcl
 LAYOUTS_vbc_hub_22 := $(R22_PARTITION)/final.gds
 
 # release 2.1's sources, constraints and settings, laid out again with spare cells

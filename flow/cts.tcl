@@ -16,6 +16,10 @@ set start [clock seconds]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$cts_options
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
+if {[info exists spare_plan] && $spare_plan} {
+  source $flow_dir/spare_clocks.tcl
+}
+
 # The nets above the leaves form the trunk, which is routed wide on the upper layers
 # to keep insertion and its spread across corners low.
 set block [ord::get_db_block]
