@@ -124,10 +124,10 @@ Release 2.2 carries groups of spare cells at both levels, so that a function fix
      - over the whole core but four tiles at the history SRAMs
    * - ``vbc_hub``
      - 128
-     - 24
-     - the east column (48 groups, every one of the 24 registers), the three channels between the partitions (66) and the west strip (14)
+     - 23
+     - the east column (48 groups, every one of the 23 registers), the three channels between the partitions (66) and the west strip (14)
 
-The chip therefore holds 368 groups, 172 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
+The chip therefore holds 368 groups, 171 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
 
 Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
 

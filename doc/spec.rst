@@ -954,8 +954,8 @@ Spare cells stand in groups, at most one in each tile of a grid over the core (`
      - 1,177
    * - ``vbc_hub``
      - 128
-     - 24
-     - 2,456
+     - 23
+     - 2,455
 
 Mix of a group
 --------------
@@ -994,7 +994,7 @@ Every standard cell of a level's own logic has a spare group within 150 um (Manh
      - 60
      - 128
 
-Four tiles of the partition have no rows free of the history SRAMs and their halos. The other 60 hold a group each, 37 of them with a register. At the top only the tiles that hold rows take a group, and no group stands in the keep-out, a macro halo or a partition, because the rows leave them out. The top's groups cover the east column (48 groups, 24 with a register), the three channels between the partitions (66) and the west strip of ring-port buffers and ``ring_phase`` (14), whose rows are 20.16 um wide.
+Four tiles of the partition have no rows free of the history SRAMs and their halos. The other 60 hold a group each, 37 of them with a register. At the top only the tiles that hold rows take a group, and no group stands in the keep-out, a macro halo or a partition, because the rows leave them out. The top's groups cover the east column (48 groups, 23 with a register), the three channels between the partitions (66) and the west strip of ring-port buffers and ``ring_phase`` (14), whose rows are 20.16 um wide.
 
 Each group is packed widest cell first into 20.16 um (42 sites) of the fewest nearby rows that hold it, three for a group of gates and four for a group with a register. It stands at sites that no other group takes, at the point of its tile's rows nearest the tile's centre. A fence too small for ten groups (the phase register's, in the west strip) is left to its own cells, and a larger fence takes a group like any other rows (at the top ``g079`` stands in the ``timebase`` fence). The spare cells are placed LOCKED. The detailed placer moves other cells around them and never moves them.
 
@@ -1003,7 +1003,7 @@ Spare registers
 
 A group holds a register only where its tile already holds eight or more ungated clk_core registers of the level after global placement, one leaf cluster of the tree (the tree builder's cluster size). Such tiles lie over most of the partition core and, at the top, in the east column alone. The channel and west-strip groups hold gates only, because a clk_core sink out there, up to about 2.3 mm west of ``clock_gen``, would break the top's insertion limit or its clk_core spread (design review row 32).
 
-The register's CLK is connected to the domain's root net ahead of the tree, which in the partition is the ``clk_core`` port net and at the top the output of ``clock_gen``'s clk_core gate ``u_clock_gen.u_gate_core.u_cell``, the net that the top's ungated clk_core registers share. The tree builder then takes the register as a sink of the ungated clk_core tree, behind no register-bank clock gate, puts it on a leaf net near it and balances it with the others. At the top the spare registers join the bulk clk_core tree. A tile counted with its gated registers too would let a spare register stand where no ungated sink is near, and the tree builder then gives it a leaf net shared with other spare registers only. A first 2.2 build counted them so, and 6 of the partition's 51 spare registers and 10 of the top's 44 had such leaves. With the ungated count every spare register shares its leaf net with the level's own registers, which the spare check measures.
+The register's CLK is connected to the domain's root net ahead of the tree, which in the partition is the ``clk_core`` port net and at the top the output of ``clock_gen``'s clk_core gate ``u_clock_gen.u_gate_core.u_cell``, the net that the top's ungated clk_core registers share. The tree builder then takes the register as a sink of the ungated clk_core tree, behind no register-bank clock gate, puts it on a leaf net near it and balances it with the others. At the top the spare registers join the bulk clk_core tree. A tile counted with its gated registers too would let a spare register stand where no ungated sink is near, and the tree builder then gives it a leaf net shared with other spare registers only. A first 2.2 build counted them so, and 6 of the partition's 51 spare registers and 10 of the top's 44 had such leaves. The top's ungated registers that face the partitions hang on a late tree of their own, so a tile can still hold a spare register whose bulk-tree neighbours are too few for a leaf. After the tree, each spare register whose leaf clocks none of the level's own registers is moved to the nearest leaf net of the same root that does and has fewer than eight loads, and the leaf buffer it leaves without loads is removed (``flow/spare_clocks.tcl``). In the 2.2 layouts this moves one register of the top and none of the partition.
 
 The scan stitcher skips every instance named ``spare_*``, and the spare registers are on no chain and not on the shift enable tree. Their clock pins load the clk_core leaves, so their clock power is part of each level's power goal, which stays release 2.1's (16.5 mW for the partition, 82.1 mW for the top).
 
@@ -1068,7 +1068,7 @@ The spare step runs in placement. It follows global placement, because a group's
    * - port buffering and ``repair_design``
      - neither size, buffer nor remove the dont_touch gates, ties and tie nets
    * - clock tree
-     - takes each spare register as a clk_core sink
+     - takes each spare register as a clk_core sink, and a register left on a leaf of its own moves to the nearest shared leaf
    * - ``repair_timing``, setup and hold
      - as ``repair_design``. The register has no data path to repair.
    * - detailed placement, at every stage
