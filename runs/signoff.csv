@@ -31,18 +31,18 @@ ring_conc_133,wire_length_um,1.33133e+06
 ring_conc_22,bench_interp_cycles,275
 ring_conc_22,bench_missed_results,0
 ring_conc_22,bench_slot_latency_ring_cycles,4
-ring_conc_22,cell_area_um2,511541
+ring_conc_22,cell_area_um2,513049
 ring_conc_22,core_area_um2,1.1448e+06
 ring_conc_22,die_area_um2,1.18718e+06
 ring_conc_22,excepted_endpoints,0
 ring_conc_22,exceptions,3
-ring_conc_22,hold_slack_ns,0.082115
+ring_conc_22,hold_slack_ns,0.090061
 ring_conc_22,period_ns,7.5
-ring_conc_22,power_mw,15.3091
-ring_conc_22,setup_slack_ns,0.244792
+ring_conc_22,power_mw,15.3109
+ring_conc_22,setup_slack_ns,0.245488
 ring_conc_22,synth_cells,19600
 ring_conc_22,timed_endpoints,44091
-ring_conc_22,wire_length_um,1.34423e+06
+ring_conc_22,wire_length_um,1.34486e+06
 ring_conc_eco,bench_interp_cycles,275
 ring_conc_eco,bench_missed_results,0
 ring_conc_eco,bench_slot_latency_ring_cycles,4
