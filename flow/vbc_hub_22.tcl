@@ -13,10 +13,3 @@ proc spare_clock_net {} {
   }
   return [[$gate findITerm GCLK] getNet]
 }
-
-# The 2.2 top's trees that face the partitions landed about 0.1 ns earlier than release
-# 2.1's, while the partitions' late capture registers stay at 3.29 ns, so the clk_core pair
-# skew from reset_ctrl's partition resets reached 0.535 ns against 0.6. Both facing trees
-# aim 0.1 ns later, inside the top's insertion margin (2.80 ns against 3.0).
-set clock_target_core_late 2.72
-set clock_target_core_gated_late 2.65
