@@ -331,6 +331,14 @@ report-paths: $(ring_conc_path_report_sessions) $(vbc_hub_path_report_sessions)
 	  --session "ring_conc alone, own sessions=$(MEASURE)/path_report/ring_conc_*.tsv" \
 	  --session "vbc_hub flat, own sessions=$(MEASURE)/path_report/vbc_hub_*.tsv" $(DOCUMENTS)/paths.rst
 
+# endpoints within a spare gate's reach of the setup limit
+$(foreach level,ring_conc vbc_hub,$(eval $(call measure_session,$(level),reach_report,func,slow)))
+.PHONY: report-reach
+report-reach: $(ring_conc_reach_report_sessions) $(vbc_hub_reach_report_sessions)
+	@mkdir -p $(DOCUMENTS)
+	python3 scripts/reach_report.py --level ring_conc=$(MEASURE)/reach_report/ring_conc_func_slow.tsv \
+	  --level vbc_hub=$(MEASURE)/reach_report/vbc_hub_func_slow.tsv $(DOCUMENTS)/reach.rst
+
 check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(GDS_vbc_hub) --report $(REPORTS)/tm2_spacing.txt
 

@@ -76,9 +76,10 @@ checks-broken-22:
 # the generated documents and pictures of release 2.2, beside the others in runs/
 .PHONY: reports-22 handoff-22
 reports-22:
-	$(MAKE) --no-print-directory report-crossings report-paths report-density pictures $(R22_CHECKS) \
+	$(MAKE) --no-print-directory report-crossings report-paths report-reach report-density pictures $(R22_CHECKS) \
 	  IMAGES=$(BUILD)/documents_22 PICTURE_FLAGS=--spares
 	cp $(BUILD)/documents_22/crossings.rst runs/crossings_22.rst
+	cp $(BUILD)/documents_22/reach.rst runs/reach_22.rst
 	cp $(BUILD)/documents_22/paths.rst runs/paths_22.rst
 	cp $(BUILD)/documents_22/density.rst runs/density_22.rst
 	cp $(BUILD)/documents_22/ring_conc_layout.png runs/images/ring_conc_22_layout.png
@@ -95,3 +96,12 @@ signoff-ring_conc_22: release22 signoff-vbc_hub_r2
 
 signoff-vbc_hub_22: signoff-ring_conc_22
 	signoff run signoff/vbc_hub_22.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# both 2.2 GDS through a strict copy of the kit's antenna deck, beside sign-off
+# The GDS files are no prerequisites, so that the target never starts the layout flow.
+ANTENNA_STRICT ?= $(BUILD)/antenna_strict_22
+ANTENNA_THREADS ?= 2
+.PHONY: antenna-strict-22
+antenna-strict-22:
+	python3 scripts/antenna_strict.py $(R22_PARTITION)/final.gds ring_conc $(ANTENNA_STRICT)/ring_conc --threads $(ANTENNA_THREADS)
+	python3 scripts/antenna_strict.py $(BUILD)/vbc_hub_22/final.gds vbc_hub $(ANTENNA_STRICT)/vbc_hub --threads $(ANTENNA_THREADS)
