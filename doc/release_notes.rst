@@ -4,6 +4,23 @@ Release notes
 
 The hub is delivered as the top level ``vbc_hub``, which holds four copies of the hardened partition ``ring_conc``, in IHP SG13G2. A release is named by the commit at which one ``make signoff`` from a clean checkout, with the release bars (``SIGNOFF_FLAGS=--release``), signed it off. Each figure below names the run that made it, and the record of every run is in ``runs/`` (`runs.rst <../runs/runs.rst>`__). Setup is timed at the slow corner and hold at the fast corner.
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 laid out again with spare cells, so that a function fix after tape-out can be made in the metal and via layers alone. The RTL, ports, memories, modes, periods, constraints, limits, floorplan arrangement, outlines and testbench are release 2.1's. ``make release22`` builds both levels in ``build/ring_conc_22`` and ``build/vbc_hub_22`` from release 2.1's sources (``build/r21/src``), with release 2.1's settings and those of ``flow/ring_conc_22.tcl`` and ``flow/vbc_hub_22.tcl``. The configurations are ``signoff/ring_conc_22.toml`` and ``signoff/vbc_hub_22.toml``, each including the locked limits of the 133 MHz grade. Release 2.2 supersedes release 2.1: ``make signoff`` signs off releases 1.2, 2.0 and 2.2, and ``make release21`` still builds release 2.1 with its GDS byte for byte as in R20.
+
+The spare step (``flow/spares.tcl``) runs after global placement and before scan stitching and the tree (`spec.rst <spec.rst>`__, release 2.2):
+
+- 60 groups in the partition and 128 at the top, on a grid that keeps every cell of the level within 150 um of a group, at the top over the east column, the channels and the west strip. Each group holds two ``nand2_1``, two ``nor2_1``, two ``inv_1``, an ``a21oi_1``, an ``a22oi_1``, an ``o21ai_1``, an ``xor2_1``, a ``mux2_1``, a ``buf_4``, two ``antennanp`` and four ``tielo`` and a ``tiehi``, none of the ties driving more than eight inputs. The ``a22oi_1`` came from the check of the mix against the release 1.2 ECO and the release 2.0 units (``runs/spare_mix_22.rst``).
+- An ``sdfrbp_1`` in each group whose tile holds a leaf cluster of ungated clk_core registers: 37 in the partition and 23 in the top's east column. Each is clocked from a clk_core leaf that clocks the level's own registers, behind no gate, and stays off the chains.
+- Every spare is named ``spare_<level>_<group>_<cell>_<k>``, placed LOCKED, and its gates and ties are held against the repairs.
+
+Two clock changes follow from the new layouts (R21). The 2.2 partition's clk_core tree came out about 0.08 ns later than release 2.1's, so the partition leaves clk_ring at its own insertion rather than padding it to clk_core's mean, which had put the partitions' clk_ring edges 0.68 ns after the top's earliest clk_core sink. After the tree, a spare register that the tree builder left on a leaf of its own moves to the nearest shared leaf (``flow/spare_clocks.tcl``).
+
+``make project-checks-22`` runs every own check of release 2.1 on the 2.2 layouts, and the spare check (``scripts/spare_check.py``) with them. ``make checks-broken`` ends with ``make checks-broken-22``, whose spare cases are a floating spare input, a removed group, a stitched spare register and a tie over eight. ``make reports-22`` writes ``runs/*_22.rst``, the list of paths within a spare gate's reach (``runs/reach_22.rst``) and the layout pictures with the groups marked, and ``make handoff-22`` collects and checks the hand-off set, whose manifest lists every spare cell (`integration.rst <integration.rst>`__). ``make antenna-strict-22`` runs the strict antenna deck on both GDS, outside ``make signoff``: no violation on either (R21). For release 2.2 the landing checks take the partition through placement with its spares, its equivalence proof and its spare check, synthesize the top, and run the gating check, early sign-off of both levels and the partition's floorplan and scan targets.
+
+Against release 2.1 (R20), the 2.2 top's insertion keeps 0.198 ns to its limit (0.080 ns), the divided-clock edges lie within 0.469 ns (0.548 ns), and the spreads are 0.142 ns at the top and 0.251 ns in the partitions (0.281 and 0.341 ns). The partitions' later clk_core sinks cost two figures. ``cmd_ready``'s 5.6 ns budget is 0.007 ns short of ``u_ring1``'s need on the 2.2 top, where release 2.1 kept 0.04 ns, and the flat clk_core pair skew from ``reset_ctrl``'s partition resets to the partitions' late capture registers is 0.535 ns against 0.6 ns (0.390 ns). Aiming the top's partition-facing tree later covers both, but costs the insertion margin (R21).
+
 Release 2.1
 ===========
 

@@ -239,3 +239,13 @@ The own checks are the project's checks beside sign-off. ``make project-checks``
      - none
      - 0
      - 499,408 / 474,571
+   * - R21
+     - ``3b0bb1c``
+     - ring_conc_22, vbc_hub_22
+     - release 2.2 with spare cells in the working folder: the partition's whole sign-off passed, the top's figures recorded, own checks and the spare check on the 2.2 layouts, strict antenna deck clean
+     - +0.245 / +0.497
+     - 0
+     - +0.090 / +0.063
+     - none
+     - 0
+     - 513,049 / 495,954

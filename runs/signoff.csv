@@ -110,6 +110,22 @@ vbc_hub_133,setup_slack_ns,0.323874
 vbc_hub_133,synth_cells,17156
 vbc_hub_133,timed_endpoints,45400
 vbc_hub_133,wire_length_um,2.00148e+06
+vbc_hub_22,bench_interp_cycles,275
+vbc_hub_22,bench_missed_results,0
+vbc_hub_22,bench_slot_latency_ring_cycles,4
+vbc_hub_22,cell_area_um2,495954
+vbc_hub_22,core_area_um2,6.31017e+06
+vbc_hub_22,die_area_um2,6.40958e+06
+vbc_hub_22,excepted_endpoints,17750
+vbc_hub_22,exceptions,12
+vbc_hub_22,hold_slack_ns,0.062592
+vbc_hub_22,max_delays_ns,47.5
+vbc_hub_22,period_ns,7.5
+vbc_hub_22,power_mw,76.2858
+vbc_hub_22,setup_slack_ns,0.497478
+vbc_hub_22,synth_cells,17156
+vbc_hub_22,timed_endpoints,45400
+vbc_hub_22,wire_length_um,2.00224e+06
 vbc_hub_eco,bench_interp_cycles,275
 vbc_hub_eco,bench_missed_results,0
 vbc_hub_eco,bench_slot_latency_ring_cycles,4
