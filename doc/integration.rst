@@ -129,7 +129,7 @@ Release 2.2 carries groups of spare cells at both levels, so that a function fix
 
 The chip therefore holds 368 groups, 171 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
 
-Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
+Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF or from the hand-off manifest of release 2.2 (``make handoff-22``), which lists every spare cell with its cell type and origin. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
 
 .. list-table::
    :header-rows: 1
