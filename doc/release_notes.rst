@@ -19,7 +19,7 @@ Two clock changes follow from the new layouts (R21). The 2.2 partition's clk_cor
 
 ``make project-checks-22`` runs every own check of release 2.1 on the 2.2 layouts, and the spare check (``scripts/spare_check.py``) with them. ``make checks-broken`` ends with ``make checks-broken-22``, whose spare cases are a floating spare input, a removed group, a stitched spare register and a tie over eight. ``make reports-22`` writes ``runs/*_22.rst``, the list of paths within a spare gate's reach (``runs/reach_22.rst``) and the layout pictures with the groups marked, and ``make handoff-22`` collects and checks the hand-off set, whose manifest lists every spare cell (`integration.rst <integration.rst>`__). ``make antenna-strict-22`` runs the strict antenna deck on both GDS, outside ``make signoff``: no violation on either (R21). For release 2.2 the landing checks take the partition through placement with its spares, its equivalence proof and its spare check, synthesize the top, and run the gating check, early sign-off of both levels and the partition's floorplan and scan targets.
 
-Against release 2.1 (R20), the 2.2 top's insertion keeps 0.198 ns to its limit (0.080 ns), the divided-clock edges lie within 0.469 ns (0.548 ns), and the spreads are 0.142 ns at the top and 0.251 ns in the partitions (0.281 and 0.341 ns). The partitions' later clk_core sinks cost two figures. ``cmd_ready``'s 5.6 ns budget is 0.007 ns short of ``u_ring1``'s need on the 2.2 top, where release 2.1 kept 0.04 ns, and the flat clk_core pair skew from ``reset_ctrl``'s partition resets to the partitions' late capture registers is 0.535 ns against 0.6 ns (0.390 ns). Aiming the top's partition-facing tree later covers both, but costs the insertion margin (R21).
+Against release 2.1 (R20), the 2.2 top's insertion keeps 0.198 ns to its limit (0.080 ns), the divided-clock edges lie within 0.469 ns (0.548 ns), and the top's spread is 0.227 ns in shift (0.400 ns). The partitions' later clk_core sinks cost three figures. With clk_ring left early, the partition's spread in shift, where both of its trees run clk_scan, is 0.492 ns against the 0.6 ns limit (0.341 ns). ``cmd_ready``'s 5.6 ns budget is 0.007 ns short of ``u_ring1``'s need on the 2.2 top, where release 2.1 kept 0.04 ns, and the flat clk_core pair skew from ``reset_ctrl``'s partition resets to the partitions' late capture registers is 0.535 ns against 0.6 ns (0.390 ns). Aiming the top's partition-facing tree later covers both, but costs the insertion margin (R21).
 
 Release 2.1
 ===========

@@ -1056,7 +1056,7 @@ Names
 Clock distribution of release 2.2
 ---------------------------------
 
-The top keeps release 2.1's tree targets. The 2.2 partition's clk_core tree comes out about 0.08 ns later than release 2.1's at placement (mean 1.31 against 1.23 ns), and with clk_ring padded at its root to that mean, as in the earlier releases, the partitions' clk_ring edges lay 0.68 ns after the top's earliest clk_core sink, against the 0.6 ns limit. The 2.2 partition therefore leaves clk_ring at its own insertion, about 0.2 ns before its clk_core sinks. Its crossings between the two clocks keep over 1.2 ns of setup slack, and their hold is repaired as any other path's.
+The top keeps release 2.1's tree targets. The 2.2 partition's clk_core tree comes out about 0.08 ns later than release 2.1's at placement (mean 1.31 against 1.23 ns), and with clk_ring padded at its root to that mean, as in the earlier releases, the partitions' clk_ring edges lay 0.68 ns after the top's earliest clk_core sink, against the 0.6 ns limit. The 2.2 partition therefore leaves clk_ring at its own insertion, about 0.2 ns before its clk_core sinks. Its crossings between the two clocks keep over 1.2 ns of setup slack, and their hold is repaired as any other path's. In shift both trees run clk_scan, so the partition's shift spread is 0.492 ns, against 0.341 ns in release 2.1 and the 0.6 ns limit.
 
 The later partition sinks also move the mean sink M from which ``cmd_ready``'s output budget counts. On the 2.2 top ``u_ring1`` needs ``cmd_ready`` 5.607 ns before the next edge at M, 0.007 ns more than the 5.6 ns budget (``doc/constraints.rst``). The path's own slack in the flat timing is +0.8 ns, so the shortfall matters only to a partition that delivers ``cmd_ready`` at its budget's limit. Aiming the top's partition-facing tree later would cover it, but the same tree holds the top's latest sinks, and one more pad buffer took them to 2.945 ns or more against the 3.0 ns limit.
 

@@ -87,7 +87,7 @@ Fixes
    * - clock alignment with delays: the partitions' clk_ring edges 0.6825 ns after the top's earliest clk_core sink, against 0.6
      - the 2.2 partition's clk_core tree came out 0.08 ns later (mean 1.310 against 1.229 ns at placement; more ``buf_4`` and fewer ``buf_8``), and clk_ring, padded to its mean, followed with two root delays
      - the 2.2 partition leaves clk_ring at its own insertion (``balanced_clocks`` empty)
-     - edges within 0.469 ns, clk_ring about 0.2 ns before the partition's clk_core mean, the crossings inside the partition at +1.27 ns or better
+     - edges within 0.469 ns, clk_ring about 0.2 ns before the partition's clk_core mean, the crossings inside the partition at +1.27 ns or better. In shift both trees run clk_scan, so the partition's shift spread rose to 0.492 ns (release 2.1: 0.341 ns), inside its 0.6 ns limit
 
 A root buffer sized to ``buf_16`` after the tree (release 2.1's root) took the partition's clk_core mean only to 1.274 ns, and the tree builder's own ``-root_buf`` to 1.580 ns, so neither was kept.
 
@@ -170,6 +170,8 @@ Own checks
    func  slow clk_core  vbc_hub     3945 sinks  2.661 .. 2.802 ns  spread 0.142  limit 3.0  ok
    func  slow clk_half  vbc_hub      512 sinks  2.575 .. 2.789 ns  spread 0.214  limit 3.0  ok
    func  slow clk_ring  ring_conc   3764 sinks  2.801 .. 2.931 ns  spread 0.130  limit 5.1  ok
+   shift slow clk_scan  ring_conc  18668 sinks  3.047 .. 3.539 ns  spread 0.492             ok
+   shift slow clk_scan  vbc_hub     4458 sinks  2.821 .. 3.048 ns  spread 0.227             ok
    func  slow clk_core to clk_core    178678 pairs  worst skew 0.535 ns  ok
    func  slow clk_core to clk_ring     15701 pairs  worst skew -0.305 ns  ok
    func  slow setup WNS 0.246 ns   func fast hold WNS 0.056 ns
@@ -210,11 +212,11 @@ Results
      - 3.293 (5.1)
      - 2.920, 0.080
      - 2.802, 0.198
-   * - spread, flat (ns)
+   * - spread, flat, worst mode (ns)
      - 0.341
-     - 0.251
-     - 0.281
-     - 0.142
+     - 0.492, shift
+     - 0.400, shift
+     - 0.227, shift
    * - divided-clock edges (ns)
      - 0.548
      - 0.469
