@@ -19,6 +19,8 @@ Two clock changes follow from the new layouts (R21). The 2.2 partition's clk_cor
 
 ``make project-checks-22`` runs every own check of release 2.1 on the 2.2 layouts, and the spare check (``scripts/spare_check.py``) with them. ``make checks-broken`` ends with ``make checks-broken-22``, whose spare cases are a floating spare input, a removed group, a stitched spare register and a tie over eight. ``make reports-22`` writes ``runs/*_22.rst``, the list of paths within a spare gate's reach (``runs/reach_22.rst``) and the layout pictures with the groups marked, and ``make handoff-22`` collects and checks the hand-off set, whose manifest lists every spare cell (`integration.rst <integration.rst>`__). ``make antenna-strict-22`` runs the strict antenna deck on both GDS, outside ``make signoff``: no violation on either (R21). For release 2.2 the landing checks take the partition through placement with its spares, its equivalence proof and its spare check, synthesize the top, and run the gating check, early sign-off of both levels and the partition's floorplan and scan targets.
 
+A fresh clone of commit ``2dbb451`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all six configurations, ``ring_conc_eco``, ``vbc_hub_eco``, ``ring_conc_r2``, ``vbc_hub_r2``, ``ring_conc_22`` and ``vbc_hub_22``, with every project check passing on the release 2.0 and 2.2 layouts (`R22 <../runs/r22-release-2.2-signed-off.rst>`__). Every GDS came out byte for byte as in the working build, releases 1.1 to 2.0 as in R18, and ``make release21`` gave R20's GDS. Release 2.2 is signed off at both levels, at 15.31 mW for the partition and 76.29 mW for the top, with setup and hold slack of +0.245 / +0.090 ns and +0.497 / +0.063 ns. ``make handoff-22`` passed in the same clone, and ``make ci`` passed all 34 steps in 1,137 s in a fresh clone with an empty HOME.
+
 Against release 2.1 (R20), the 2.2 top's insertion keeps 0.198 ns to its limit (0.080 ns), the divided-clock edges lie within 0.469 ns (0.548 ns), and the top's spread is 0.227 ns in shift (0.400 ns). The partitions' later clk_core sinks cost three figures. With clk_ring left early, the partition's spread in shift, where both of its trees run clk_scan, is 0.492 ns against the 0.6 ns limit (0.341 ns). ``cmd_ready``'s 5.6 ns budget is 0.007 ns short of ``u_ring1``'s need on the 2.2 top, where release 2.1 kept 0.04 ns, and the flat clk_core pair skew from ``reset_ctrl``'s partition resets to the partitions' late capture registers is 0.535 ns against 0.6 ns (0.390 ns). Aiming the top's partition-facing tree later covers both, but costs the insertion margin (R21).
 
 Release 2.1

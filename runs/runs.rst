@@ -249,3 +249,13 @@ The own checks are the project's checks beside sign-off. ``make project-checks``
      - none
      - 0
      - 513,049 / 495,954
+   * - R22
+     - ``2dbb451``
+     - all six
+     - releases 1.2, 2.0 and 2.2 from a clean checkout: six whole sign-offs with the release bars, all SIGNOFF PASS, own checks and spare check of 2.0 and 2.2, reports, the 2.2 hand-off set, make ci in 1,137 s
+     - +0.245 / +0.497
+     - 0
+     - +0.090 / +0.063
+     - none
+     - 0
+     - 513,049 / 495,954
