@@ -45,7 +45,7 @@ Release 2.2 is current and supersedes 2.1. Each release is named by the commit t
 | 1.2 | `3016e38` | `10ec627` | [R14](runs/r14-release-1.2-random-start.rst) | the partition's functional ECO |
 | 2.0 | `158f48f` | `47a566c` | [R18](runs/r18-release-2.0-signed-off.rst) | register clock gating at both levels |
 | 2.1 | `74ef232` | `d38e1c3` | [R20](runs/r20-release-2.1-signed-off.rst) | release 2.0 at a 7.5 ns core period |
-| 2.2 | `2dbb451` | RECORDS | [R22](runs/r22-release-2.2-signed-off.rst) | release 2.1 with spare cells for metal-only fixes |
+| 2.2 | `2dbb451` | `fa3ee54` | [R22](runs/r22-release-2.2-signed-off.rst) | release 2.1 with spare cells for metal-only fixes |
 
 ## Open items
 
