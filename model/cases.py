@@ -83,8 +83,8 @@ class Run:
         self.epoch.strobes.append(t0)
         self.epoch.at(t0 - advance, "strobe", t0)
 
-    def write(self, time, address, data, strobes=0xF, response=0, phase=None):
-        self.epoch.at(time, "write", address, data, strobes, response, phase)
+    def write(self, time, address, data, strobes=0xF, response=0, phase=None, prompt=False):
+        self.epoch.at(time, "write", address, data, strobes, response, phase, prompt)
 
     def read(self, time, address, expected, mask=0xFFFFFFFF, response=0):
         self.epoch.at(time, "read", address, expected, mask, response)
@@ -192,8 +192,8 @@ class Run:
             suppressed = t0 not in epoch.fired
             return encode(STROBE, a=t0, flags=int(suppressed))
         if kind == "write":
-            _, address, data, strobes, response, phase = item
-            flags = 0 if phase is None else 4 | phase
+            _, address, data, strobes, response, phase, prompt = item
+            flags = (0 if phase is None else 4 | phase) | (8 if prompt else 0)
             return encode(AXI_WRITE, a=address, b=data, c=(response << 8) | strobes, flags=flags)
         if kind == "read":
             _, address, expected, mask, response = item
@@ -619,7 +619,74 @@ def clocks():
     return run
 
 
-RUNS = [workload, latency, ring_break, errors, stale, backpressure, back_to_back, commands, axi, resets, clocks]
+def stale_frame_start():
+    run = Run("stale_frame_start", range(1, 8), FRAME_WORDS * 8 + 40, seed=12)
+    # Slot k's last ring word arrives 262 - 2k - delay ring cycles ahead of the next frame's
+    # word 0, so slot 127 comes 4, 3, 0 and 1 ring cycles ahead on rings 0 to 3, and each slot
+    # below it two more. Slot 125 of ring 2 comes 4 ahead, and slots 126 of ring 1 and 125 of
+    # ring 3 come 5 ahead.
+    for plan, delay in zip(run.plans, (4, 5, 8, 7)):
+        plan.delay[0] = delay
+
+    # slots 112 to 127 silent for two frames
+    for plan in run.plans:
+        for m in (3, 4):
+            for k in range(112, SLOTS):
+                for d in (0, 1):
+                    plan.corrupt[(m, d, k)] = "silent"
+
+    # Frame 5's start is the third after the frame 2 samples that count before frame 3's start,
+    # and frame 6's start the third after the others. Frame 5's samples follow each clear.
+    for m in (5, 6, 7):
+        run.strobe(FRAME_WORDS * m + 20)
+    return run
+
+
+def reset_held_commands():
+    run = Run("reset_held_commands", [], FRAME_WORDS * 3 + 40, seed=13)
+    # Commands sent just after a frame start wait for the next one. A ring holds 18 of them, so
+    # ring 1's 19th in the second batch is dropped, and the soft reset clears that count.
+    batches = [(FRAME_WORDS + 4, (6, 10, 14, 17)), (2 * FRAME_WORDS + 4, (18, 19, 1, 9))]
+    for batch, (start, counts) in enumerate(batches):
+        for ring, count in enumerate(counts):
+            run.burst(start, ring, count, flags=BURST)
+        run.soft_reset(0xF, start + 40, start + 50)
+        during = 2 if batch == 1 else 0
+        for i in range(during):
+            run.command(start + 45, 2, 40 + i, MUST_DROP)
+        for ring, count in enumerate(counts):
+            expected = min(count, 18) + (during if ring == 2 else 0)
+            run.read(start + 60 + 3 * ring, ring_register("cmd", ring), expected)
+    return run
+
+
+def repeated_reset(run, ring, time, gap, first, second):
+    # The clearing write takes effect at a clk_half edge E two clk_core edges ahead of a clk_ring
+    # edge. The setting write that follows at once takes effect at E + 8, a prompt one at E + 6
+    # and one held back by a clk_half cycle at E + 10.
+    mask = 1 << ring
+    run.write(time, CTRL, mask)
+    for i in range(first):
+        run.command(time, ring, i, MUST_DROP)
+    run.write(time + 6, CTRL, 0, phase=0)
+    run.write(time + 6, CTRL, mask, phase=1 if gap == 10 else None, prompt=gap == 6)
+    for i in range(second):
+        run.command(time + 6, ring, first + i, MUST_DROP)
+    run.write(time + 16, CTRL, 0)
+    run.epoch.soft.setdefault(ring, []).append((time + 1, time + 20))
+    run.read(time + 24, ring_register("cmd", ring), second)
+
+
+def reset_repeat():
+    run = Run("reset_repeat", [], FRAME_WORDS * 2 + 40, seed=14)
+    plan = [(300, 8, 3, 4), (340, 8, 7, 5), (380, 6, 4, 6), (420, 10, 5, 3)]
+    for ring, (time, gap, first, second) in enumerate(plan):
+        repeated_reset(run, ring, time, gap, first, second)
+    return run
+
+
+RUNS = [workload, latency, ring_break, errors, stale, backpressure, back_to_back, commands, axi, resets, clocks,
+        stale_frame_start, reset_held_commands, reset_repeat]
 
 
 def main(argv):

@@ -5,6 +5,8 @@ RINGS = 4
 CW = 0
 CCW = 1
 WRITE_LATENCY = 5
+# a sample counts before frame m's start when its last ring word arrives by ring cycle 280m - 5
+START_LEAD = 5
 SUPPRESS_SPACING = 76
 WINDOW_CYCLES = 300
 MASK32 = 0xFFFFFFFF
@@ -267,10 +269,16 @@ class EpochModel:
                 if sampled > 0 and sampled % FRAME_WORDS == 0:
                     for d in (CW, CCW):
                         part.tx_sync[d] = sampled
+
+                # The staleness count takes the frame start ahead of the slots sampled from
+                # ring cycle 280m - 3 on, whose last ring words arrive from 280m - 4 on. A strobe
+                # sees its clear from ring cycle 280m.
+                start = sampled + START_LEAD - 2
+                if start % FRAME_WORDS == 0:
                     for k in range(SLOTS):
                         part.starts_since_write[k] += 1
                         if part.starts_since_write[k] == 3:
-                            marks[k].append(("clear", sampled, "stale"))
+                            marks[k].append(("clear", start, "stale"))
 
                 if t >= 1:
                     slot_events = []
@@ -333,16 +341,25 @@ class EpochModel:
                         raise AmbiguousStimulus("ring %d slot %d at %d next to a break update at %d" % (r, k, sampled, when))
 
     def _check_stale_edges(self, r, marks):
-        # a last write next to a frame start leaves the frame start that clears the count open
+        # A sample whose last ring word arrives five ring cycles ahead of a frame start reaches
+        # the count four clk_core cycles before it. A bank write that waits behind a lane's read
+        # and the other direction's write to the same bank takes those four cycles, so such a
+        # last write leaves the frame start that clears the count open.
+        writes = set()
+        for k in range(SLOTS):
+            for mark in marks[k]:
+                if mark[0] == "write":
+                    writes.add((mark[1], mark[2]["direction"], k % 2))
         for k in range(SLOTS):
             last_write = None
             for i, mark in enumerate(marks[k]):
                 if mark[0] == "write":
-                    last_write = mark[1]
+                    last_write = mark
                     continue
                 if mark[2] == "stale" and last_write is not None:
-                    phase = last_write % FRAME_WORDS
-                    if phase >= FRAME_WORDS - WRITE_LATENCY - 2 or phase <= 2:
+                    arrival = last_write[1]
+                    other = (arrival, 1 - last_write[2]["direction"], k % 2)
+                    if (arrival + START_LEAD) % FRAME_WORDS == 0 and other in writes:
                         marks[k][i] = ("clear", mark[1], "uncertain")
                 last_write = None
 

@@ -134,6 +134,8 @@ def build_streams(plans, cycles):
                         word_a ^= 0x00010000
                     elif kind == "number":
                         word_a, word_b = sample_slot((k + 1) % SLOTS, voltage, status, 0)
+                    elif kind == "silent":
+                        word_a, word_b = 0, 0
                     frame_words[d] += [word_a, word_b]
             for d in (0, 1):
                 words = frame_words[d] + [0] * (FRAME_WORDS - len(frame_words[d]))
