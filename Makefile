@@ -416,8 +416,8 @@ check-cases:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, then the sign-offs of releases 1.2, 2.0 and 2.2
-# one after another, the project's own checks on the release 2.0 and 2.2 layouts and the
+# every level from a clean checkout to GDS, then the sign-offs of releases 1.2, 2.0 and 2.3
+# one after another, the project's own checks on the release 2.0 and 2.3 layouts and the
 # documents of both
 # Release 1.1's layouts are still built, as the start of the 1.2 ECO, and its own sign-off
 # targets remain for a run by hand.
@@ -487,13 +487,13 @@ equivalence-ring_conc_eco: $(ECO_DIR)/final.gds
 	$(call run_equivalence,ring_conc,$(ECO_DIR)/final.v,equiv_final,equal,$(ECO_RTL),$(ECO_DIR))
 
 # every own check against its damaged input, from the release 2.0 layouts and then from
-# the release 2.2 layouts
+# the release 2.3 layouts
 .PHONY: checks-broken
 checks-broken:
 	$(MAKE) --no-print-directory scan-checks-broken measure-checks-broken clock-alignment-broken \
 	  clock-alignment-delays-broken equivalence-final-ring_conc-broken report-density-broken eco-frozen-list-broken \
 	  bench-released-restart gating-check-broken prove-release2-broken $(RELEASE_LEVELS)
-	$(MAKE) --no-print-directory checks-broken-22
+	$(MAKE) --no-print-directory checks-broken-23
 
 # the generated documents under runs/ come from the signed-off layouts and sign-off's reports
 # The three are copied into runs/ together, once all of them are written, so that a generator
@@ -514,7 +514,8 @@ $(IMAGES)/vbc_hub_layout.png: $(GDS_vbc_hub) scripts/layout_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --keep-out $(PICTURE_FLAGS)
 
-# Release 2.1's configurations are left for a run by hand, since release 2.2 supersedes it.
+# Release 2.1's and 2.2's configurations are left for a run by hand, since release 2.3
+# supersedes both.
 .PHONY: signoff-ring_conc_133 signoff-vbc_hub_133
 signoff-ring_conc_133: release21 signoff-vbc_hub_r2
 	signoff run signoff/ring_conc_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -523,11 +524,11 @@ signoff-vbc_hub_133: signoff-ring_conc_133
 	signoff run signoff/vbc_hub_133.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The checks and documents follow the last sign-off in turn, so that none runs beside it.
-signoff: signoff-vbc_hub_22
+signoff: signoff-vbc_hub_23
 	$(MAKE) --no-print-directory project-checks
-	$(MAKE) --no-print-directory project-checks-22
+	$(MAKE) --no-print-directory project-checks-23
 	$(MAKE) --no-print-directory reports
-	$(MAKE) --no-print-directory reports-22
+	$(MAKE) --no-print-directory reports-23
 
 include handoff.mk
 
@@ -537,3 +538,4 @@ include tests/release2/proofs.mk
 include release21.mk
 include release22.mk
 include spares.mk
+include release23.mk

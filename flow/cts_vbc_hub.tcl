@@ -328,10 +328,16 @@ foreach {name gate loads target} $trees {
     set span [expr {abs($centre_x - $clock_gen_x) + abs($centre_y - $y)}]
     set stages [expr {max($stages, int(ceil($span / $clock_chain_stage_length)) + 1)}]
   }
+  if {[info exists clock_chain_stages_of] && [dict exists $clock_chain_stages_of $name]} {
+    set stages [dict get $clock_chain_stages_of $name]
+  }
   dict set chain_stages $name $stages
   set chain_cell $clock_delay_buffer
   if {[info exists clock_chain_long_cell] && [lsearch -exact $clock_chain_long_trees $name] >= 0} {
     set chain_cell $clock_chain_long_cell
+  }
+  if {[info exists clock_chain_cells_of] && [dict exists $clock_chain_cells_of $name]} {
+    set chain_cell [dict get $clock_chain_cells_of $name]
   }
   set tap [clock_chain $name $chain_cell $stages $gate $clock_gen_x $y $loads]
   move_loads $loads $tap

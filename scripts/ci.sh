@@ -3,7 +3,7 @@
 # coverage of the patched release at both levels, the partition's flow through placement,
 # equivalence, early sign-off, floorplan and the ECO's proof, the same for the gated
 # release 2.0 with its top's mutants and the proofs of its changed top units, and for
-# release 2.2
+# release 2.3
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -95,20 +95,23 @@ step floorplan-ring_conc_r2 make --no-print-directory floorplan-check-ring_conc_
 # release 2.0's changed top units against release 1.2's
 step prove-release2 make --no-print-directory prove-release2
 
-# release 2.2, release 2.1 laid out again with spare cells: the partition through placement
-# with its spares and its netlist against the RTL, the top's synthesis, the gates' enables,
-# early sign-off of both levels, and the partition's floorplan, scan and spare targets
-step r21-sources make --no-print-directory r21-sources
-step place-ring_conc_22 make --no-print-directory place-ring_conc_22 THREADS="$threads"
-step equivalence-ring_conc_22 make --no-print-directory equivalence-ring_conc_22 THREADS="$threads"
-step synth-vbc_hub_22 make --no-print-directory synth-vbc_hub_22 THREADS="$threads"
-step gating-checks-22 make --no-print-directory gating-check-ring_conc_22 gating-check-vbc_hub_22
-step early-ring_conc_22 signoff run signoff/ring_conc_22.toml --early build/ring_conc_22/place.def -j "$threads" \
-  --out build/signoff/ci-ring_conc_22.early
-step early-vbc_hub_22 signoff run signoff/vbc_hub_22.toml --early build/vbc_hub_22/synth.v -j "$threads" \
-  --out build/signoff/ci-vbc_hub_22.early
-step floorplan-ring_conc_22 make --no-print-directory floorplan-check-ring_conc_22
-step spares-ring_conc_22 make --no-print-directory spare-check-placed-ring_conc_22
+# release 2.3, release 2.2 with its function repairs: the repaired design and bench, the
+# repairs' runs on it and on release 2.2's RTL, the partition's ECO on the routed 2.2
+# partition through its proof and its frozen list, the top's synthesis, the gates' enables,
+# and early sign-off of both levels
+step r23-sources make --no-print-directory r23-sources
+step function-vbc_hub_23 signoff run signoff/vbc_hub_23.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci-vbc_hub_23
+step bench-repairs make --no-print-directory bench-repairs
+step bench-repairs-broken make --no-print-directory bench-repairs-broken
+step eco-proof-23 make --no-print-directory eco-proof-23 THREADS="$threads"
+step eco-frozen-list-23 make --no-print-directory eco-frozen-list-23
+step synth-vbc_hub_23 make --no-print-directory synth-vbc_hub_23 THREADS="$threads"
+step gating-checks-23 make --no-print-directory gating-check-ring_conc_23 gating-check-vbc_hub_23
+step early-ring_conc_23 signoff run signoff/ring_conc_23.toml --early build/ring_conc_23/eco_edit.def -j "$threads" \
+  --out build/signoff/ci-ring_conc_23.early
+step early-vbc_hub_23 signoff run signoff/vbc_hub_23.toml --early build/vbc_hub_23/synth.v -j "$threads" \
+  --out build/signoff/ci-vbc_hub_23.early
 
 # the background steps
 wait

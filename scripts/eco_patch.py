@@ -2,7 +2,8 @@
 """Functional ECO patch between a routed netlist and the resynthesized netlist.
 
 usage: eco_patch.py --routed FINAL.v --new SYNTH.v --liberty LIB [--liberty LIB...]
-                    [--constant PORT=VALUE...] [--ignore-port PORT...] --tcl PATCH.tcl --report REPORT.txt
+                    [--constant PORT=VALUE...] [--ignore-port PORT...] [--group BITS]
+                    --tcl PATCH.tcl --report REPORT.txt
 
 Both netlists are cut at every sequential cell, macro and port. Each net gets a signature,
 its value over the same random vectors at the cut, so that registers and macros of the same
@@ -414,6 +415,7 @@ class Model:
 
 # patch
 def main():
+    global GROUP, VECTORS, MASK
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True)
     parser.add_argument("--new", required=True)
@@ -423,8 +425,15 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--group", type=int, default=GROUP)
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
+
+    # A change that needs several registers' bits at once, such as one submodule's index
+    # with a state, is met only a few times in a group, so a wider group finds it surely.
+    GROUP = args.group
+    VECTORS = GROUP * len(DENSITIES)
+    MASK = (1 << VECTORS) - 1
 
     library = read_liberty(args.liberty)
     constants = {}

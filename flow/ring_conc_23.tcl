@@ -1,0 +1,1 @@
+source [file join [file dirname [info script]] ring_conc_22.tcl]
