@@ -225,6 +225,44 @@ bench-released-restart: eco-sources
 	  +test=resets $(BENCH_PERIOD)
 	grep -E -A1 "(interp_lane|ring_conc)\.sv:[0-9]+: \[ProcAssertFail\]" $(BENCH_DIR)/released_restart.log
 
+# the runs of the release 2.3 repairs, which sign-off's bench of at most twelve runs does not
+# take, on the 2.3 sources and, each failing, on release 2.2's RTL with the same bench
+# reset_result_port forces signals inside the design, so its bench is built with its define.
+REPAIR_RUNS = stale_frame_start reset_held_commands reset_repeat
+BENCH_REPAIR_PERIOD = +period_ns=7.5
+REPAIR_SIMULATOR = $(SIMULATOR) sim -f $(BENCH_DIR)/$(1).f --top vbc_hub_tb --threads $(CHECK_THREADS) $(2)
+define repair_files
+	@mkdir -p $(BENCH_DIR)
+	@{ ls $(1)/*.sv; \
+	  for macro in 256x32 512x32; do echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$${macro}_c2_bm_bist.v; done; \
+	  echo $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo $(BUILD)/r23/src/tb/vbc_hub_tb.sv; } > $(BENCH_DIR)/$(2).f
+endef
+
+.PHONY: bench-repairs bench-repairs-broken
+bench-repairs: r23-sources
+	$(call repair_files,$(BUILD)/r23/src/rtl,repairs)
+	@status=0; for run in $(REPAIR_RUNS); do \
+	  python3 scripts/bench_run.py --simulator "$(call REPAIR_SIMULATOR,repairs)" --log $(BENCH_DIR)/repairs_$$run.log \
+	    +test=$$run $(BENCH_REPAIR_PERIOD) || status=1; \
+	done; \
+	python3 scripts/bench_run.py --simulator "$(call REPAIR_SIMULATOR,repairs,-D RESET_RESULT_PORT)" \
+	  --log $(BENCH_DIR)/repairs_reset_result_port.log +test=reset_result_port $(BENCH_REPAIR_PERIOD) || status=1; \
+	exit $$status
+
+# passes only when every run fails on release 2.2's RTL
+bench-repairs-broken: r21-sources r23-sources
+	$(call repair_files,$(BUILD)/r21/src/rtl,repairs_broken)
+	@status=0; for run in $(REPAIR_RUNS); do \
+	  ! python3 scripts/bench_run.py --simulator "$(call REPAIR_SIMULATOR,repairs_broken)" \
+	    --log $(BENCH_DIR)/repairs_broken_$$run.log +test=$$run $(BENCH_REPAIR_PERIOD) || status=1; \
+	done; \
+	! python3 scripts/bench_run.py --simulator "$(call REPAIR_SIMULATOR,repairs_broken,-D RESET_RESULT_PORT)" \
+	  --log $(BENCH_DIR)/repairs_broken_reset_result_port.log +test=reset_result_port $(BENCH_REPAIR_PERIOD) || status=1; \
+	exit $$status
+
 .DEFAULT_GOAL := $(saved_default_goal)
 
 # $(1) level, $(2) folder (the level's own by default)
