@@ -43,6 +43,26 @@ ring_conc_22,setup_slack_ns,0.245488
 ring_conc_22,synth_cells,19600
 ring_conc_22,timed_endpoints,44091
 ring_conc_22,wire_length_um,1.34486e+06
+ring_conc_23,bench_interp_cycles,275
+ring_conc_23,bench_missed_results,0
+ring_conc_23,bench_slot_latency_ring_cycles,4
+ring_conc_23,cell_area_um2,514841
+ring_conc_23,core_area_um2,1.1448e+06
+ring_conc_23,die_area_um2,1.18718e+06
+ring_conc_23,eco_cells_added,953
+ring_conc_23,eco_cells_moved,0
+ring_conc_23,eco_cells_removed,741
+ring_conc_23,eco_cells_resized,0
+ring_conc_23,eco_nets_rerouted,3331
+ring_conc_23,excepted_endpoints,0
+ring_conc_23,exceptions,3
+ring_conc_23,hold_slack_ns,0.09006
+ring_conc_23,period_ns,7.5
+ring_conc_23,power_mw,15.336
+ring_conc_23,setup_slack_ns,0.242623
+ring_conc_23,synth_cells,19681
+ring_conc_23,timed_endpoints,44091
+ring_conc_23,wire_length_um,1.43477e+06
 ring_conc_eco,bench_interp_cycles,275
 ring_conc_eco,bench_missed_results,0
 ring_conc_eco,bench_slot_latency_ring_cycles,4
@@ -126,6 +146,22 @@ vbc_hub_22,setup_slack_ns,0.497478
 vbc_hub_22,synth_cells,17156
 vbc_hub_22,timed_endpoints,45400
 vbc_hub_22,wire_length_um,2.00224e+06
+vbc_hub_23,bench_interp_cycles,275
+vbc_hub_23,bench_missed_results,0
+vbc_hub_23,bench_slot_latency_ring_cycles,4
+vbc_hub_23,cell_area_um2,508593
+vbc_hub_23,core_area_um2,6.328e+06
+vbc_hub_23,die_area_um2,6.42759e+06
+vbc_hub_23,excepted_endpoints,17958
+vbc_hub_23,exceptions,12
+vbc_hub_23,hold_slack_ns,0.080351
+vbc_hub_23,max_delays_ns,47.5
+vbc_hub_23,period_ns,7.5
+vbc_hub_23,power_mw,77.2362
+vbc_hub_23,setup_slack_ns,0.547902
+vbc_hub_23,synth_cells,17689
+vbc_hub_23,timed_endpoints,45850
+vbc_hub_23,wire_length_um,1.99492e+06
 vbc_hub_eco,bench_interp_cycles,275
 vbc_hub_eco,bench_missed_results,0
 vbc_hub_eco,bench_slot_latency_ring_cycles,4
