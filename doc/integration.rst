@@ -2,12 +2,12 @@
 Integration notes
 =================
 
-The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies (``u_ring0`` to ``u_ring3``) of the hardened partition ``ring_conc``. The chip places one hub. This chapter lists what the chip receives and what it must provide.
+The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies (``u_ring0`` to ``u_ring3``) of the hardened partition ``ring_conc``. The chip places one hub. The current release is 2.3. It is laid out by release 2.2's flow, spare cells included, at the 7.5 ns core period, and its hand-off set comes from ``make handoff-23``. This chapter lists what the chip receives and what it must provide.
 
 Hand-off set
 ============
 
-``make handoff`` collects the views of each level under ``build/handoff/<level>/``. None of them is committed. The views are those of release 2.0, the gated partition and top in ``build/ring_conc_r2`` and ``build/vbc_hub_r2``. Both are signed off (run R18). ``make handoff-133`` collects the same set for the 133 MHz grade, release 2.1, from ``build/ring_conc_133`` and ``build/vbc_hub_133`` under ``build/handoff_133/``, with its constraints at the 7.5 ns core period and its crossing report from the 2.1 layouts (``runs/crossings_133.rst``). A chip takes one grade's set whole. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The same crossings, grouped by unit and direction with the timing exceptions that touch each group, stand in ``runs/crossings.rst``, which ``make reports`` generated from the release 2.0 layouts.
+``make handoff-23`` collects the views of each level of release 2.3 under ``build/handoff_23/<level>/``, with its constraints at the 7.5 ns core period, and checks them with ``make handoff-check`` (see `Constraints`_). The views are not committed. A chip takes one release's set whole. The layouts and their views come from the layout targets, which run first if they are out of date, and the parasitics from ``make parasitics``. The top's crossing report is taken from the flat clock sessions of ``make check-clocks`` and refused if it is older than the parasitics that they read. The sets of the superseded releases come from ``make handoff`` (2.0), ``make handoff-133`` (2.1) and ``make handoff-22`` (2.2).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ Hand-off set
      - every register pair between clk_core and a divided clock, with launch and capture arrival and slack at the slow and fast corners
      - review of the crossings
    * - ``manifest.txt``
-     - the SHA-256, size and name of every other file, the commit and whether the work tree was clean
+     - the SHA-256, size and name of every other file, the commit and whether the work tree was clean. Release 2.3's manifest lists every spare cell with its cell type and origin, as release 2.2's does.
      - identifies the set
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C, minimum RC). Each Liberty view is written in a session with only its own corner loaded, from the functional constraints without the driving cells of the ports. Synthesis, the layout flow, these views and sign-off all time the standard cells with the kit's Liberty files (revision 0.1.4).
@@ -66,14 +66,14 @@ The 300 x 300 um keep-out at the southeast corner (x from 2,638.08 to 2,938.08 u
 Clocks and phase
 ================
 
-The chip drives ``clk_core`` at 120 MHz (8.333 ns) for release 2.0 or at 133.33 MHz (7.5 ns) for release 2.1 and, in scan test, ``clk_scan`` at 25 MHz (40 ns). The constraints take every input, both clock pins included, as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF. Their clock uncertainty (0.25 ns for setup and 0.05 ns for hold on clk_core, 1.0 ns and 0.05 ns on clk_scan) must cover the jitter of the chip's clocks.
+The chip drives ``clk_core`` at 133.33 MHz (7.5 ns) for release 2.3, whose hand-off set (``make handoff-23``) is constrained at that period, and in scan test ``clk_scan`` at 25 MHz (40 ns). Releases 2.1 and 2.2 run ``clk_core`` at the same period, and release 2.0 at 120 MHz (8.333 ns). The constraints take every input, both clock pins included, as driven by ``sg13g2_buf_4`` and every output as loaded with 20 fF. Their clock uncertainty (0.25 ns for setup and 0.05 ns for hold on clk_core, 1.0 ns and 0.05 ns on clk_scan) must cover the jitter of the chip's clocks.
 
 The block divides ``clk_core`` internally. Every port budget counts against an ideal division of ``clk_core`` at the block's pin, so the logic outside times every port against ``clk_core`` edges at that pin. The budgets stand in the table of top interfaces in the constraints chapter. The outside cannot see which ``clk_core`` edges are ``clk_half`` or ``clk_ring`` edges, and must find them from the phase outputs. ``ring_phase`` toggles at every rising edge of clk_ring, and ``vc_phase`` and ``axi_phase`` at every rising edge of clk_half, each from 0 after reset. The outside must register a phase output at the ``clk_core`` edge that follows the divided clock's edge, and at no other. The constraints hold each toggle to the pin between that divided clock's edge and 3.5 ns before the capturing ``clk_core`` edge, at every corner.
 
 Reset
 =====
 
-``rst_n`` is asserted asynchronously and must be held low for at least four ``clk_core`` cycles with ``clk_core`` running. It is released through a two-stage synchronizer. The block leaves reset on the third ``clk_core`` edge after ``rst_n`` rises, and that edge is a rising edge of all three clocks. No port takes a transfer in reset.
+``rst_n`` is asserted asynchronously and must be held low for at least four ``clk_core`` cycles with ``clk_core`` running. It is released through a two-stage synchronizer. The top leaves reset on the third ``clk_core`` edge after ``rst_n`` rises, and that edge is a rising edge of all three clocks. Counting it as edge 1, the partitions leave reset at edge 5, the second clk_ring edge, and their ring receive ports first sample there. A partition in soft reset (``CTRL`` bit n) leaves it at the first clk_ring edge after edge E + 8, with E the clk_half edge at which the write that clears the bit takes effect, and its receive ports sample from that edge on. No port takes a transfer in reset.
 
 Test
 ====
@@ -102,9 +102,9 @@ The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``. Each starts on clk_cor
      - clk_core, lockup latch, clk_half, lockup latch, ``ring_phase``'s clk_ring register
      - against clk_half, 0 / 8.333 ns
 
-The table gives release 2.0's chains and figures. In release 2.1 the partitions' ``scan_out`` bits are timed against clk_ring with 0 / 15.0 ns and the top's against clk_half with 0 / 7.5 ns, and ``ring_phase``'s register ends chain 17 in place of chain 19, which then holds clk_core and clk_half segments alone.
+The table gives release 2.0's chains and figures. From release 2.1 on the partitions' ``scan_out`` bits are timed against clk_ring with 0 / 15.0 ns and the top's against clk_half with 0 / 7.5 ns, and ``ring_phase``'s register ends chain 17 in place of chain 19, which then holds clk_core and clk_half segments alone.
 
-``scan_in`` is timed against clk_core with half the core period of input delay in functional mode (4.1665 ns in release 2.0, 3.75 ns in release 2.1), since the first register of every chain is a clk_core register.
+``scan_in`` is timed against clk_core with half the core period of input delay in functional mode (4.1665 ns in release 2.0, 3.75 ns from release 2.1 on), since the first register of every chain is a clk_core register.
 
 Spare cells of release 2.2
 ==========================
@@ -129,7 +129,7 @@ Release 2.2 carries groups of spare cells at both levels, so that a function fix
 
 The chip therefore holds 368 groups, 171 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
 
-Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF or from the hand-off manifest of release 2.2 (``make handoff-22``), which lists every spare cell with its cell type and origin. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
+Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF or from the release's hand-off manifest. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
 
 .. list-table::
    :header-rows: 1

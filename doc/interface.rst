@@ -16,15 +16,15 @@ Clocks
      - Rising edges
    * - clk_core
      - port ``clk_core`` (``clk_scan`` in shift mode)
-     - 8.333
+     - 8.333 (releases 1.0 to 2.0), 7.5 (releases 2.1 and later)
      - every root edge
    * - clk_half
      - clock gate in ``clock_gen``
-     - 16.667
+     - 16.667 (releases 1.0 to 2.0), 15.0 (releases 2.1 and later)
      - root edges 1, 3, 5, ... after reset release
    * - clk_ring
      - clock gate in ``clock_gen``
-     - 33.333
+     - 33.333 (releases 1.0 to 2.0), 30.0 (releases 2.1 and later)
      - root edges 1, 5, 9, ... after reset release
    * - clk_scan
      - port ``clk_scan``
@@ -33,7 +33,7 @@ Clocks
 
 The divided clocks are pulses of the root clock. A two-bit enable counter on the root clock counts 0, 1, 2, 3 and is held at 0 in reset. The clk_half gate is enabled while bit 0 of the count is 0 and the clk_ring gate while the count is 0, so clk_half and clk_ring rise on the same root edges as clk_core, in the same simulation time step. While the hub is in reset every clock pulses at every root edge. The first root edge after reset release is a rising edge of all three clocks.
 
-A ring cycle is the time between two rising edges of clk_ring. Ring cycle N is the cycle in which the ring time (register ``TIME``) reads N. A ring input is sampled only at clk_ring rising edges, so a level that does not span an edge is never seen. A signal that one clk_core cycle launches on a clk_ring edge is first seen by clk_ring at the following clk_ring edge, four clk_core cycles later.
+A ring cycle is the time between two rising edges of clk_ring. Ring cycle N is the cycle in which the ring time (register ``TIME``) reads N, and it starts at the clk_core edge E(N) at which ``TIME`` becomes N. A ring input is sampled only at clk_ring rising edges, so a level that does not span an edge is never seen. A signal that one clk_core cycle launches on a clk_ring edge is first seen by clk_ring at the following clk_ring edge, four clk_core cycles later.
 
 Top-level ports
 ===============
@@ -54,7 +54,7 @@ Every input is registered at the boundary before it is used, and every output co
      - 1
      -
      - north
-     - core clock, 120 MHz
+     - core clock, 120 MHz (releases 1.0 to 2.0) or 133 MHz (7.5 ns, releases 2.1 and later)
    * - ``clk_scan``
      - in
      - 1
@@ -144,7 +144,7 @@ Every input is registered at the boundary before it is used, and every output co
      - 4
      - clk_half
      - east
-     - bit n: ring n's command queue has room for two more commands
+     - bit n: ring n's top command queue has room for two more commands. It is low in hub reset and, for a ring in soft reset, from the clk_half edge after the setting write until the second clk_half edge after the reset's end.
    * - ``axi_*``
      - both
      -
@@ -208,7 +208,7 @@ Every ring carries frames of 280 words, one word a ring cycle, in both direction
    * - 273 to 279
      - fill, zero
 
-The transmit port drives ``tx_valid`` high for all 280 words and ``tx_frame`` high with word 0. Both directions of a partition send the same frame in the same ring cycles. Outside reset the transmit ports never stop. In reset ``tx_valid`` and ``tx_frame`` are low and ``tx_data`` is zero.
+The transmit port drives ``tx_valid`` high for all 280 words and ``tx_frame`` high with word 0. Both directions of a partition send the same frame in the same ring cycles. In reset ``tx_valid`` and ``tx_frame`` are low and ``tx_data`` is zero. Before its first frame after a reset a partition's transmit ports are idle, as in reset, and from that frame on they never stop.
 
 Slots
 -----
@@ -248,7 +248,7 @@ Ring break
 
 Submodule k fills its slot in both directions, and the hub keeps one of the two copies. In a healthy ring every slot arrives on both directions. At a break between submodules i and i+1 the submodule on the far side of the break regenerates the frame, so the clockwise port returns good slots only for submodules i+1 to 127 and the counterclockwise port only for 0 to i.
 
-The break location B of a frame is the lowest k whose clockwise slot is good in that frame, or 128 when none is. It is updated when a clockwise frame's last slot has been received. In the next frame, the slot of submodule k is taken from the clockwise port when k >= B and from the counterclockwise port otherwise. The copy from the other direction is discarded. A taken slot that is not good is counted as a CRC error of its direction and writes nothing. After reset B is 0.
+The break location B of a frame is the lowest k whose clockwise slot is good in that frame, or 128 when none is. It is updated when a clockwise frame's last slot has been received. The slot of submodule k is taken from the clockwise port when k >= B and from the counterclockwise port otherwise. The new B applies to every slot received after the update, those of a counterclockwise frame in flight included. The copy from the other direction is discarded. A taken slot that is not good is counted as a CRC error of its direction and writes nothing. After reset B is 0.
 
 Sample history
 --------------
@@ -267,7 +267,7 @@ Each taken good slot becomes one history sample, written within five ring cycles
    * - 15:0
      - voltage from the slot
 
-Each submodule keeps its last eight samples. Its sample count (0 to 8) is cleared by reset and by staleness. A history write and a frame start in the same clk_core cycle count as a write after the frame start, so the write clears the submodule's staleness. A submodule is stale when three frame starts of the transmit ports pass with no history write for it. Its count is then cleared, so that it reads as missing until two new samples have arrived.
+Each submodule keeps its last eight samples. Its sample count (0 to 8) is cleared by reset and by staleness. A history write and a frame start in the same clk_core cycle count as a write after the frame start, so the write clears the submodule's staleness. A submodule is stale when three frame starts of the transmit ports pass with no history write for it. Its count is then cleared, so that it reads as missing until two new samples have arrived. The frame start of frame m falls in ring cycle 280m - 1. A strobe in ring cycle 280m or later sees the clear that it makes, and a sample counts before it when its slot's last ring word arrives in ring cycle 280m - 5 or earlier, and after it otherwise.
 
 Interpolation
 -------------
@@ -290,7 +290,7 @@ On each common-instant strobe with time t0 (ring time modulo 4096), every submod
    * - result
      - v = v2 + delta, clamped to 0 to 65535
 
-The result is present when the count was at least 2. It is saturated when floor(d0 * 4096 / ds) exceeded 65535 or v was clamped.
+The result is present when the count was at least 2. It is saturated when ds is not 0 and floor(d0 * 4096 / ds) exceeded 65535, or when v was clamped.
 
 Result word
 -----------
@@ -362,19 +362,19 @@ Commands
    * - 31:0
      - command word
 
-``vc_cmd_ready`` is high whenever the hub is out of reset, so one ring never blocks another. Each ring has a queue of eight commands in the top and eight in its partition. ``vc_cmd_space[n]`` is high when ring n's top queue can take two more commands, counting those accepted in the same cycle. A command for a ring whose queue is full, or whose partition is in reset, is dropped and counted in that ring's ``RING_CMD`` register. Commands queued for a partition when its reset is asserted are discarded and counted too.
+``vc_cmd_ready`` is high whenever the hub is out of reset, so one ring never blocks another. Each ring holds up to 18 commands: eight in its top queue and ten in its partition (eight for the frames and two at its command port). ``vc_cmd_space[n]`` is high when ring n's top queue can take two more commands, counting those accepted in the same cycle. A command for a ring whose top queue is full, or whose partition is in reset, is dropped and counted in that ring's ``RING_CMD`` register. Commands queued for a partition when its reset is asserted are discarded and counted too. Commands that a frame cut by the reset had already taken from the queue are neither sent in full nor counted.
 
-Each downstream frame carries up to eight commands, the oldest first, in both directions in the same slots. A command is taken from the partition's queue at the start of the frame that carries it.
+Each downstream frame carries up to eight commands, the oldest first, in both directions in the same slots. A command is taken from the partition's queue at the start of the frame that carries it. A command taken 6 or more clk_core cycles before E(280m) goes out in frame m when fewer than eight older commands of its ring are still waiting, and one taken later waits for a later frame.
 
 Hop latency
 ===========
 
-For each direction, the hop latency is the number of clk_core cycles from the clk_ring edge at which the transmit port presents a sync word to the clk_ring edge at which the receive port samples the raw word holding that sync word's last bit. It is measured on every frame, and 0xFFFF is read when no sync word returns within 65535 cycles.
+For each direction, the hop latency is the number of clk_core cycles from the clk_ring edge at which the transmit port presents a sync word to the clk_ring edge at which the receive port samples the raw word holding that sync word's last bit. It is measured on every frame, and 0xFFFF is read when no sync word returns within 65535 cycles. A round trip of 1120 clk_core cycles (one frame) or more reads modulo 1120.
 
 Registers
 =========
 
-The AXI4-Lite register file decodes bits 11:2 of the address. Writes take effect with all four byte strobes, and ``axi_wstrb`` selects bytes of a writable register. Reads of an unmapped address return zero with SLVERR, and writes to it are ignored with SLVERR. Writes to read-only registers are ignored with OKAY. Counters saturate and are cleared only by reset: the ring counters by the hub reset and by that ring's soft reset, the others by the hub reset.
+The AXI4-Lite register file decodes bits 11:2 of the address. Each byte strobe writes its own byte of a writable register. A write with no strobes changes nothing and arms no one-shot. Reads of an unmapped address return zero with SLVERR, and writes to it are ignored with SLVERR. Writes to read-only registers are ignored with OKAY. Bits outside the listed fields read 0. Counters saturate and are cleared only by reset: the ring counters by the hub reset and by that ring's soft reset, the others by the hub reset. A counter or status field shows an event in every read whose address is taken 40 clk_core cycles or more after it. The table gives each register's event.
 
 .. list-table::
    :header-rows: 1
@@ -384,66 +384,78 @@ The AXI4-Lite register file decodes bits 11:2 of the address. Writes take effect
      - Access
      - Reset
      - Fields
+     - Event shown
    * - 0x000
      - ID
      - RO
      - 0x56424801
      - identifier
+     -
    * - 0x004
      - CTRL
      - RW
      - 0
      - 3:0 soft reset of ring 3 to 0 (1 holds the partition in reset); 8 periodic strobe enable
+     -
    * - 0x008
      - STROBE_PERIOD
      - RW
      - 280
-     - 15:0 ring cycles between periodic strobes; values below 80 act as 80
+     - 15:0 ring cycles between periodic strobes; values below 80 act as 80 and read back as written
+     -
    * - 0x00C
      - STROBE_AT
      - RW
      - 0
      - 31:0 ring time of a one-shot strobe, armed by each write
+     -
    * - 0x010
      - TIME
      - RO
      - 0
      - 31:0 ring time
+     -
    * - 0x014
      - STATUS
      - RO
      - 0
-     - 0 one-shot strobe armed; 1 record buffer 0 full; 2 record buffer 1 full
+     - 0 one-shot strobe armed; 1 record buffer 0 full; 2 record buffer 1 full. A buffer is full from the strobe that opens a record in it until ``vc_port`` releases it.
+     - the strobe or the release
    * - 0x018
      - REC_DROPS
      - RO
      - 0
      - 15:0 records dropped; 31:16 strobes suppressed
+     - the strobe
    * - 0x020 + 16n
      - RING_CRC
      - RO
      - 0
      - 15:0 clockwise CRC errors; 31:16 counterclockwise CRC errors
+     - the clk_ring edge that samples the word completing the slot
    * - 0x024 + 16n
      - RING_HOP
      - RO
      - 0xFFFFFFFF
      - 15:0 clockwise hop latency; 31:16 counterclockwise hop latency
+     - the clk_ring edge that samples the word completing the sync word
    * - 0x028 + 16n
      - RING_BREAK
      - RO
      - 0
      - 7:0 break location B; 23:16 clockwise lost frames; 31:24 counterclockwise lost frames
+     - the clk_ring edge that samples the word completing the frame's last clockwise slot (B) or the marker window (lost frames)
    * - 0x02C + 16n
      - RING_CMD
      - RO
      - 0
      - 15:0 commands dropped; 31:16 commands sent
+     - the take at ``vc_cmd_*`` (dropped); the frame's first clk_ring edge (sent)
 
 Strobes
 -------
 
-The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A strobe within 76 ring cycles of the previous one is suppressed and counted, so records never overlap. The minimum strobe spacing is therefore 304 clk_core cycles. Under any slot traffic a partition's last result leaves it well before the next strobe, and the top takes results as fast as the partitions deliver them, so every strobe finds the partitions idle. The partition relies on both, because it restarts a running lane without clearing the results already on their way. The specification states this condition of use and the fuller restart that a top with slower result intake or closer strobes would need. Release 1.1 required strobes at least 89 ring cycles apart under history-bank contention, because there a strobe could find a lane still running, and the restart counted results twice in the trailer and slowed the partition until its reset (design review row 17).
+The timebase counts ring time from 0 at reset release. A strobe is a one-cycle pulse in the first clk_core cycle of ring cycle t0. A periodic strobe fires when CTRL bit 8 is set, every STROBE_PERIOD ring cycles. The ring cycle after the one in which the write of the bit takes effect counts as 0, and the first strobe comes STROBE_PERIOD ring cycles after it. Only a write that sets bit 8 from 0 restarts the count. A new STROBE_PERIOD applies at once. The next strobe then comes that many ring cycles after the last periodic strobe, or in the next ring cycle when that point has passed. A one-shot strobe fires in the ring cycle whose time equals STROBE_AT, once for each write. A STROBE_AT at or before the ring cycle in which the write takes effect fires only when the 32-bit ring time next reaches it. A one-shot and a periodic strobe in the same ring cycle make one strobe, and neither is counted as suppressed. A strobe within 76 ring cycles of the previous strobe that fired is suppressed and counted, so records never overlap, and a suppressed one-shot is disarmed. The minimum strobe spacing is therefore 304 clk_core cycles. Under any slot traffic a partition's last result leaves it well before the next strobe, and the top takes results as fast as the partitions deliver them, so every strobe finds the partitions idle. The partition relies on both, because it restarts a running lane without clearing the results already on their way. The specification states this condition of use and the fuller restart that a top with slower result intake or closer strobes would need. Release 1.1 required strobes at least 89 ring cycles apart under history-bank contention, because there a strobe could find a lane still running, and the restart counted results twice in the trailer and slowed the partition until its reset (design review row 17).
 
 Access order
 ============
@@ -453,8 +465,8 @@ Access order
 
    * - Requests that meet
      - Outcome
-   * - AXI write and read of one register in the same cycle
-     - the read returns the value before the write
+   * - AXI write and read of one register
+     - a read whose address is taken at the clk_half edge that completes a write's address and data returns the value before the write, and a read taken at a later edge returns the new value
    * - AXI address and data phases
      - taken in either order; the write is done when both have arrived, and one write is open at a time
    * - AXI read and write channels
@@ -467,9 +479,9 @@ Access order
      - the command is discarded and counted as dropped
    * - a strobe while a record is being read out
      - the new record goes to the other buffer if released, else it is dropped and counted
-   * - a strobe within 76 ring cycles of the previous one
+   * - a strobe within 76 ring cycles of the previous strobe that fired
      - suppressed and counted
-   * - a command for a ring with a full queue
+   * - a command for a ring with a full top queue
      - dropped and counted; commands for other rings are taken
    * - ``STROBE_AT`` written while a one-shot is armed
      - the new time replaces the old one
@@ -487,10 +499,10 @@ Resets
    * - ``rst_n`` low
      - the whole hub
      - 4 clk_core cycles
-     - asserted asynchronously; released through a two-stage synchronizer on the root clock. The first root edge at which the logic runs is the third after ``rst_n`` rises. Every port is idle and takes nothing in reset.
+     - asserted asynchronously; released through a two-stage synchronizer on the root clock. The first root edge at which the top's logic runs (root edge 1 of the clock table) is the third after ``rst_n`` rises. The partitions leave reset at edge 5, the second clk_ring edge, and their receive ports first sample there. Every port is idle and takes nothing in reset.
    * - CTRL bit n
      - partition n and its top command queue
      - while the bit is set, stretched by the top
      - the partition's history, queues, counters and break location are cleared; its transmit ports stop, its receive ports and command port take nothing, and its results are missing from records. The other partitions, the records and the AXI and valve-controller ports go on.
 
-A soft reset lasts while its CTRL bit is set and for exactly 7 clk_core cycles more, counted from the clk_half edge at which the write that clears the bit takes effect (the edge that raises its write response). A command for the ring taken within those cycles is dropped, and one taken later is queued. After the reset ends the partition starts a fresh frame at the next frame start, and its submodules read as missing until each has two new samples.
+In the top a soft reset lasts while its CTRL bit is set and is stretched for exactly 7 clk_core cycles more, counted from the clk_half edge E at which the write that clears the bit takes effect (the edge that raises its write response). A command for the ring taken within those cycles is dropped, and one taken later is queued. Each write that sets a CTRL soft reset bit from 0 starts a soft reset of that ring and clears its counters, also while the stretch of an earlier one runs. The partition itself leaves reset at the first clk_ring edge after edge E + 8, and its receive ports sample from that edge on. It then sends from the first frame whose word 0 comes at least one clk_ring cycle after the partition left reset. Its submodules read as missing until each has two new samples.
