@@ -1084,3 +1084,67 @@ The spare step runs in placement. It follows global placement, because a group's
 The register is not marked dont_touch, because the tree builder stops at a register that may not be touched.
 
 ``scripts/spare_check.py`` reads each 2.2 level's final layout and fails on a group count or group contents other than the above, a standard cell of the level's own logic over 150 um from a group, a tie driving more than eight inputs, a loaded spare output, a spare input off its group's ties, a spare register off the clk_core leaves, behind a gate or on a chain, a spare in the keep-out, a macro halo or a partition, and a name outside the rule. It runs in ``make project-checks-22``, and ``make checks-broken-22`` shows it failing on damaged layouts.
+
+Release 2.3
+===========
+
+Release 2.3 is release 2.2 with four function repairs. The ports, registers, memories, modes, periods, constraints, limits, floorplan arrangement and outlines are release 2.2's, and the RTL is release 2.2's with ``release23/rtl.patch``. The partition is a functional ECO on the routed 2.2 partition, whose clock tree, ports and placed cells, spare cells included, stay as they were. The top, whose repairs add registers, is laid out again around it with release 2.2's flow and settings, and ``flow/vbc_hub_23.tcl`` adds what its clock tree needed (`Clock distribution of release 2.3`_). The testbench is release 2.2's with ``release23/tb.patch`` and three new cases, listed in ``tests/release23/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Repair
+     - Interface chapter
+   * - ``hist_writer``
+     - A history write in the cycle of a frame start counts after it. When that frame start finds the submodule's staleness at 2, the count becomes 1.
+     - Sample history
+   * - ``cmd_dist``
+     - At the first cycle of a soft reset the drop count takes the commands of the ring's top queue, one arriving and those that its partition holds (`Held commands`_).
+     - Commands
+   * - ``cmd_dist``
+     - The drop count also restarts where the CTRL bit rises, so a soft reset set again within or at the end of an earlier one's stretch clears ``RING_CMD``.
+     - Resets
+   * - ``rec_buffer``, ``axil_regs``
+     - While ``soft_active[n]`` is set, no result word is taken from partition n, and its counters read their reset values (`Outputs of a partition in reset`_).
+     - Records, Registers
+
+Held commands
+-------------
+
+The partition holds up to two commands at its command port and eight in ``cmd_queue``, and its reset clears them. ``cmd_dist`` keeps a copy of that state for each ring: the port's count, the queue's write and read pointers and its registered ready. The port count rises with each pop of the top queue and falls when the port hands a command on, which it does while the queue's ready is high. At a clk_ring edge the queue's read pointer takes the write pointer when the frame start, registered once as in the partition, is high. The copy reads only what the partition reads, the pop, ``ring_edge`` from ``clock_gen`` and ``tb_frame``, and it is held clear while the ring is in soft reset, when the partition holds nothing.
+
+At the first cycle of a soft reset the drop count takes the top queue's count, an arriving command, the port's count and the commands that wait in the partition's queue after that edge's frame start. A command popped at that edge moves from the top queue to the port, so the sum leaves the pop out, and the path from ``cmd_ready`` to the drop count is release 2.2's. Commands that a frame start has taken are not counted. An assertion in ``cmd_dist`` holds the copy to at most two commands at the port and eight in the queue.
+
+Outputs of a partition in reset
+-------------------------------
+
+``reset_ctrl`` sets ``part_rst_reg[n]`` low and ``soft_active[n]`` high at the same clk_core edge. The partition's outputs are cleared after that edge, through the route to its pin, its reset buffer tree and each register's clear-to-Q arc, which no timing session counts because the timer's preset and clear arcs are off. ``rec_buffer`` takes no result word of ring n and ``axil_regs`` takes 0 for ring n's counters and 0xFFFF for its hop latencies at every edge while ``soft_active[n]`` is set, so no capture sees the clear in flight. When ``soft_active[n]`` falls the partition is still in reset, with its outputs at rest, and it leaves reset at a ring edge through ``part_rst_reg[n]``, whose release recovery and removal time. ``cmd_dist`` needed no change here, because ``cmd_valid`` falls at the edge at which ``part_rst_reg`` falls, so no pop reads the partition's ``cmd_ready`` in the next cycle.
+
+The partition's ECO
+-------------------
+
+The 2.3 partition RTL is synthesized with release 2.2's settings, and ``scripts/eco_patch.py`` compares its netlist with the routed 2.2 partition's at every register, clock gate, macro and port. 640 inputs changed, all of them the sample counts' next values and the enables of their clock gates. The patch builds their new cones from nets that the routed netlist already has, which adds 946 cells and removes 741, and the edited netlist is proved equal to the 2.3 RTL before the changed nets are routed. No cell moves, and the clock tree, the scan chains, the ports and the spare groups are release 2.2's. A count changes only where the submodule's index meets a frame start and a staleness of 2, which few random vectors reach, so the patch compares 65,536 vectors at each density, where the default 4,096 left 71 changed inputs unseen and the proof failed.
+
+A first 2.3 partition laid out anew with release 2.2's flow came out with a clk_core tree one to two levels deeper than release 2.2's, and its sinks lay up to 0.18 ns later in the flat design. The flat pair skew to the top, the shift spread and the hold of the partition's clk_ring to clk_core crossings then failed, and no setting of the tree builder brought the depth back, which is why the partition is an ECO.
+
+Clock distribution of release 2.3
+---------------------------------
+
+The 2.3 top is laid out again around the ECO partition with release 2.2's settings, which left three trees short of their aims. ``flow/vbc_hub_23.tcl`` sets each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - On the first 2.3 top
+     - Setting
+   * - partition-facing registers
+     - spans 1,850 um, because ring 3's drop counter and queue count lie 280 um further south than in release 2.2, and takes six levels in place of four, 0.2 ns over its aim
+     - its chain keeps one stage, at ``clock_gen``
+   * - partition resets and the first entry of each command queue
+     - 0.1 to 0.2 ns ahead of the other partition-facing registers, 0.64 to 0.70 ns from the partitions' latest sinks
+     - clocked one buffer later
+   * - gates that drive their banks through a buffer
+     - latest sinks at 3.067 ns
+     - ``buf_16`` in the clock pin's trunk and this tree's chain, ``buf_8`` as the gates' drive buffers
