@@ -463,3 +463,5 @@ The partition's clk_core budgets follow release 1.2's rule at the new period. Th
 The top drives ``rst_n`` and ``res_ready`` from registers beside each partition (``reset_ctrl``'s partition resets and the record buffer's result queue), so these two inputs take the top's share alone and leave the rest of the period to the partition, whose paths from them are long: ``rst_n`` fans out to the recovery check of every partition register through a buffer tree of about 16 cells, and ``res_ready`` passes through the result queue's logic and a hold buffer before ``queue_owed``. At 3.9 ns ``res_ready`` missed by 0.056 ns on the first 2.1 partition. ``cmd_ready`` keeps a budget of its own for the top's queue logic, and the partition's launch keeps its 1.1 ns need and 0.55 ns more. On the 2.1 top, synthesized at 7.5 ns, the worst path from a partition's ``cmd_ready`` pin takes 4.62 ns to ``u_cmd_dist.cmd_dropped[30]``, so the top needs ``cmd_ready`` 5.56 ns before the next edge at M, with M at 3.01 ns (the partition pins at 1.78 ns and the partition's mean sink 1.23 ns behind them, the layout flow's extraction). The 2.1 partition brings ``cmd_ready`` to its pin 0.9 to 1.1 ns after M. The ring budgets, ``scan_out`` (half the clk_ring period, 15.0 ns) and the scan inputs (half the core period, 3.75 ns) are derived as in release 2.0.
 
 Release 2.2 keeps these budgets. Its partition's clk_core sinks lie about 0.05 ns later than release 2.1's in the flat design (``u_ring1``'s mean 3.119 ns against 3.065 ns in the project's clock report), and the top's path from ``u_ring1``'s ``cmd_ready`` pin to ``u_cmd_dist.cmd_dropped[31]`` leaves the same time at the pin, so that partition's need grows to 5.607 ns with M taken from the clock report, where release 2.1's reads 5.563 ns the same way. The 5.6 ns budget is 0.007 ns short of it on the 2.2 top (``doc/spec.rst``, release 2.2).
+
+Release 2.3 keeps these budgets too. Its ``cmd_dist`` restarts the drop count without reading ``cmd_ready``, and the first entry of each command queue takes its clock one buffer later, so the worst path from a partition's ``cmd_ready`` pin now ends at a queue entry or its gate's enable. Timed in the flat design at the slow corner with M taken as the mean of the partition's clk_core sinks in the project's clock report, the 2.3 top needs ``cmd_ready`` 4.82 to 5.05 ns before the next edge at M (``u_ring1`` to ``u_ring3``), 0.55 ns inside the 5.6 ns budget. The same session reads 5.653 ns for ``u_ring1`` on the 2.2 top (R23).

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies (``u_ring0`` to ``u_ring3``) of the hardened partition ``ring_conc``. The chip places one hub. The current release is 2.3. It is laid out by release 2.2's flow, spare cells included, at the 7.5 ns core period, and its hand-off set comes from ``make handoff-23``. This chapter lists what the chip receives and what it must provide.
+The hub is delivered as one hardened block, ``vbc_hub``, that holds four copies (``u_ring0`` to ``u_ring3``) of the hardened partition ``ring_conc``. The chip places one hub. The current release is 2.3, at the 7.5 ns core period. Its partition is a functional ECO on the release 2.2 partition, and its top is laid out again with release 2.2's flow, spare cells included. Its hand-off set comes from ``make handoff-23``. This chapter lists what the chip receives and what it must provide.
 
 Hand-off set
 ============
@@ -106,10 +106,10 @@ The table gives release 2.0's chains and figures. From release 2.1 on the partit
 
 ``scan_in`` is timed against clk_core with half the core period of input delay in functional mode (4.1665 ns in release 2.0, 3.75 ns from release 2.1 on), since the first register of every chain is a clk_core register.
 
-Spare cells of release 2.2
-==========================
+Spare cells
+===========
 
-Release 2.2 carries groups of spare cells at both levels, so that a function fix after tape-out can be made in the metal and via layers alone. Their rules are specified in the specification's release 2.2 chapter. As delivered, every spare output is open, every spare input is on a tie net of its own group, and every spare cell is placed LOCKED.
+Releases 2.2 and 2.3 carry groups of spare cells at both levels, so that a function fix after tape-out can be made in the metal and via layers alone. Their rules are specified in the specification's release 2.2 chapter. The 2.3 partition is an ECO on the 2.2 partition and keeps its groups where they were. The 2.3 top was laid out again and placed its own. As delivered, every spare output is open, every spare input is on a tie net of its own group, and every spare cell is placed LOCKED.
 
 .. list-table::
    :header-rows: 1
@@ -122,12 +122,16 @@ Release 2.2 carries groups of spare cells at both levels, so that a function fix
      - 60
      - 37
      - over the whole core but four tiles at the history SRAMs
-   * - ``vbc_hub``
+   * - ``vbc_hub`` 2.3
+     - 128
+     - 21
+     - the east column (49 groups, every one of the 21 registers), the three channels between the partitions (65) and the west strip (14)
+   * - ``vbc_hub`` 2.2
      - 128
      - 23
-     - the east column (48 groups, every one of the 23 registers), the three channels between the partitions (66) and the west strip (14)
+     - the east column (48 groups, every one of the 23 registers), the channels (66) and the west strip (14)
 
-The chip therefore holds 368 groups, 171 of them with a register. Each group sits in three or four neighbouring rows within 20.16 um of width.
+The chip therefore holds 368 groups, 169 of them with a register in release 2.3 and 171 in release 2.2. Each group sits in three or four neighbouring rows within 20.16 um of width.
 
 Every spare cell is named ``spare_<level>_<group>_<cell>_<k>`` and its tie nets ``spare_<level>_<group>_low_<k>`` and ``spare_<level>_<group>_high``, with ``<level>`` ``ring_conc`` or ``vbc_hub``, so a search for ``spare_`` in a level's netlist or DEF finds them all (``u_ring2/spare_ring_conc_g017_nand2_1_1`` at the top, for example). Groups are numbered from ``g000`` by tile, from the southwest corner eastwards and then northwards row by row, and a cell's place is read from the level's final DEF or from the release's hand-off manifest. ``<cell>`` is the kit's name without ``sg13g2_``, and ``<k>`` counts the cells of that type in the group.
 
@@ -169,4 +173,4 @@ A spare register is clocked from a clk_core leaf net, behind no clock gate. For 
 
 A spare register is on no scan chain, and it stays off the chains when the fix uses it, so it is not scan-tested. The logic in its fan-in can no longer be observed through it, and the logic in its fan-out can no longer be controlled through it, so faults reached only through the new register are lost from scan coverage.
 
-A spare gate put into a path adds about 0.7 ns at the slow corner, for two wire legs from the driver to the group and back to the load (up to 150 um and about 30 fF each on a drive-1 output) and the gate's own delay. A path with less setup slack cannot take a spare gate, since a metal-only fix cannot resize or buffer to recover. The 2.2 run record lists those paths of each level by unit.
+A spare gate put into a path adds about 0.7 ns at the slow corner, for two wire legs from the driver to the group and back to the load (up to 150 um and about 30 fF each on a drive-1 output) and the gate's own delay. A path with less setup slack cannot take a spare gate, since a metal-only fix cannot resize or buffer to recover. ``runs/reach_23.rst`` lists those paths of each 2.3 level by unit, and ``runs/reach_22.rst`` those of release 2.2.

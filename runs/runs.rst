@@ -259,3 +259,13 @@ The own checks are the project's checks beside sign-off. ``make project-checks``
      - none
      - 0
      - 513,049 / 495,954
+   * - R23
+     - ``dcdfaae``
+     - ring_conc_23, vbc_hub_23
+     - release 2.3 in the working folder: the four repairs with their runs, the partition as an ECO on 2.2's after a new layout failed the flat clocks, the top's clocks closed, the partition's whole sign-off passed, the top's figures recorded, every own check on the 2.3 layouts passed
+     - +0.243 / +0.548
+     - 0
+     - +0.090 / +0.080
+     - none
+     - 0
+     - 514,841 / 508,593
