@@ -622,34 +622,41 @@ def clocks():
 def stale_frame_start():
     run = Run("stale_frame_start", range(1, 8), FRAME_WORDS * 8 + 40, seed=12)
     # Slot k's last ring word arrives 262 - 2k - delay ring cycles ahead of the next frame's
-    # word 0, so slot 127 comes 4, 3, 0 and 1 ring cycles ahead on rings 0 to 3, and each slot
-    # below it two more. Slot 125 of ring 2 comes 4 ahead, and slots 126 of ring 1 and 125 of
+    # word 0, so slot 91 comes 4, 3, 0 and 1 ring cycles ahead on rings 0 to 3, and each slot
+    # below it two more. Slot 89 of ring 2 comes 4 ahead, and slots 90 of ring 1 and 89 of
     # ring 3 come 5 ahead.
-    for plan, delay in zip(run.plans, (4, 5, 8, 7)):
+    for plan, delay in zip(run.plans, (76, 77, 80, 79)):
         plan.delay[0] = delay
 
-    # slots 112 to 127 silent for two frames
+    # slots 76 to 91 silent for two frames
     for plan in run.plans:
         for m in (3, 4):
-            for k in range(112, SLOTS):
+            for k in range(76, 92):
                 for d in (0, 1):
                     plan.corrupt[(m, d, k)] = "silent"
 
     # Frame 5's start is the third after the frame 2 samples that count before frame 3's start,
-    # and frame 6's start the third after the others. Frame 5's samples follow each clear.
+    # and frame 6's start the third after the others. Frame 5's samples follow each clear. Each
+    # strobe falls between the last slot of the frame before and the first of its own.
     for m in (5, 6, 7):
-        run.strobe(FRAME_WORDS * m + 20)
+        run.strobe(FRAME_WORDS * m + 84)
     return run
 
 
 def reset_held_commands():
     run = Run("reset_held_commands", [], FRAME_WORDS * 3 + 40, seed=13)
-    # Commands sent just after a frame start wait for the next one. A ring holds 18 of them, so
-    # ring 1's 19th in the second batch is dropped, and the soft reset clears that count.
-    batches = [(FRAME_WORDS + 4, (6, 10, 14, 17)), (2 * FRAME_WORDS + 4, (18, 19, 1, 9))]
-    for batch, (start, counts) in enumerate(batches):
+    # Commands sent well ahead of a frame start go out in that frame, and those sent just after
+    # it wait for the next one. A ring holds 18 of them, so ring 1's 19th in the second batch is
+    # dropped, and the soft reset clears that count.
+    batches = [(FRAME_WORDS + 4, (3, 8, 5, 1), (6, 10, 14, 17)),
+               (2 * FRAME_WORDS + 4, (7, 2, 4, 6), (18, 19, 1, 9))]
+    for batch, (start, taken, counts) in enumerate(batches):
+        for ring, count in enumerate(taken):
+            run.burst(start - 84, ring, count, flags=BURST)
         for ring, count in enumerate(counts):
             run.burst(start, ring, count, flags=BURST)
+        for ring, count in enumerate(taken):
+            run.read(start + 20 + 3 * ring, ring_register("cmd", ring), count << 16, mask=0xFFFF0000)
         run.soft_reset(0xF, start + 40, start + 50)
         during = 2 if batch == 1 else 0
         for i in range(during):
