@@ -118,9 +118,11 @@ floorplan-check-vbc_hub:
 
 scan-checks-broken: scan-shift-broken reset-known-broken floorplan-check-broken
 
-# The damaged inputs are made from the placed layouts of the levels checked.
+# The damaged inputs are made from the placed layouts of the levels checked, or from the
+# partition's final layout where an ECO left it no placed one.
+CHECK_BROKEN_DEF_ring_conc ?= $(CHECK_LEVEL_ring_conc)/place.def
 scan-shift-broken:
-	! python3 scripts/scan_shift.py --def $(CHECK_LEVEL_ring_conc)/place.def --chains $(CHECK_CHAINS_ring_conc) \
+	! python3 scripts/scan_shift.py --def $(CHECK_BROKEN_DEF_ring_conc) --chains $(CHECK_CHAINS_ring_conc) \
 	  --work $(CHECK_DIR)/scan_shift_broken --jobs $(CHECK_THREADS) --break 2:100
 
 reset-known-broken:
@@ -130,7 +132,7 @@ reset-known-broken:
 
 floorplan-check-broken:
 	@mkdir -p $(CHECK_DIR)/floorplan_broken
-	python3 tests/cases/floorplan_bad/edit_def.py $(CHECK_LEVEL_ring_conc)/place.def $(CHECK_DIR)/floorplan_broken/ring_conc.def
+	python3 tests/cases/floorplan_bad/edit_def.py $(CHECK_BROKEN_DEF_ring_conc) $(CHECK_DIR)/floorplan_broken/ring_conc.def
 	! python3 scripts/check_floorplan.py ring_conc $(CHECK_DIR)/floorplan_broken/ring_conc.def \
 	  --floorplan $(CHECK_FLOORPLAN_ring_conc) --chains $(CHECK_CHAINS_ring_conc)
 	python3 tests/cases/floorplan_bad/edit_def.py $(CHECK_LEVEL_vbc_hub)/place.def $(CHECK_DIR)/floorplan_broken/vbc_hub.def
