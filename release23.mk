@@ -131,14 +131,15 @@ floorplan-check-vbc_hub_23: $(BUILD)/vbc_hub_23/place.odb
 	  --floorplan $(BUILD)/vbc_hub_23/floorplan.def --chains $(BUILD)/vbc_hub_23/scan_chains.txt
 
 # the project's own checks on the release 2.3 layouts, in folders of their own
-# The partition's ECO keeps release 2.2's floorplan, which its floorplan check reads.
+# The partition's ECO keeps release 2.2's floorplan, which its floorplan check reads, and
+# writes no placed layout, so its damaged inputs are made from its final one.
 R23_CHECKS := RELEASE_ring_conc=$(R23_PARTITION) RELEASE_vbc_hub=$(BUILD)/vbc_hub_23 \
   RELEASE_SIGNOFF_ring_conc=ring_conc_23 RELEASE_SIGNOFF_vbc_hub=vbc_hub_23 \
   RELEASE_RTL_ring_conc=$(R23_RTL_DIR) RELEASE_RTL_vbc_hub=$(R23_RTL_DIR) \
   RELEASE_SOURCES_ring_conc=r23-sources RELEASE_SOURCES_vbc_hub=r23-sources \
   RELEASE_CONSTRAINTS_ring_conc=ring_conc_133 RELEASE_CONSTRAINTS_vbc_hub=vbc_hub_133 \
   CHECK_LEVEL_ring_conc=$(R23_PARTITION) CHECK_LEVEL_vbc_hub=$(BUILD)/vbc_hub_23 \
-  CHECK_FLOORPLAN_ring_conc=$(R22_PARTITION)/floorplan.def \
+  CHECK_FLOORPLAN_ring_conc=$(R22_PARTITION)/floorplan.def CHECK_BROKEN_DEF_ring_conc=$(R23_PARTITION)/final.def \
   MEASURE=$(BUILD)/measure_23 CHECK_DIR=$(BUILD)/checks_23 REPORTS=$(BUILD)/reports_23 \
   DOCUMENTS=$(BUILD)/documents_23 CLOCK_PERIOD=7.5 CLOCK_DELAY_SDC=$(SDC_vbc_hub_23) \
   GATING_BROKEN_PARTITION=$(R23_PARTITION) GATING_BROKEN_SDC=$(SDC_ring_conc_23) \
