@@ -4,6 +4,21 @@ Release notes
 
 The hub is delivered as the top level ``vbc_hub``, which holds four copies of the hardened partition ``ring_conc``, in IHP SG13G2. A release is named by the commit at which one ``make signoff`` from a clean checkout, with the release bars (``SIGNOFF_FLAGS=--release``), signed it off. Each figure below names the run that made it, and the record of every run is in ``runs/`` (`runs.rst <../runs/runs.rst>`__). Setup is timed at the slow corner and hold at the fast corner.
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2 with four function repairs: a history write in the cycle of a frame start counts after it, a soft reset counts the commands that the partition loses with it, a soft reset set again within or right after an earlier one's stretch clears ``RING_CMD``, and nothing is taken from a partition's result port or counters while its soft reset may be clearing them (`spec.rst <spec.rst>`__, release 2.3). The ports, registers, memories, modes, periods, constraints, limits, floorplan arrangement and outlines are release 2.2's. ``make r23-sources`` applies ``release23/rtl.patch`` and ``release23/tb.patch`` to a copy of the 2.2 sources in ``build/r23/src``. ``make release23`` builds the partition as a functional ECO on the routed 2.2 partition in ``build/ring_conc_23``, with release 2.2's ports, clock tree and placed cells, spares included, and lays the top out again around it in ``build/vbc_hub_23`` with release 2.2's flow and the settings of ``flow/vbc_hub_23.tcl``. The configurations are ``signoff/ring_conc_23.toml``, whose frozen list names the 741 cells that the ECO removes, and ``signoff/vbc_hub_23.toml``. Release 2.3 supersedes release 2.2: ``make signoff`` signs off releases 1.2, 2.0 and 2.3, and ``make release22`` still builds release 2.2.
+
+Each repair has a run that fails on release 2.2 and passes on release 2.3 (``tests/release23/README.rst``): three cases of the reference model and a run that forces a half-cleared result port. Sign-off's bench takes at most twelve runs, which the released testbench fills, so the three cases stand in the 2.3 configurations as an extra bench, which counts for coverage and mutants in every run but a release run. ``make bench-repairs`` runs all four on release 2.3, and ``make bench-repairs-broken`` passes only when each fails on the release 2.2 RTL. Both are in ``make project-checks-23``, ``make checks-broken-23`` and the landing checks.
+
+The partition's ECO compares the 2.3 netlist with the routed 2.2 netlist at 16,004 inputs of registers, clock gates, macros and ports. 640 changed, the sample counts' next values and their clock gates' enables, and the edit adds 946 cells and removes 741, moves none and is proved equal to the 2.3 RTL before routing (R23). The partition was first laid out anew, but its clk_core tree came out up to two levels deeper than release 2.2's, and its sinks up to 0.18 ns later in the flat design broke the pair skew, the shift spread and the flat hold, which no tree setting mended (R23). The 2.3 top's settings (`spec.rst <spec.rst>`__, clock distribution of release 2.3) keep the partition-facing tree's chain to one stage, clock the partition resets and the first command queue entries one buffer later, and use stronger cells in the clock pin's trunk and for the gates that drive their banks through a buffer.
+
+``make project-checks-23`` runs every own check of release 2.2 on the 2.3 layouts, the floorplan check against release 2.2's partition floorplan, the repairs' runs and the frozen list. ``make checks-broken`` ends with ``make checks-broken-23``, which adds the repairs' runs on the release 2.2 RTL and a frozen list short of one cell. ``make reports-23`` writes ``runs/*_23.rst`` and the layout pictures, and ``make handoff-23`` collects and checks the hand-off set. For release 2.3 the landing checks run the repaired design and bench, the repairs' runs on both RTL, the partition's ECO through its proof and frozen list, the top's synthesis, the gating check and early sign-off of both levels.
+
+A fresh clone of commit ``bd2e5ef`` ran ``make -k signoff THREADS=10 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS for all six configurations, ``ring_conc_eco``, ``vbc_hub_eco``, ``ring_conc_r2``, ``vbc_hub_r2``, ``ring_conc_23`` and ``vbc_hub_23``, with every project check passing on the release 2.0 and 2.3 layouts (`R24 <../runs/r24-release-2.3-signed-off.rst>`__). Every GDS came out byte for byte as in the working build, and releases 1.1 to 2.0 as in R18. Release 2.3 is signed off at both levels, at 15.34 mW for the partition and 77.24 mW for the top, with setup and hold slack of +0.243 / +0.090 ns and +0.548 / +0.080 ns. ``make ci`` passed all 35 steps in 867 s in a fresh clone of the same commit with an empty HOME, and the strict antenna deck found no violation on either 2.3 GDS. In the same clone ``make checks-broken-23`` and ``make handoff-23`` passed at ``7903a1b``, whose damaged scan and floorplan inputs come from the ECO partition's final layout, and ``make release22`` gave R22's GDS. The repairs' cases for two surviving mutants of the top changed after this commit (R24); the release bars count the released bench alone, so the sign-off is the same.
+
+Against release 2.2 (R22), the 2.3 top keeps 0.011 ns to its 3.0 ns insertion limit (0.198 ns) and its worst spare distance 2.0 um to the 150 um rule (3.8 um). The flat clk_core pair skew is 0.499 ns (0.535 ns), the shift spreads are 0.459 ns at the top and 0.558 ns in the partitions (0.227 and 0.492 ns), and the divided-clock edges lie within 0.532 ns (0.469 ns). The top needs ``cmd_ready`` at most 5.05 ns before the next edge at M, inside the 5.6 ns budget, since the drop count's restart no longer reads it (R23, a session outside the project). Release 2.0's open items stand for release 2.3: the three small ungated top banks, the top's unproved mutants 31 and 102, no fill and no glitch check.
+
 Release 2.2
 ===========
 

@@ -1114,7 +1114,7 @@ Held commands
 
 The partition holds up to two commands at its command port and eight in ``cmd_queue``, and its reset clears them. ``cmd_dist`` keeps a copy of that state for each ring: the port's count, the queue's write and read pointers and its registered ready. The port count rises with each pop of the top queue and falls when the port hands a command on, which it does while the queue's ready is high. At a clk_ring edge the queue's read pointer takes the write pointer when the frame start, registered once as in the partition, is high. The copy reads only what the partition reads, the pop, ``ring_edge`` from ``clock_gen`` and ``tb_frame``, and it is held clear while the ring is in soft reset, when the partition holds nothing.
 
-At the first cycle of a soft reset the drop count takes the top queue's count, an arriving command, the port's count and the commands that wait in the partition's queue after that edge's frame start. A command popped at that edge moves from the top queue to the port, so the sum leaves the pop out, and the path from ``cmd_ready`` to the drop count is release 2.2's. Commands that a frame start has taken are not counted. An assertion in ``cmd_dist`` holds the copy to at most two commands at the port and eight in the queue.
+At the first cycle of a soft reset the drop count takes the top queue's count, an arriving command, the port's count and the commands that wait in the partition's queue after that edge's frame start. A command popped at that edge moves from the top queue to the port, so the sum leaves the pop out and does not read ``cmd_ready``, which reaches the drop count only through a drop at a full queue. Commands that a frame start has taken are not counted. An assertion in ``cmd_dist`` holds the copy to at most two commands at the port and eight in the queue.
 
 Outputs of a partition in reset
 -------------------------------

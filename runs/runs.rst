@@ -269,3 +269,13 @@ The own checks are the project's checks beside sign-off. ``make project-checks``
      - none
      - 0
      - 514,841 / 508,593
+   * - R24
+     - ``bd2e5ef``
+     - all six
+     - releases 1.2, 2.0 and 2.3 from a clean checkout: six whole sign-offs with the release bars, all SIGNOFF PASS, own checks of 2.0 and 2.3, reports, the 2.3 damaged checks and hand-off set, make ci in 867 s
+     - +0.243 / +0.548
+     - 0
+     - +0.090 / +0.080
+     - none
+     - 0
+     - 514,841 / 508,593
