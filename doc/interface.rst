@@ -369,7 +369,7 @@ Each downstream frame carries up to eight commands, the oldest first, in both di
 Hop latency
 ===========
 
-For each direction, the hop latency is the number of clk_core cycles from the clk_ring edge at which the transmit port presents a sync word to the clk_ring edge at which the receive port samples the raw word holding that sync word's last bit. It is measured on every frame, and 0xFFFF is read when no sync word returns within 65535 cycles. A round trip of 1120 clk_core cycles (one frame) or more reads modulo 1120.
+For each direction, the hop latency is the number of clk_core cycles from the clk_ring edge at which the transmit port presents a sync word to the clk_ring edge at which the receive port samples the raw word holding that sync word's last bit. Each sync word sent is measured against the first sync word received after it. One received after that, before the next is sent, leaves the value as it is. 0xFFFF is read when no sync word returns within 65535 cycles. A round trip of 1120 clk_core cycles (one frame) or more reads modulo 1120.
 
 Registers
 =========
