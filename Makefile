@@ -297,6 +297,10 @@ endef
 
 $(foreach level,ring_conc vbc_hub,$(foreach script,clock_report clock_slew path_report,$(eval $(call measure_sessions,$(level),$(script)))))
 
+# the clock alignment with delays reads the top's clock reports, whose sinks and arrivals
+# must come from the same parasitics
+clock-alignment-delays clock-alignment-delays-broken: $(vbc_hub_clock_report_sessions)
+
 .PHONY: check-clocks check-clocks-ring_conc report-crossings check-slew check-slew-ring_conc check-tm2
 .PHONY: measure-checks measure-checks-broken check-clocks-broken check-slew-broken check-gates-broken check-tm2-broken
 
