@@ -279,3 +279,13 @@ The own checks are the project's checks beside sign-off. ``make project-checks``
      - none
      - 0
      - 514,841 / 508,593
+   * - R25
+     - ``19c793e``
+     - ring_conc_r2, vbc_hub_r2, ring_conc_23, vbc_hub_23
+     - every own check against its damaged input, releases 2.0 and 2.3 and the 1.2 frozen list, on R24's layouts: all failed as they must; make ci 35 of 35 at 2daa8ea in 1,088 s
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
